@@ -1,0 +1,44 @@
+{
+  "top": "issue_slice",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/reset_sync.v",
+    "rtl/regfile_copy.v",
+    "rtl/payload_ram.v",
+    "rtl/live_value_table.v",
+    "rtl/lane_regfile.v",
+    "rtl/issue_queue.v",
+    "rtl/issue_lane.v",
+    "rtl/alu.v",
+    "rtl/operand_select.v",
+    "rtl/exec_unit.v",
+    "rtl/ready_table.v",
+    "rtl/dispatch_buffer.v",
+    "rtl/steering.v",
+    "rtl/event_counters.v",
+    "rtl/axi_regs.v",
+    "rtl/issue_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "slice_tb",
+    "files": ["tb/slice_model.sv", "tb/slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/slice_model.sv",
+  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/issue_slice.tcl", "sdc": ["constraints/issue_slice.func.sdc"]},
+  "goal": {"figure": "bench_uops_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,302 @@
+Staysail-IQ design plan
+=======================
+
+Staysail-IQ is the integer issue and register-read slice of a mobile application
+processor's big core. It issues four integer micro-ops a cycle from four identical lanes,
+reads their operands from a 128 x 64 register file built from 1R1W macros, executes them in
+four 64-bit ALUs and writes every result back to all 32 register-file copies. It is built in
+ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C) as revision A, and at 833 MHz (1.20 ns) as
+revision B by timing ECO on revision A's routed databases. Each of the chip's two big cores
+holds one slice.
+
+What the ports and registers show is specified in the interface document
+(``doc/interface.rst``). This plan describes how the slice is built: its levels, its
+pipeline inside the partitions, its clocks and resets, the budgets at the partition
+boundaries, and the floorplan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - level
+     - instances
+     - content
+   * - ``issue_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 24-entry wakeup/select queue with an age matrix in flops, a 32x46 payload SRAM,
+       eight 128x64 register-file copies with a live value table, the lane's two read ports
+   * - ``exec_unit``
+     - ``u_exec``
+     - four 64-bit ALUs, the bypass network, result register R0 and history registers H1
+       and H2
+   * - ``issue_slice``
+     - top
+     - dispatch input and buffer, ready table, steering, lane credits, tag hub, load
+       reservation, write-back fan-out, result-bus register, AXI4-Lite registers, event
+       counters, reset synchronizers
+
+The lane is hardened once and placed four times, so its design and views are shared by the
+four instances. Each level has its own constraints, layout and sign-off configuration.
+
+Planned sizes are 18,000 cells for a lane, 24,000 for the execution partition and 10,000
+for the top's own logic, about 106,000 cells and 36 macros in all. ``QUEUE_ENTRIES`` of
+``issue_lane`` (default 24, accepted 16 to 28) moves the lane's size most. It is set once
+from the first synthesis and never overridden at instantiation. The counts of the first
+synthesis and the choice are recorded in ``runs/``.
+
+Lane
+----
+
+Inputs from the top are registered at the lane's edge: the steered micro-op, the load
+reservation, the select policy and the four write ports. The four broadcasts of the
+previous cycle are also registered, because a micro-op in flight from the buffer to the
+lane missed them.
+
+Allocation (AL). The steered micro-op takes the lowest-numbered free entry. Its source
+ready bits are the bits it arrived with, a match with the previous cycle's broadcasts, or
+a match with this cycle's broadcasts. Its payload (op, immediate and ROB index) is written
+into the payload SRAM row of the same index, and its age-matrix row marks every valid entry
+as older.
+
+Issue (IS). An entry requests when it is valid, not yet granted and both sources are
+ready. The select grants the oldest requester, or under the priority policy the oldest
+requester with prio set if there is one. The granted dest tag leaves on ``wake_tag`` and
+returns through the top to every lane's comparators, which set ready bits at the end of
+the cycle. A reservation from the top replaces the grant for one cycle and broadcasts the
+load's tag. ``crd_valid`` pulses with each grant. After reset the lane returns one credit
+for each entry, one a cycle.
+
+Register read (RA, RD). The granted entry's source tags address the four copies of each
+read port and the live value table (LVT), and its index addresses the payload SRAM. The
+entry rejoins the free list only at the end of RA, so that its payload row is never
+rewritten while it is read (DR-2). In RD the LVT entry registered in RA selects one of the
+four copies' outputs.
+
+Register file. Read ports 2i and 2i+1 belong to lane i. Each read port has one copy per
+write port, and write port w writes its copy of every read port, so each lane holds eight
+macros and receives all four write ports. The LVT (128 x 2 bits in flops) records which
+write port last wrote each tag, is written by all four write ports in WB2 and read by both
+read ports in RA. After reset the LVT points every tag at write port 0 and the contents of
+the macros are undefined.
+
+Execution partition
+-------------------
+
+Lane k's micro-op runs in ALU k and writes through write port k. A load on channel 0 takes
+slot 2 and one on channel 1 takes slot 3, in place of a micro-op that the reservation held
+back.
+
+RD. Each of the eight operands takes, by priority, the youngest matching result among the
+four R0 slots, the four H1 slots and the four H2 slots, else the register-file value from
+the lane. The selects are computed from tags, which arrive early, so only a 2:1 mux lies
+between the late register-file data and the operand register. A second select, also
+registered in RD, compares the sources with the dest tags of the micro-ops now in EX.
+
+EX. The registered select takes an R0 slot in place of the operand register, which closes
+the single-cycle loop from R0 through the ALU back to R0. The ALU's adder, logic unit,
+shifter and compare run in parallel, and the result is written into R0. For a load slot
+R0 takes the tag and data of ``ld_data`` straight from the top's pins.
+
+WB1. R0 drives the four write ports to every lane and the result words to the top's
+output register. H1 takes R0 and H2 takes H1 in every cycle. The register file is written
+at the end of t+5, and the design never uses what a macro returns for a read of the row
+written in that edge. A consumer granted from t+1 to t+4 therefore takes its value from the
+execution partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - consumer granted at
+     - source of the value
+   * - t+1
+     - R0, selected in EX
+   * - t+2
+     - R0, selected in RD
+   * - t+3
+     - H1
+   * - t+4
+     - H2
+   * - t+5 and later
+     - the register file
+
+Top
+---
+
+Dispatch. ``disp_uop`` is registered (DI). In DB the valid slots are written in slot order
+into a 16-entry circular buffer, their ready bits merged with the ready table and this
+cycle's broadcasts. Slots with dest valid clear their tag in the ready table, which also
+hides the tag from younger slots of the same bundle (DR-1). Buffered micro-ops compare
+their sources with the broadcasts in every cycle.
+
+Steering (ST). The oldest micro-ops go in order to the eligible lanes in ascending lane
+number, one to a lane. A lane's credit count starts at 0, grows with its ``crd_valid``
+pulses (registered at the top's input) and falls with each micro-op steered to it.
+``disp_credit`` returns one credit for each micro-op steered in the previous cycle.
+
+Tag hub. Each lane's ``wake_`` output reaches all four lanes' ``wake_in_`` inputs through
+buffers only, and feeds the ready table and the dispatch buffer.
+
+Loads. The registered announcement of channel 0 reserves lane 2 in the next cycle (channel
+1, lane 3). ``ld_data`` passes from the pins to the execution partition unregistered.
+
+Configuration and counters. The AXI4-Lite registers live in ``axi_clk``. Lane disables and
+the select policy are registered again in ``core_clk`` before steering or a lane uses them,
+so the two clocks meet only inside the top (DR-4). Counter writes cross as a one-cycle
+strobe whose rising edge the core domain detects, and counter reads capture the core
+register at the AXI edge. Both crossings are synchronous and timed by STA.
+
+Clocks
+------
+
+``core_clk`` (1.25 ns) clocks every level. ``axi_clk`` (2.50 ns) clocks only the AXI block of
+the top, and rises on every second ``core_clk`` rising edge. Both enter on the west. The
+``core_clk`` trunk runs along the west channel to the centre and splits to the five
+partition clock pins, which sit on the edges facing the centre, and to the top's register
+groups. The top's tree is balanced against the partitions' insertion delay taken from their
+timing views. ``axi_clk`` has its own small tree, balanced to ``core_clk`` at the crossing
+registers. In each lane the macros are clocked about 50 ps before the flops, which gives
+their 50 ps hold requirement room at the cost of setup on the short RA and WB2 paths.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test enable on
+``scan_en``. In the ``shift`` mode every clock runs at 10 ns.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` are asynchronous inputs. Each is sampled by a two-flop
+synchronizer in its own clock domain for assertion and release alike, because the ASAP7
+scan flops have no asynchronous clear (DR-5). A pulse shorter than 4 cycles of its clock, or
+one given while the clock is stopped, may be missed. The synchronized core reset is the
+synchronous reset of the top's core domain and drives every partition's ``rst_n``, so all
+core-domain logic leaves reset at edge 2. The ports open two cycles later, in C4 (DR-3).
+This gives a dispatcher or load-store unit whose own synchronizer releases up to two cycles
+after the slice's a margin. The integration notes require both neighbours to take credits
+and to drive ``disp_uop`` and ``ld_wake`` only from C4.
+
+Partition port budgets
+----------------------
+
+The boundary shares below are derated delays including the capturing register's setup,
+in percent of the period. The remainder holds the 35 ps uncertainty, clock OCV and CRPR and
+is at least 15% on every row, so the split also holds at 1.20 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - path
+     - shares
+   * - wakeup loop: lane flop to ``wake_tag``, top wire, ``wake_in`` to ready flop
+     - 50%, 10%, 25%, remainder 15%
+   * - RD: macro clock to ``rd_``, exec ``rd_`` to operand register
+     - 45%, 40%, remainder 15%
+   * - WB1: R0 to ``wb_``, top wire and repeaters, lane input register
+     - 15%, 45%, 15%, remainder 25%
+   * - ``ld_data``: outside, pin to exec edge, exec edge to R0
+     - 55%, 15%, 15%, remainder 15%
+
+The wakeup loop's remainder must hold 35 ps of uncertainty, a 5% late derate on about
+1,060 ps of path (53 ps), about 20 ps of clock OCV on the branches that are not shared, and
+the ready flop's setup of 25 to 36 ps, or at most 144 ps. 15% is 188 ps at 1.25 ns and
+180 ps at 1.20 ns (DR-8). The load path's remainder of 15% holds the same items against the
+period that 55% plus 30% leaves (DR-7).
+
+Each partition is timed alone with the boundary shares as port delays, counted from the
+mean clock arrival at its registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 30
+
+   * - level
+     - ports
+     - delay
+     - left inside
+   * - lane
+     - ``disp_*``, ``ld_resv_*``, ``cfg_policy``, ``rst_n`` in
+     - 60%
+     - 40% to the input register
+   * - lane
+     - ``wake_in_*`` in
+     - 60%
+     - 40% (25% and the remainder)
+   * - lane
+     - ``wb_*`` in
+     - 60%
+     - 40% (15% and the remainder)
+   * - lane
+     - ``wake_*``, ``crd_valid``, ``evt_issue`` out
+     - 50%
+     - 50%
+   * - lane
+     - ``rd_*`` out
+     - 55%
+     - 45%
+   * - exec
+     - ``rd_*`` in
+     - 60%
+     - 40%
+   * - exec
+     - ``ld_data`` in
+     - 70%
+     - 30% (15% and the remainder)
+   * - exec
+     - ``rst_n`` in
+     - 60%
+     - 40%
+   * - exec
+     - ``wb_*``, ``res_word`` out
+     - 85%
+     - 15%
+
+The top's own pins keep the specification's budgets: dispatch in and credits out 45%,
+result bus out 50%, load announcement and return in 55%, AXI4-Lite 40% of ``axi_clk``.
+
+Floorplan
+---------
+
+The top is about twice as wide as tall, with a first estimate of 305 x 160 um. Lanes 0
+and 1 stand on the west and lanes 2 and 3 on the east, each pair stacked, and every lane's
+pin edge faces the centre column (lane 0 R0, lane 1 MX, lane 2 MY, lane 3 R180). The centre
+column holds the execution partition in its middle, the top's dispatch buffer, steering,
+ready table and tag hub north of it under the dispatch pins, and the result-bus and load
+registers south of it over the result and load pins. A horizontal channel between lanes 0
+and 1 carries the west pins (AXI4-Lite, clocks, resets, scan) to the centre. Where two
+partitions face each other (lane to lane, lane to exec) the channel is at most 10 um wide.
+The regions north and south of the execution partition are the top's own logic regions,
+not channels (DR-9). M7 is the top's only signal layer over the partitions, so it crosses
+them north to south alone.
+
+The width follows from two lanes of about 114 um, two channels of at most 10 um and the
+execution partition of about 55 um (303 um). The height follows from two lanes of about
+76 um and the channel between them (160 um). The outlines are fixed from the first
+synthesis's areas at 56% utilization for the lane and 54% for the execution partition.
+
+Inside a lane the eight register-file macros (8.36 x 33.6 um) stand in two rows along the
+outer edge. The four copies of each read port face one shared channel, two macros on each
+side with their pins inward, and that port's LVT select sits in the channel. The queue,
+select and wakeup logic sit along the pin edge next to the ``wake_`` pins, so that the
+cross-lane loop stays short. The payload macro sits between the queue and the macro rows.
+The execution partition places ALU 0 and 1 towards the west lanes, ALU 2 and 3 towards the
+east lanes, and R0 with the history between them.
+
+Power
+-----
+
+Partitions use M1 to M6 for signals and power, with M5 and M6 straps and power pins on M6.
+The top routes on M1 to M7 and carries a mesh on M8 and M9, connected down to the
+partitions' M6 pins. The 3% static drop is shared as 1% inside each partition and 2% in the
+top, because the drops of the levels add. Macro power is taken as 1.2 mW for each 128x64
+macro and 0.5 mW for each 32x46 macro.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, with synchronous resets throughout. Chains are stitched
+by location within each partition and within the top, one clock domain to a chain, and
+brought out through the top's ``scan_`` ports (seven chains). No chain ends on the first
+stage of a synchronizer.
