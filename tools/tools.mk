@@ -1,0 +1,96 @@
+# Tool commands and stage rules
+
+# Tools
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Versions, for the input stamps
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+PNR_VERSION = $(shell $(PNR) --version)
+
+# Slow-corner Liberty
+# LVT comes first since the first file sets the units and flops are kept in LVT.
+# The macros come last, because their views are in ns.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+             $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+           $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
+
+# Synthesis
+build/%/synth.inputs: $$(call rtl_files,$$*) $$(call level_constraints,$$*) tools/synth.tcl FORCE
+	$(call write_stamp,$(SYNTH_VERSION) blackboxes=$(BLACKBOXES_$*) liberty=$(notdir $(LIBERTY)))
+
+build/%/synth.v: build/%/synth.inputs
+	@echo "synth: $* from $(words $(call rtl_files,$*)) files"
+	@rm -rf $(@D)/stages
+	@SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(LIBERTY)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_FILES="$(call rtl_files,$*)" SYNTH_SDC=constraints/$*.func.sdc \
+	    $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
+	cp constraints/$*.func.sdc $(@D)/synth.sdc
+	@echo "synth: $* done"
+	@cat $(@D)/synth_cells.txt
+
+# Layout stages
+# Each stage runs the layout script of its name from flow/, reads the previous
+# stage's database from BUILD_DIR and writes its own database and DEF there.
+# Settings that only this router takes go into tools/pnr_hooks.tcl, once it exists.
+PNR_HOOKS := $(wildcard tools/pnr_hooks.tcl)
+
+define layout_stage
+build/%/$(1)_$(2).odb: build/%/$(2).inputs
+	@echo "$(2): $$*"
+	LEVEL=$$* BUILD_DIR=build/$$* THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/$(2).tcl 2>&1 | tee build/$$*/$(1)_$(2).log
+	@echo "$(2): $$* done"
+
+build/%/$(2).inputs: $(3) flow/$(2).tcl $$$$(call level_flow,$$$$*) $$$$(call level_constraints,$$$$*) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$$(PNR_VERSION) threads=$(THREADS))
+endef
+
+$(eval $(call layout_stage,1,floorplan,build/%/synth.v $$$$(call partition_views,$$$$*)))
+$(eval $(call layout_stage,2,pdn,build/%/1_floorplan.odb))
+$(eval $(call layout_stage,3,place,build/%/2_pdn.odb))
+
+# Products of the place stage
+# The place script also writes the netlist and, for a partition, its abstract and
+# timing views, which make cannot see being written.
+build/%/3_place.v: build/%/3_place.odb
+	@test -f $@ || { echo "place: $* wrote no $@"; exit 1; }
+
+$(foreach partition,$(BLACKBOXES_issue_slice),$(eval \
+$(addprefix build/$(partition)/$(partition),.lef .slow.lib .fast.lib): build/$(partition)/3_place.odb ; \
+	@test -f $$@ || { echo "place: $(partition) wrote no $$@"; exit 1; }))
+
+# Equivalence
+# The scan outputs are taken off the reference and off a copy of the netlist,
+# since scan is stitched in layout and the reference has no chains. The checker
+# refuses paths through links, so it runs in the build folder's real path.
+EQUIV_TEMPLATE := tools/equiv.yaml.in
+EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach file,$(LIBERTY),'$(file)'))
+
+equiv_netlist = $(firstword $(wildcard build/$(1)/3_place.v) build/$(1)/synth.v)
+equiv_dir = $(realpath build)/$(1)/equiv
+
+equiv-%: $$(call equiv_netlist,$$*) $(EQUIV_TEMPLATE) FORCE
+	@echo "equiv: $* against $<"
+	@rm -rf $(call equiv_dir,$*)
+	@mkdir -p $(call equiv_dir,$*)/in
+	@echo "equiv: writing the reference"
+	@$(SYNTH) ref --top $* $(addprefix --lib ,$(LIBERTY)) $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+	    --remove-port scan_out --findings $(call equiv_dir,$*)/in/findings.txt \
+	    -o $(call equiv_dir,$*)/in/ref.v $(call rtl_files,$*) > $(call equiv_dir,$*)/ref.log 2>&1 \
+	    || { tail -20 $(call equiv_dir,$*)/ref.log; exit 1; }
+	@echo "equiv: copying the netlist without scan outputs"
+	@perl -0777 -pe 's{^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)scan_out\s*;}{$$1wire$$2scan_out;}m;' \
+	    -e 's{(module\s+\S+\s*\()(.*?)(\)\s*;)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$h$$p$$t"}se' \
+	    $< > $(call equiv_dir,$*)/in/net.v
+	@cp -r build/$*/stages $(call equiv_dir,$*)/in/stages
+	@sed -e "s|@TOP@|$*|" -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(CLOCKS_$*))|" \
+	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@CONTROL_RULE@|$(if $(word 2,$(CLOCKS_$*)),off,on)|" \
+	    $(EQUIV_TEMPLATE) > $(call equiv_dir,$*)/job.yaml
+	@echo "equiv: running the check in $(call equiv_dir,$*)"
+	cd $(call equiv_dir,$*) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
+	@echo "equiv: $* passed"
