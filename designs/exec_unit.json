@@ -1,0 +1,67 @@
+{
+  "top": "exec_unit",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/alu.v",
+    "rtl/operand_select.v",
+    "rtl/exec_unit.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "slice_tb",
+    "files": [
+      "rtl/reset_sync.v",
+      "rtl/regfile_copy.v",
+      "rtl/payload_ram.v",
+      "rtl/live_value_table.v",
+      "rtl/lane_regfile.v",
+      "rtl/issue_queue.v",
+      "rtl/issue_lane.v",
+      "rtl/ready_table.v",
+      "rtl/dispatch_buffer.v",
+      "rtl/steering.v",
+      "rtl/event_counters.v",
+      "rtl/axi_regs.v",
+      "rtl/issue_slice.v",
+      "tb/slice_model.sv",
+      "tb/slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_exec"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/slice_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/exec_unit.tcl",
+    "sdc": [
+      "constraints/exec_unit.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,33 @@
+// Payload SRAM
+
+module payload_ram (
+    input  wire        clk,
+
+    input  wire        read_enable,
+    input  wire [4:0]  read_addr,
+    output wire [45:0] read_data,
+
+    input  wire        write_enable,
+    input  wire [4:0]  write_addr,
+    input  wire [45:0] write_data
+);
+
+    fakeregfile_32x46 u_macro (
+        .rclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_addr),
+        .rdata_out (read_data),
+        .wclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_addr),
+        .wdata_in  (write_data),
+        .wmask_in  ({46{1'b1}})
+    );
+
+    // Check that a row is never written while it is read
+    always @(posedge clk) begin
+        if (write_enable && read_enable)
+            assert (write_addr != read_addr);
+    end
+
+endmodule
