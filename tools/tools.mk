@@ -49,19 +49,40 @@ build/%/$(2).inputs: $(3) flow/$(2).tcl $$$$(call level_flow,$$$$*) $$$$(call le
 	$$(call write_stamp,$$(PNR_VERSION) threads=$(THREADS))
 endef
 
-$(eval $(call layout_stage,1,floorplan,build/%/synth.v $$$$(call partition_views,$$$$*)))
+$(eval $(call layout_stage,1,floorplan,build/%/synth.v $$$$(call partition_views,$$$$*) $$$$(call facing_inputs,$$$$*)))
 $(eval $(call layout_stage,2,pdn,build/%/1_floorplan.odb))
 $(eval $(call layout_stage,3,place,build/%/2_pdn.odb))
 
 # Products of the place stage
-# The place script also writes the netlist and, for a partition, its abstract and
-# timing views, which make cannot see being written.
+# The place script also writes the netlist, which make cannot see being written.
 build/%/3_place.v: build/%/3_place.odb
 	@test -f $@ || { echo "place: $* wrote no $@"; exit 1; }
 
-$(foreach partition,$(BLACKBOXES_issue_slice),$(eval \
-$(addprefix build/$(partition)/$(partition),.lef .slow.lib .fast.lib): build/$(partition)/3_place.odb ; \
-	@test -f $$@ || { echo "place: $(partition) wrote no $$@"; exit 1; }))
+# Partition views
+# Each view is written in a session of its own, since with several corners loaded the fast view takes slow delays.
+build/%/views.inputs: build/%/3_place.odb flow/views.tcl $$(call level_flow,$$*) $$(call level_constraints,$$*) $(PNR_HOOKS) FORCE
+	$(call write_stamp,$(PNR_VERSION))
+
+define partition_view
+build/$(1)/$(1).$(2): build/$(1)/views.inputs
+	@echo "views: $(1) $(3)"
+	@rm -f $$@
+	LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) PARTITION_VIEW=$(3) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee build/$(1)/4_views_$(3).log
+	@test -f $$@ || { echo "views: $(1) wrote no $$@"; exit 1; }
+endef
+
+$(foreach partition,$(PARTITIONS),\
+    $(eval $(call partition_view,$(partition),lef,abstract))\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(partition),$(corner).lib,$(corner)))))
+
+# Loop report of the top
+build/%/reports/loops.rpt: build/%/3_place.odb flow/report_loops.tcl $$(call partition_views,$$*)
+	@echo "loops: $*"
+	@rm -f $@
+	LEVEL=$* BUILD_DIR=build/$* THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/report_loops.tcl 2>&1 | tee build/$*/4_loops.log
+	@test -f $@ || { echo "loops: $* wrote no $@"; exit 1; }
 
 # Equivalence
 # The scan outputs are taken off the reference and off a copy of the netlist,
