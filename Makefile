@@ -19,15 +19,33 @@ CLOCKS_issue_slice := core_clk axi_clk
 BLACKBOXES_issue_slice := issue_lane exec_unit
 
 # Layout stages, each run by flow/STAGE.tcl
-# A stage also reads the level's settings in flow/LEVEL.tcl and every other file in flow/.
+# A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
+# scripts that run on their own.
 LAYOUT_STAGES := floorplan pdn place
-STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES)))
+SEPARATE_SCRIPTS := views report_loops picture check_floorplan
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS)))
 FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) $(foreach level,$(LEVELS),flow/$(level).%) %.rst %.md,\
     $(sort $(shell find flow -type f 2>/dev/null)))
 level_flow = $(wildcard flow/$(1).tcl) $(FLOW_SHARED)
 
-# Timing views and abstracts of the partitions, which the top's layout reads
-partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(addprefix build/$(partition)/$(partition),.lef .slow.lib .fast.lib))
+# Partition views
+# A partition's place stage is followed by its abstract and a timing view at each corner, which the top reads.
+PARTITIONS := $(BLACKBOXES_issue_slice)
+VIEW_CORNERS := slow typ fast
+level_views = $(if $(filter $(1),$(PARTITIONS)),\
+    $(addprefix build/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib)))
+partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call level_views,$(partition)))
+
+# Pins that face another level's
+# The exec places each lane's pins across the channel from the lane's own, by the lane's abstract and the top's
+# settings, so its floorplan waits for them.
+TOP := issue_slice
+FACING_exec_unit := issue_lane
+facing_inputs = $(foreach partition,$(FACING_$(1)),build/$(partition)/$(partition).lef flow/$(TOP).tcl)
+
+# Reports after placement
+# The top reports the loops between partitions.
+level_reports = $(if $(BLACKBOXES_$(1)),build/$(1)/reports/loops.rpt)
 
 empty :=
 space := $(empty) $(empty)
@@ -56,11 +74,12 @@ define write_stamp
 endef
 
 # Targets
-all: $(foreach level,$(LEVEL),build/$(level)/3_place.odb)
+all: place
 synth: $(foreach level,$(LEVEL),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVEL),build/$(level)/1_floorplan.odb)
 pdn: $(foreach level,$(LEVEL),build/$(level)/2_pdn.odb)
-place: $(foreach level,$(LEVEL),build/$(level)/3_place.odb)
+place: $(foreach level,$(LEVEL),build/$(level)/3_place.odb $(call level_views,$(level)) $(call level_reports,$(level)))
+views: $(foreach level,$(LEVEL),$(call level_views,$(level)))
 equiv: $(addprefix equiv-,$(LEVEL))
 
 clean:
@@ -68,6 +87,6 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan pdn place equiv clean FORCE
+.PHONY: all synth floorplan pdn place views equiv clean FORCE
 
 include tools/tools.mk

@@ -191,9 +191,10 @@ sampled at the end of cycle A+5), with the same tag. In every other cycle ``ld_d
 ignored. Channel 0 writes through write port 2 (lane 2's slot) and channel 1 through write
 port 3 (lane 3's slot).
 
-The load-store unit must send a load's destination-only slot, or the slot of the micro-op
-that is the load, on ``disp_uop`` before the load's announcement. The two channels never
-announce the same tag in one cycle.
+A load's destination tag reaches the slice only through a destination-only slot, which the
+dispatcher must send on ``disp_uop`` before the load's announcement. No valid micro-op
+carries a load's destination tag. The two channels never announce the same tag in one
+cycle.
 
 Pipeline and timing at the ports
 --------------------------------
@@ -248,7 +249,7 @@ n-th of them to the n-th eligible lane in ascending lane number, until either ru
 lane is eligible when it is enabled and holds at least one lane credit. A lane's credit
 count starts at 0 after reset, grows as the lane returns credits (initially one for each of
 its queue entries, then one for each granted entry) and falls by one for each micro-op
-steered to it. With all four lanes eligible, the four oldest micro-ops go to lanes 0, 1, 2
+steered to it. Each lane's queue holds 28 entries (``QUEUE_ENTRIES``). With all four lanes eligible, the four oldest micro-ops go to lanes 0, 1, 2
 and 3 in age order.
 
 Issue
@@ -318,7 +319,8 @@ Operand a is source 1. Operand b is source 2, or the immediate when op bit 13 is
    * - 14
      - word
      - operate on the low 32 bits and sign-extend the 32-bit result (shifts: sra takes
-       bit 31 as sign, rotate is 32-bit, shift amount is b[4:0])
+       bit 31 as sign, rotate is 32-bit, shift amount is b[4:0]; compare: the low 32 bits
+       are compared, with bit 31 as sign for the signed conditions)
    * - 13
      - imm
      - b is the immediate, sign-extended from 20 bits
@@ -660,6 +662,9 @@ micro-op. The entry itself rejoins the free list at the end of the following cyc
 its payload row has been read. The RD outputs other than the valid bits are undefined when
 ``rd_valid`` and ``rd_load`` are both 0.
 
+The execution partition drives four equal copies of the write ports, one for each lane, so
+that each copy can leave from the edge that faces its lane.
+
 ``exec_unit``
 ~~~~~~~~~~~~~
 
@@ -713,16 +718,17 @@ its payload row has been read. The RD outputs other than the valid bits are unde
      - the top's ``ld_data`` pins, unregistered
    * - ``wb_valid``
      - out
-     - 4
-     - write port w: R0 slot w holds a result with dest valid 1, or a load
+     - 16
+     - write port w for lane l in bit 4l+w: R0 slot w holds a result with dest valid 1,
+       or a load
    * - ``wb_tag``
      - out
-     - 28
-     - write port w tag
+     - 112
+     - write port w tag for lane l in ``[28l+7w+6:28l+7w]``
    * - ``wb_data``
      - out
-     - 256
-     - write port w data
+     - 1024
+     - write port w data for lane l in ``[256l+64w+63:256l+64w]``
    * - ``res_word``
      - out
      - 328

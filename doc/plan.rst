@@ -26,7 +26,7 @@ Levels
      - content
    * - ``issue_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 24-entry wakeup/select queue with an age matrix in flops, a 32x46 payload SRAM,
+     - 28-entry wakeup/select queue with an age matrix in flops, a 32x46 payload SRAM,
        eight 128x64 register-file copies with a live value table, the lane's two read ports
    * - ``exec_unit``
      - ``u_exec``
@@ -43,9 +43,11 @@ four instances. Each level has its own constraints, layout and sign-off configur
 
 Planned sizes are 18,000 cells for a lane, 24,000 for the execution partition and 10,000
 for the top's own logic, about 106,000 cells and 36 macros in all. ``QUEUE_ENTRIES`` of
-``issue_lane`` (default 24, accepted 16 to 28) moves the lane's size most. It is set once
-from the first synthesis and never overridden at instantiation. The counts of the first
-synthesis and the choice are recorded in ``runs/``.
+``issue_lane`` (planned 24, accepted 16 to 28) moves the lane's size most. It is set once
+from the first synthesis and never overridden at instantiation. The first synthesis gave
+7,970 cells for a lane at 24 entries and 9,165 at 28, both well below the plan, so the
+queue is built with 28 entries, the size nearest the plan. The counts and the choice are
+recorded in ``runs/``.
 
 Lane
 ----
@@ -192,12 +194,21 @@ is at least 15% on every row, so the split also holds at 1.20 ns.
      - shares
    * - wakeup loop: lane flop to ``wake_tag``, top wire, ``wake_in`` to ready flop
      - 50%, 10%, 25%, remainder 15%
-   * - RD: macro clock to ``rd_``, exec ``rd_`` to operand register
+   * - RD data: macro clock to ``rd_``, exec ``rd_`` to operand register
      - 45%, 40%, remainder 15%
-   * - WB1: R0 to ``wb_``, top wire and repeaters, lane input register
-     - 15%, 45%, 15%, remainder 25%
+   * - RD tags and valids: lane RD register to ``rd_``, channel, exec select to operand
+       register
+     - 20%, 5%, 60%, remainder 15%
+   * - WB1: R0 to ``wb_``, channel, lane input register
+     - 25%, 10%, 15%, remainder 50%
    * - ``ld_data``: outside, pin to exec edge, exec edge to R0
      - 55%, 15%, 15%, remainder 15%
+
+The RD tags and valids leave the lane from registers, so they get their own row: the
+bypass compares them in the execution partition long before the register-file data
+arrive. The write ports leave the execution partition once for each lane, from pins that
+face that lane's write-port pins across the channel, so the top's share of WB1 is a
+channel crossing and the first plan's 45% for top wires and repeaters is not needed.
 
 The wakeup loop's remainder must hold 35 ps of uncertainty, a 5% late derate on about
 1,060 ps of path (53 ps), about 20 ps of clock OCV on the branches that are not shared, and
@@ -226,20 +237,28 @@ mean clock arrival at its registers:
      - 40% (25% and the remainder)
    * - lane
      - ``wb_*`` in
-     - 60%
-     - 40% (15% and the remainder)
+     - 35%
+     - 65% (15% and the remainder)
    * - lane
      - ``wake_*``, ``crd_valid``, ``evt_issue`` out
      - 50%
      - 50%
    * - lane
-     - ``rd_*`` out
+     - ``rd_src*_data``, ``rd_payload`` out
      - 55%
      - 45%
+   * - lane
+     - other ``rd_*`` out
+     - 80%
+     - 20%
    * - exec
-     - ``rd_*`` in
+     - ``rd_src*_data``, ``rd_payload`` in
      - 60%
      - 40%
+   * - exec
+     - other ``rd_*`` in
+     - 25%
+     - 75% (60% and the remainder)
    * - exec
      - ``ld_data`` in
      - 70%
@@ -250,8 +269,8 @@ mean clock arrival at its registers:
      - 40%
    * - exec
      - ``wb_*``, ``res_word`` out
-     - 85%
-     - 15%
+     - 75%
+     - 25%
 
 The top's own pins keep the specification's budgets: dispatch in and credits out 45%,
 result bus out 50%, load announcement and return in 55%, AXI4-Lite 40% of ``axi_clk``.

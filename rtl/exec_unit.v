@@ -23,9 +23,9 @@ module exec_unit (
 
     input  wire [141:0] ld_data,
 
-    output wire [3:0]   wb_valid,
-    output wire [27:0]  wb_tag,
-    output wire [255:0] wb_data,
+    output wire [15:0]   wb_valid,
+    output wire [111:0]  wb_tag,
+    output wire [1023:0] wb_data,
     output wire [327:0] res_word
 );
 
@@ -258,11 +258,17 @@ module exec_unit (
         h2_data <= h1_data;
     end
 
-    // Drive the write ports and result words
-    assign wb_valid = r0_wb_valid;
-    assign wb_tag = r0_tag;
-    assign wb_data = r0_data;
+    // Drive one copy of the write ports to each lane
+    // Each lane's copy leaves from pins that face that lane, so the top only crosses a channel.
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_lane_copy
+            assign wb_valid[4*k +: 4] = r0_wb_valid;
+            assign wb_tag[28*k +: 28] = r0_tag;
+            assign wb_data[256*k +: 256] = r0_data;
+        end
+    endgenerate
 
+    // Drive the result words
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_word
             assign res_word[82*k +: 82] = {r0_valid[k], r0_rob[8*k +: 8], r0_dest_valid[k],

@@ -23,8 +23,29 @@ load_ff = 3
 
 # Register read inputs from the lanes
 [[timing.port]]
-name = "rd_*"
+name = "rd_src*_data"
 input_pct = [0, 60]
+
+[[timing.port]]
+name = "rd_payload"
+input_pct = [0, 60]
+
+# Tags and valids come straight from the lanes' RD registers
+[[timing.port]]
+name = "rd_valid"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "rd_load"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "rd_dest_*"
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "rd_src*_tag"
+input_pct = [0, 25]
 
 # Load data, straight from the top's pins
 [[timing.port]]
@@ -38,11 +59,11 @@ input_pct = [0, 60]
 # Writeback to every lane and result words to the top
 [[timing.port]]
 name = "wb_*"
-output_pct = [0, 85]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = "res_word"
-output_pct = [0, 85]
+output_pct = [0, 75]
 
 # Scan chain
 [[timing.port]]

@@ -44,7 +44,7 @@ input_pct = [0, 60]
 
 [[timing.port]]
 name = "wb_*"
-input_pct = [0, 60]
+input_pct = [0, 35]
 
 # Wakeup, credit and event outputs
 [[timing.port]]
@@ -65,8 +65,29 @@ output_pct = [0, 50]
 
 # Register read outputs to the execution partition
 [[timing.port]]
-name = "rd_*"
+name = "rd_src*_data"
 output_pct = [0, 55]
+
+[[timing.port]]
+name = "rd_payload"
+output_pct = [0, 55]
+
+# Tags and valids leave straight from RD registers
+[[timing.port]]
+name = "rd_valid"
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "rd_load"
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "rd_dest_*"
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "rd_src*_tag"
+output_pct = [0, 80]
 
 # Scan chain
 [[timing.port]]

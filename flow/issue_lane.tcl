@@ -1,0 +1,80 @@
+# Lane settings
+
+set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+set partitions {}
+
+# Floorplan
+# The outline stays fixed across netlists, since the top is planned around it.
+# It holds the synthesis with a 28-entry queue, 1450 um2 of cells with scan flops and 2350 um2 of macros, at 56%.
+# The two rows of macros fix the height, so the lane grows in width alone.
+set core_width 95.04
+set core_height 72.36
+set core_margin 1.08
+set target_utilization 0.56
+set utilization_tolerance 0.04
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Register-file macros
+# Rows between facing macros need 14 um after the halos to get taps.
+set regfile_master fakeregfile_128x64
+set pin_edge right
+set payload_master fakeregfile_32x46
+set regfile_channel 16.2
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set pin_keepout 2.16
+set pin_keepout_density 30
+
+# Taps every 20 um keep each cell within the 30 um rule with room for legalizing.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# Pins
+# A group takes a stretch of its edge, given in fractions from the south or west end.
+# The south end faces the exec across the channel at the top, in every orientation there, so the write and read
+# ports take its first 23 um, with the wakeup pins just past the exec's corner and the rest facing the top's logic.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_groups {
+    exec     right full {0.004 0.310} {wb_valid* wb_tag* wb_data* rd_valid rd_load rd_dest_valid rd_dest_tag*
+                                       rd_src1_tag* rd_src2_tag* rd_src1_data* rd_payload* rd_src2_data*}
+    wake     right full {0.320 0.370} {wake_* core_clk}
+    dispatch right full {0.380 0.990} {disp_* crd_valid cfg_policy ld_resv_* evt_issue rst_n scan_*}
+}
+# The exec's pins face these one for one, so the 486 of them spread over M4 and M6 alike.
+set pin_group_order {exec spread}
+
+# Scan
+set scan_chains {
+    lane core_clk scan_in scan_out
+}
+set sync_first_stage {stage1}
+set scan_strip_height 5.4
+
+# Power grid
+# Straps every 10.8 um on M5 and M6 hold rail and strap drop near 2.5 mV of the 6.3 mV share at 2.5 uA/um2.
+# M3 stays free for pin access: the rails reach M5 straps directly at 10.8 um with under 0.5 mV of drop.
+set grid_pin_layer M6
+set grid_straps {
+    M5 {width 0.216 spacing 5.184 pitch 10.8 offset 2.7}
+    M6 {width 0.288 spacing 5.112 pitch 10.8 offset 2.7}
+}
+set grid_connects {
+    {M1 M2} {}
+    {M2 M5} {}
+    {M5 M6} {}
+}
+# Four VDD straps of M5 cross each register file, so its 1.2 mW drops under 1 mV before reaching M6.
+set macro_grid_straps {
+    M5 {width 0.12 spacing 0.96 pitch 2.16 offset 0.54}
+}
+set macro_grid_connects {
+    {M4 M5} {}
+    {M5 M6} {}
+}
+
+# Placement
+set place_density 0.62
+set max_slvt_share 0.35
+set output_buffer BUFx2_ASAP7_75t_R

@@ -1,0 +1,28 @@
+# Partition views
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+set view $::env(PARTITION_VIEW)
+
+# Write the abstract
+if {$view eq "abstract"} {
+    stage_banner "abstract"
+    read_db $build_dir/3_place.odb
+    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+    puts "Abstract of $level written"
+    exit
+}
+
+# Write the timing view of one corner
+# Each corner gets a session of its own, since with several loaded the fast view takes slow delays.
+stage_banner "timing view at $view"
+read_libraries [list $view]
+read_db $build_dir/3_place.odb
+
+# Leave out port drivers, which the model would count into every arc.
+set ::skip_port_drivers 1
+read_sdc $build_dir/synth.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -corner $view -library_name ${level}_$view $build_dir/$level.$view.lib
+puts "Timing view of $level at $view written"
