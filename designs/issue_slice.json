@@ -21,24 +21,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "slice_tb",
-    "files": ["tb/slice_model.sv", "tb/slice_tb.sv"],
+    "files": [
+      "tb/slice_model.sv",
+      "tb/slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/slice_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "issue_lane",
+    "exec_unit"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/issue_slice.tcl", "sdc": ["constraints/issue_slice.func.sdc"]},
-  "goal": {"figure": "bench_uops_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/issue_slice.tcl",
+    "sdc": [
+      "constraints/issue_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uops_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

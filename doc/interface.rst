@@ -137,7 +137,7 @@ Credits
 
 The dispatch buffer holds 16 micro-ops. The dispatcher starts with no credits, sends at
 most as many valid slots as it holds credits, and gains ``disp_credit`` credits in every
-cycle. After reset the slice returns the 16 initial credits, four a cycle, in cycles C4 to
+cycle. Credits seen in cycle c may be spent from cycle c+1. After reset the slice returns the 16 initial credits, four a cycle, in cycles C4 to
 C7 (see Reset). From then on it returns one credit in the cycle after each micro-op leaves
 the buffer for a lane. Destination-only slots need no credit.
 
@@ -394,7 +394,8 @@ Let edge a0 be the first rising edge of ``axi_clk`` at which ``axi_rst_n`` is sa
 An AXI reset alone returns the configuration registers to their reset values, which the
 core domain uses from the next cycle on, so every lane is enabled and the policy is
 oldest-first. It leaves the core domain's micro-ops, loads and counters alone. The AXI port
-asserts no ready and no valid while it is in reset. AWREADY, WREADY and ARREADY may first
+asserts no ready and no valid while it is in reset, from the second ``axi_clk`` edge after
+``axi_rst_n`` is sampled low; a response already valid may stay valid up to that edge. AWREADY, WREADY and ARREADY may first
 be 1 in the cycle that begins at edge a1, so the first handshake can fall at edge a2.
 
 Registers

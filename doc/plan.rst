@@ -278,7 +278,7 @@ result bus out 50%, load announcement and return in 55%, AXI4-Lite 40% of ``axi_
 Floorplan
 ---------
 
-The top is about twice as wide as tall, with a first estimate of 305 x 160 um. Lanes 0
+The top is about twice as wide as tall. Lanes 0
 and 1 stand on the west and lanes 2 and 3 on the east, each pair stacked, and every lane's
 pin edge faces the centre column (lane 0 R0, lane 1 MX, lane 2 MY, lane 3 R180). The centre
 column holds the execution partition in its middle, the top's dispatch buffer, steering,
@@ -290,10 +290,24 @@ The regions north and south of the execution partition are the top's own logic r
 not channels (DR-9). M7 is the top's only signal layer over the partitions, so it crosses
 them north to south alone.
 
-The width follows from two lanes of about 114 um, two channels of at most 10 um and the
-execution partition of about 55 um (303 um). The height follows from two lanes of about
-76 um and the channel between them (160 um). The outlines are fixed from the first
-synthesis's areas at 56% utilization for the lane and 54% for the execution partition.
+The outlines are fixed from the first synthesis's areas at 56% utilization for the lane
+and 54% for the execution partition. The lane's height is set by its two rows of 33.6 um
+macros, so a lane is 97.20 x 74.52 um and the height of the top follows from two lanes and
+the 7.56 um channel between them. The execution partition is made wide and short (83.16 x
+56.43 um) so that the top reaches 299.16 x 159.84 um, an aspect ratio of 1.87. A taller
+execution partition of the same area (46 x 98 um) gave 252 x 161 um (1.56) and left each
+lane facing it over only part of its edge. Rotated lane macros would give lanes of about
+140 x 52 um and a top of 3.3:1, and would lengthen the read-data wires. The regions north
+and south of the execution partition are 102.6 x 50.5 um each. The lane-to-exec channels
+are 9.72 um.
+
+Every execution-partition pin that connects to a lane is placed across the channel from
+that lane's pin of the same signal, found from the lane's abstract and the lane's place and
+orientation in the top. This is why the execution partition drives one copy of the write
+ports to each lane. The lane's write-port and read-port pins lie in the first 23 um of its
+pin edge from the centre line of the top, which faces the execution partition. Its
+``wake_`` pins sit just past the execution partition's corner, and its dispatch and control
+pins face the top's north or south region.
 
 Inside a lane the eight register-file macros (8.36 x 33.6 um) stand in two rows along the
 outer edge. The four copies of each read port face one shared channel, two macros on each
