@@ -42,7 +42,18 @@
     "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=chains +seed=1",
+      "+test=loads +seed=1",
+      "+test=queue +seed=1",
+      "+test=lanes +seed=1",
+      "+test=axi +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=axi_reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ],
     "instance": "dut.u_lane0"
   },

@@ -1,0 +1,2834 @@
+// Issue slice testbench
+`timescale 1ns/1ps
+
+module slice_tb;
+
+  // Clocks and resets
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+
+  // Dispatch, results and loads
+  logic [287:0] disp_uop;
+  wire  [2:0]   disp_credit;
+  wire  [327:0] res_bus;
+  logic [15:0]  ld_wake;
+  logic [141:0] ld_data;
+
+  // AXI4-Lite
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  wire  [1:0]   s_axi_bresp;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+
+  // Scan
+  logic         scan_en;
+  logic [6:0]   scan_in;
+  wire  [6:0]   scan_out;
+
+  issue_slice dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .disp_uop      (disp_uop),
+    .disp_credit   (disp_credit),
+    .res_bus       (res_bus),
+    .ld_wake       (ld_wake),
+    .ld_data       (ld_data),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Register addresses
+  localparam bit [11:0] ADDR_LANE_DISABLE = 12'h000;
+  localparam bit [11:0] ADDR_SELECT_POLICY = 12'h004;
+  localparam bit [11:0] ADDR_ISSUE_COUNT = 12'h010;
+  localparam bit [11:0] ADDR_STALL_COUNT = 12'h020;
+  localparam bit [11:0] ADDR_LOAD_COUNT = 12'h024;
+  localparam bit [11:0] ADDR_CYCLE_COUNT = 12'h02C;
+
+  // Tag states
+  localparam int TAG_FREE = 0;
+  localparam int TAG_PRODUCING = 1;
+  localparam int TAG_LOAD_RENAMED = 2;
+  localparam int TAG_LOAD_ANNOUNCED = 3;
+
+  // Run settings
+  real   period_ns;
+  int    seed;
+  string test_name;
+  int    cycle;
+  int    watchdog_cycles;
+  slice_model model;
+
+  // Pin values chosen by the tests
+  bit    core_reset_drive;
+  bit    axi_reset_drive;
+
+  // Failure report
+  function automatic void fail(string reason);
+    $display("BENCH FAIL: %s (test %s, cycle %0d)", reason, test_name, cycle);
+    $fatal(1, "%s", reason);
+  endfunction
+
+  function automatic string word_text(bit [81:0] word);
+    return $sformatf("valid %0d rob %0d dest_valid %0d dest %0d data %h taken %0d",
+                     word[81], word[80:73], word[72], word[71:65], word[64:1], word[0]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Micro-op and tag bookkeeping
+
+  bit        rob_busy[256];
+  bit        rob_sent[256];
+  bit        rob_done[256];
+  bit        rob_reads1[256];
+  bit        rob_reads2[256];
+  bit [6:0]  rob_src1[256];
+  bit [6:0]  rob_src2[256];
+  bit        rob_dest_valid[256];
+  bit [6:0]  rob_dest[256];
+  int        rob_sent_cycle[256];
+  int        rob_done_cycle[256];
+  int        rob_lane[256];
+  bit [63:0] rob_data[256];
+  bit        rob_taken[256];
+  bit        rob_word_dest_valid[256];
+  bit [6:0]  rob_word_dest[256];
+  int        rob_next;
+  int        outstanding;
+  int        completed_total;
+
+  int        tag_state[128];
+  bit        tag_defined[128];
+  int        tag_readers[128];
+  bit        tag_private[128];
+  bit        tag_listed[128];
+  int        tag_free_queue[$];
+  int        tag_announce_after[128];
+  int        tag_announce_cycle[128];
+  int        load_pending_tags[$];
+  int        recent_dests[$];
+
+  // Count tag takes; the second statement in each taking branch keeps the simulator
+  // from folding the branch into a select that calls take_free_tag on both paths.
+  int        tags_taken;
+
+  function automatic void clear_bookkeeping();
+    for (int r = 0; r < 256; r++) begin
+      rob_busy[r] = 0;
+      rob_sent[r] = 0;
+      rob_done[r] = 0;
+      rob_done_cycle[r] = -1;
+      rob_sent_cycle[r] = -1;
+    end
+    tag_free_queue.delete();
+    for (int t = 0; t < 128; t++) begin
+      tag_state[t] = TAG_FREE;
+      tag_defined[t] = 0;
+      tag_readers[t] = 0;
+      tag_listed[t] = 0;
+      tag_announce_cycle[t] = -1;
+      if (!tag_private[t]) begin
+        tag_free_queue.push_back(t);
+        tag_listed[t] = 1;
+      end
+    end
+    load_pending_tags.delete();
+    recent_dests.delete();
+    outstanding = 0;
+  endfunction
+
+  function automatic bit tag_renamable(int t);
+    return tag_state[t] == TAG_FREE && tag_readers[t] == 0;
+  endfunction
+
+  function automatic void tag_maybe_free(int t);
+    if (tag_renamable(t) && !tag_listed[t] && !tag_private[t]) begin
+      tag_free_queue.push_back(t);
+      tag_listed[t] = 1;
+    end
+  endfunction
+
+  // Take the tag that has been free longest
+  function automatic int take_free_tag(bit [127:0] exclude = 0);
+    int skipped[$];
+    int found;
+    found = -1;
+    while (tag_free_queue.size() > 0) begin
+      int t;
+      t = tag_free_queue.pop_front();
+      if (exclude[t]) begin
+        skipped.push_back(t);
+        continue;
+      end
+      tag_listed[t] = 0;
+      if (tag_renamable(t) && !tag_private[t]) begin
+        found = t;
+        break;
+      end
+    end
+    while (skipped.size() > 0)
+      tag_free_queue.push_front(skipped.pop_back());
+    return found;
+  endfunction
+
+  function automatic int new_rob();
+    for (int i = 0; i < 256; i++) begin
+      int r;
+      r = (rob_next + i) % 256;
+      if (!rob_busy[r]) begin
+        rob_busy[r] = 1;
+        rob_sent[r] = 0;
+        rob_done[r] = 0;
+        rob_done_cycle[r] = -1;
+        rob_next = (r + 1) % 256;
+        return r;
+      end
+    end
+    fail("no free reorder-buffer index");
+    return 0;
+  endfunction
+
+  // Record a bundle as it leaves the dispatcher
+  function automatic void record_bundle(bit [287:0] bundle, bit strict);
+    for (int s = 0; s < 4; s++) begin
+      bit [71:0] slot;
+      slot = bundle[72*s +: 72];
+      if (slot[71]) begin
+        int r;
+        bit [17:0] op;
+        r = slot[7:0];
+        op = slot[45:28];
+        if (!rob_busy[r] || rob_sent[r])
+          fail($sformatf("bench sent reorder-buffer index %0d twice", r));
+        rob_sent[r] = 1;
+        rob_sent_cycle[r] = cycle;
+        rob_reads1[r] = slice_model::reads_src1(op);
+        rob_reads2[r] = slice_model::reads_src2(op);
+        rob_src1[r] = slot[60:54];
+        rob_src2[r] = slot[52:46];
+        rob_dest_valid[r] = slot[69];
+        rob_dest[r] = slot[68:62];
+        if (rob_reads1[r]) begin
+          if (strict && tag_state[rob_src1[r]] == TAG_FREE && !tag_defined[rob_src1[r]])
+            fail($sformatf("bench reads tag %0d that was never written", rob_src1[r]));
+          if (slot[61] && tag_state[rob_src1[r]] != TAG_FREE)
+            fail($sformatf("bench marks tag %0d ready while its producer is in flight", rob_src1[r]));
+          tag_readers[rob_src1[r]]++;
+        end
+        if (rob_reads2[r]) begin
+          if (strict && tag_state[rob_src2[r]] == TAG_FREE && !tag_defined[rob_src2[r]])
+            fail($sformatf("bench reads tag %0d that was never written", rob_src2[r]));
+          if (slot[53] && tag_state[rob_src2[r]] != TAG_FREE)
+            fail($sformatf("bench marks tag %0d ready while its producer is in flight", rob_src2[r]));
+          tag_readers[rob_src2[r]]++;
+        end
+        outstanding++;
+      end
+      if (slot[69]) begin
+        int t;
+        t = slot[68:62];
+        if (strict && !tag_renamable(t))
+          fail($sformatf("bench renames tag %0d while it is in use", t));
+        tag_state[t] = slot[71] ? TAG_PRODUCING : TAG_LOAD_RENAMED;
+        if (!slot[71])
+          load_pending_tags.push_back(t);
+        recent_dests.push_back(t);
+        if (recent_dests.size() > 12)
+          void'(recent_dests.pop_front());
+      end
+    end
+  endfunction
+
+  // Retire the micro-ops seen on the result bus
+  function automatic void collect_results();
+    if (!core_reset_drive || model.core_check != CHECK_EXACT)
+      return;
+    for (int k = 0; k < 4; k++) begin
+      bit [81:0] word;
+      int r;
+      word = res_bus[82*k +: 82];
+      if (!word[81])
+        continue;
+      r = word[80:73];
+      if (!rob_busy[r] || !rob_sent[r] || rob_done[r])
+        fail($sformatf("result for reorder-buffer index %0d that is not in flight", r));
+      rob_done[r] = 1;
+      rob_done_cycle[r] = cycle;
+      rob_data[r] = word[64:1];
+      rob_taken[r] = word[0];
+      rob_word_dest_valid[r] = word[72];
+      rob_word_dest[r] = word[71:65];
+      rob_lane[r] = k;
+      rob_busy[r] = 0;
+      outstanding--;
+      completed_total++;
+      if (rob_reads1[r]) begin
+        tag_readers[rob_src1[r]]--;
+        tag_maybe_free(rob_src1[r]);
+      end
+      if (rob_reads2[r]) begin
+        tag_readers[rob_src2[r]]--;
+        tag_maybe_free(rob_src2[r]);
+      end
+      if (rob_dest_valid[r]) begin
+        tag_state[rob_dest[r]] = TAG_FREE;
+        tag_defined[rob_dest[r]] = 1;
+        tag_maybe_free(rob_dest[r]);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Dispatcher
+
+  typedef struct {
+    bit [287:0] bundle;
+    int         earliest;
+    bit         forced;
+    bit         ignored;
+    bit         relaxed;
+  } plan_entry;
+
+  plan_entry plan[$];
+  int        credits;
+  int        dispatcher_start;
+  bit        dispatcher_held;
+  bit        generator_on;
+  int        sent_valid_total;
+  int        last_send_cycle;
+
+  // Generator settings
+  int generator_slots;
+  int generator_percent_send;
+  int generator_percent_gap;
+  int generator_percent_load;
+  int generator_percent_dependent;
+  int generator_percent_dest_invalid;
+  int generator_percent_prio;
+  int generator_percent_ready_bit;
+  int generator_load_delay;
+  bit generator_same_bundle;
+  bit generator_workload;
+  int generator_constant_first;
+  int generator_constant_count;
+
+  function automatic int count_valid(bit [287:0] bundle);
+    int n;
+    n = 0;
+    for (int s = 0; s < 4; s++)
+      n += bundle[72*s + 71];
+    return n;
+  endfunction
+
+  function automatic bit dispatcher_counting();
+    if (!core_reset_drive)
+      return 0;
+    if (model.core_low || model.core_release_edge < 0)
+      return 0;
+    return cycle >= dispatcher_start;
+  endfunction
+
+  function automatic bit dispatcher_active();
+    return dispatcher_counting() && !dispatcher_held;
+  endfunction
+
+  // Random operation, all fields used
+  function automatic bit [17:0] random_op();
+    bit [17:0] op;
+    int unit;
+    op = $urandom;
+    unit = $urandom % 4;
+    op[17:16] = unit;
+    op[13] = ($urandom % 100) < 45;
+    op[12] = op[13] && ($urandom % 100) < 15;
+    op[11] = ($urandom % 100) < 8;
+    op[14] = ($urandom % 100) < 30;
+    if (($urandom % 100) < 70)
+      op[1:0] = 0;
+    if (unit == 3 && ($urandom % 100) < 50)
+      op[2] = 1;
+    return op;
+  endfunction
+
+  // Pick a source tag and its ready bit
+  function automatic void pick_source(ref bit [6:0] tag, ref bit ready, input bit [127:0] bundle_dests,
+                                      input bit [127:0] bundle_load_dests, input int bundle_tags[$]);
+    int t;
+    if (generator_workload) begin
+      if (recent_dests.size() > 0 && ($urandom % 100) < generator_percent_dependent) begin
+        for (int tries = 0; tries < 8; tries++) begin
+          int span;
+          span = (recent_dests.size() < 4) ? recent_dests.size() : 4;
+          t = recent_dests[recent_dests.size() - 1 - ($urandom % span)];
+          if (tag_state[t] == TAG_PRODUCING && !bundle_dests[t]) begin
+            tag = t;
+            ready = 0;
+            return;
+          end
+        end
+      end
+      tag = generator_constant_first + ($urandom % generator_constant_count);
+      ready = (tag_state[tag] == TAG_FREE) ? $urandom % 2 : 0;
+      return;
+    end
+
+    // Older slots of the same bundle
+    if (generator_same_bundle && bundle_tags.size() > 0 && ($urandom % 100) < generator_percent_dependent / 2) begin
+      tag = bundle_tags[$urandom % bundle_tags.size()];
+      ready = 0;
+      return;
+    end
+
+    // Recent producers, possibly still in flight
+    if (recent_dests.size() > 0 && ($urandom % 100) < generator_percent_dependent) begin
+      for (int tries = 0; tries < 6; tries++) begin
+        t = recent_dests[$urandom % recent_dests.size()];
+        if (tag_private[t] || bundle_dests[t] || bundle_load_dests[t])
+          continue;
+        if (tag_state[t] == TAG_FREE && !tag_defined[t])
+          continue;
+        tag = t;
+        ready = (tag_state[t] == TAG_FREE) ? (($urandom % 100) < generator_percent_ready_bit) : 0;
+        return;
+      end
+    end
+
+    // Any written tag
+    for (int tries = 0; tries < 40; tries++) begin
+      t = $urandom % 128;
+      if (tag_private[t] || bundle_dests[t] || bundle_load_dests[t])
+        continue;
+      if (tag_state[t] == TAG_FREE && tag_defined[t]) begin
+        tag = t;
+        ready = ($urandom % 100) < generator_percent_ready_bit;
+        return;
+      end
+    end
+    tag = generator_constant_first + ($urandom % generator_constant_count);
+    ready = (tag_state[tag] == TAG_FREE);
+  endfunction
+
+  // Build one random bundle within the credit budget
+  function automatic bit [287:0] random_bundle(int budget);
+    bit [287:0] bundle;
+    bit [127:0] bundle_dests;
+    bit [127:0] bundle_load_dests;
+    bit [127:0] bundle_reads;
+    int bundle_tags[$];
+    int used;
+    int limit;
+    bundle = 0;
+    bundle_dests = 0;
+    bundle_load_dests = 0;
+    bundle_reads = 0;
+    used = 0;
+    limit = (budget < generator_slots) ? budget : generator_slots;
+    if (($urandom % 100) >= generator_percent_send)
+      return 0;
+    for (int s = 0; s < 4; s++) begin
+      bit [71:0] slot;
+      slot = 0;
+      if (($urandom % 100) < generator_percent_load) begin
+        int t;
+        t = take_free_tag(bundle_reads);
+        if (t >= 0) begin
+          slot[69] = 1;
+          slot[68:62] = t;
+          slot[61:0] = {$urandom, $urandom};
+          bundle_load_dests[t] = 1;
+          bundle_tags.push_back(t);
+          tag_announce_after[t] = cycle + 1 + ($urandom % generator_load_delay);
+        end
+      end else if (used < limit && ($urandom % 100) >= generator_percent_gap) begin
+        bit [17:0] op;
+        bit [6:0] tag;
+        bit ready;
+        int dest;
+        op = random_op();
+        slot[71] = 1;
+        slot[70] = ($urandom % 100) < generator_percent_prio;
+        slot[45:28] = op;
+        slot[27:8] = $urandom;
+        if (slice_model::reads_src1(op)) begin
+          pick_source(tag, ready, bundle_dests, bundle_load_dests, bundle_tags);
+          slot[60:54] = tag;
+          slot[61] = ready;
+          bundle_reads[tag] = 1;
+        end else begin
+          slot[60:54] = $urandom;
+          slot[61] = 1;
+        end
+        if (slice_model::reads_src2(op)) begin
+          pick_source(tag, ready, bundle_dests, bundle_load_dests, bundle_tags);
+          slot[52:46] = tag;
+          slot[53] = ready;
+          bundle_reads[tag] = 1;
+        end else begin
+          slot[52:46] = $urandom;
+          slot[53] = 1;
+        end
+        dest = -1;
+        if (($urandom % 100) >= generator_percent_dest_invalid) begin
+          dest = take_free_tag(bundle_reads);
+          tags_taken++;
+        end
+        if (dest < 0) begin
+          slot[69] = 0;
+          slot[68:62] = $urandom;
+        end else begin
+          slot[69] = 1;
+          slot[68:62] = dest;
+          bundle_dests[dest] = 1;
+          bundle_tags.push_back(dest);
+        end
+        slot[7:0] = new_rob();
+        used++;
+      end else if (($urandom % 100) < 20) begin
+        slot[68:0] = {$urandom, $urandom, $urandom};
+        slot[69] = 0;
+      end
+      bundle[72*s +: 72] = slot;
+    end
+    return bundle;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Load-store unit
+
+  typedef struct {
+    int        at_cycle;
+    int        channel;
+    bit [6:0]  tag;
+    bit [63:0] data;
+    bit        ignored;
+    bit        relaxed;
+  } announce_entry;
+
+  announce_entry announce_plan[$];
+  bit        return_due[2][16];
+  bit [6:0]  return_tag[2][16];
+  bit [63:0] return_data[2][16];
+  bit        lsu_random;
+  int        lsu_percent;
+  int        loads_announced;
+
+  function automatic void clear_lsu();
+    announce_plan.delete();
+    for (int c = 0; c < 2; c++)
+      for (int i = 0; i < 16; i++)
+        return_due[c][i] = 0;
+  endfunction
+
+  // Announce a load now or at a later cycle
+  function automatic void announce(int channel, bit [6:0] tag, bit [63:0] data, int at_cycle = -1,
+                                   bit ignored = 0, bit relaxed = 0);
+    announce_entry e;
+    e.at_cycle = (at_cycle < 0) ? cycle : at_cycle;
+    e.channel = channel;
+    e.tag = tag;
+    e.data = data;
+    e.ignored = ignored;
+    e.relaxed = relaxed;
+    announce_plan.push_back(e);
+  endfunction
+
+  function automatic void drive_loads();
+    bit [15:0]  wake;
+    bit [141:0] data;
+    bit         channel_used[2];
+    wake = 0;
+    channel_used[0] = 0;
+    channel_used[1] = 0;
+    for (int i = 0; i < announce_plan.size(); i++) begin
+      announce_entry e;
+      e = announce_plan[i];
+      if (e.at_cycle > cycle || channel_used[e.channel])
+        continue;
+      if (e.at_cycle < cycle && e.ignored)
+        fail("bench missed a forced announcement");
+      if (!e.ignored && !e.relaxed && tag_state[e.tag] != TAG_LOAD_RENAMED)
+        fail($sformatf("bench announces tag %0d without its destination-only slot", e.tag));
+      wake[8*e.channel +: 8] = {1'b1, e.tag};
+      channel_used[e.channel] = 1;
+      if (!e.ignored) begin
+        return_due[e.channel][(cycle + 5) % 16] = 1;
+        return_tag[e.channel][(cycle + 5) % 16] = e.tag;
+        return_data[e.channel][(cycle + 5) % 16] = e.data;
+        tag_state[e.tag] = TAG_LOAD_ANNOUNCED;
+        tag_announce_cycle[e.tag] = cycle;
+        foreach (load_pending_tags[j])
+          if (load_pending_tags[j] == e.tag) begin
+            load_pending_tags.delete(j);
+            break;
+          end
+        loads_announced++;
+      end
+      announce_plan.delete(i);
+      i--;
+    end
+
+    // Random announcements of renamed loads
+    if (lsu_random && dispatcher_counting()) begin
+      for (int c = 0; c < 2; c++) begin
+        if (channel_used[c] || ($urandom % 100) >= lsu_percent)
+          continue;
+        foreach (load_pending_tags[j]) begin
+          int t;
+          t = load_pending_tags[j];
+          if (tag_state[t] != TAG_LOAD_RENAMED || tag_announce_after[t] > cycle)
+            continue;
+          if (c == 1 && wake[7] && wake[6:0] == t)
+            continue;
+          wake[8*c +: 8] = {1'b1, t[6:0]};
+          channel_used[c] = 1;
+          return_due[c][(cycle + 5) % 16] = 1;
+          return_tag[c][(cycle + 5) % 16] = t;
+          return_data[c][(cycle + 5) % 16] = {$urandom, $urandom};
+          tag_state[t] = TAG_LOAD_ANNOUNCED;
+          tag_announce_cycle[t] = cycle;
+          load_pending_tags.delete(j);
+          loads_announced++;
+          break;
+        end
+      end
+    end
+
+    // Returns five cycles after their announcement, noise otherwise
+    for (int c = 0; c < 2; c++) begin
+      int slot;
+      slot = cycle % 16;
+      if (return_due[c][slot]) begin
+        data[71*c +: 71] = {return_tag[c][slot], return_data[c][slot]};
+        return_due[c][slot] = 0;
+      end else begin
+        data[71*c +: 71] = {$urandom, $urandom, $urandom};
+      end
+    end
+
+    // Loads written at the end of A+7 become ordinary values
+    for (int t = 0; t < 128; t++) begin
+      if (tag_state[t] == TAG_LOAD_ANNOUNCED && cycle >= tag_announce_cycle[t] + 8) begin
+        tag_state[t] = TAG_FREE;
+        tag_defined[t] = 1;
+        tag_maybe_free(t);
+      end
+    end
+    ld_wake = wake;
+    ld_data = data;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master
+
+  class axi_transfer;
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strobe;
+    int        addr_delay;
+    int        data_delay;
+    int        response_delay;
+    bit        addr_done;
+    bit        data_done;
+    bit        done;
+    bit [1:0]  resp;
+    bit [31:0] read_data;
+    int        age;
+    int        response_wait;
+    int        addr_edge;
+    int        done_edge;
+    int        not_before;
+  endclass
+
+  axi_transfer write_queue[$];
+  axi_transfer read_queue[$];
+  axi_transfer write_now;
+  axi_transfer read_now;
+  bit          driven_awvalid;
+  bit          driven_wvalid;
+  bit          driven_bready;
+  bit          driven_arvalid;
+  bit          driven_rready;
+  bit          seen_awready;
+  bit          seen_wready;
+  bit          seen_bvalid;
+  bit [1:0]    seen_bresp;
+  bit          seen_arready;
+  bit          seen_rvalid;
+  bit [31:0]   seen_rdata;
+  bit [1:0]    seen_rresp;
+  int          axi_transfers_done;
+
+  function automatic axi_transfer axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe = 4'hF,
+                                            int addr_delay = 0, int data_delay = 0,
+                                            int response_delay = 0);
+    axi_transfer x = new;
+    x.write = 1;
+    x.addr = addr;
+    x.data = data;
+    x.strobe = strobe;
+    x.addr_delay = addr_delay;
+    x.data_delay = data_delay;
+    x.response_delay = response_delay;
+    write_queue.push_back(x);
+    return x;
+  endfunction
+
+  function automatic axi_transfer axi_read(bit [11:0] addr, int addr_delay = 0, int response_delay = 0);
+    axi_transfer x = new;
+    x.write = 0;
+    x.addr = addr;
+    x.addr_delay = addr_delay;
+    x.response_delay = response_delay;
+    read_queue.push_back(x);
+    return x;
+  endfunction
+
+  function automatic bit axi_idle();
+    if (write_now != null || read_now != null)
+      return 0;
+    return write_queue.size() == 0 && read_queue.size() == 0;
+  endfunction
+
+  function automatic void axi_clear();
+    write_queue.delete();
+    read_queue.delete();
+    write_now = null;
+    read_now = null;
+    driven_awvalid = 0;
+    driven_wvalid = 0;
+    driven_bready = 0;
+    driven_arvalid = 0;
+    driven_rready = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+  endfunction
+
+  // One AXI cycle of the master, in the first core cycle after the edge
+  function automatic void drive_axi();
+    bit awvalid;
+    bit wvalid;
+    bit bready;
+    bit arvalid;
+    bit rready;
+
+    // Handshakes at the edge that began this cycle
+    if (write_now != null) begin
+      if (driven_awvalid && seen_awready) begin
+        write_now.addr_done = 1;
+        write_now.addr_edge = cycle;
+      end
+      if (driven_wvalid && seen_wready)
+        write_now.data_done = 1;
+      if (driven_bready && seen_bvalid) begin
+        write_now.done = 1;
+        write_now.resp = seen_bresp;
+        write_now.done_edge = cycle;
+        write_now = null;
+        axi_transfers_done++;
+      end
+    end
+    if (read_now != null) begin
+      if (driven_arvalid && seen_arready) begin
+        read_now.addr_done = 1;
+        read_now.addr_edge = cycle;
+      end
+      if (driven_rready && seen_rvalid) begin
+        read_now.done = 1;
+        read_now.resp = seen_rresp;
+        read_now.read_data = seen_rdata;
+        read_now.done_edge = cycle;
+        read_now = null;
+        axi_transfers_done++;
+      end
+    end
+    if (!axi_reset_drive)
+      axi_clear();
+
+    // Start the next transfers; the handle is tested in its own if because the simulator
+    // dropped the null test from a combined condition.
+    if (axi_reset_drive && write_queue.size() > 0) begin
+      if (write_now == null)
+        write_now = write_queue.pop_front();
+    end
+    if (axi_reset_drive && read_queue.size() > 0) begin
+      if (read_now == null)
+        read_now = read_queue.pop_front();
+    end
+
+    // Valid and ready for this AXI cycle
+    awvalid = 0;
+    wvalid = 0;
+    bready = 0;
+    arvalid = 0;
+    rready = 0;
+    if (write_now != null) begin
+      awvalid = !write_now.addr_done && write_now.age >= write_now.addr_delay && cycle >= write_now.not_before;
+      wvalid = !write_now.data_done && write_now.age >= write_now.data_delay && cycle >= write_now.not_before;
+      if (write_now.addr_done && write_now.data_done) begin
+        if (s_axi_bvalid) begin
+          bready = write_now.response_wait >= write_now.response_delay;
+          write_now.response_wait++;
+        end else begin
+          bready = write_now.response_delay == 0;
+        end
+      end
+      write_now.age++;
+    end
+    if (read_now != null) begin
+      arvalid = !read_now.addr_done && read_now.age >= read_now.addr_delay && cycle >= read_now.not_before;
+      if (read_now.addr_done) begin
+        if (s_axi_rvalid) begin
+          rready = read_now.response_wait >= read_now.response_delay;
+          read_now.response_wait++;
+        end else begin
+          rready = read_now.response_delay == 0;
+        end
+      end
+      read_now.age++;
+    end
+    s_axi_awvalid = awvalid;
+    s_axi_wvalid = wvalid;
+    s_axi_bready = bready;
+    s_axi_arvalid = arvalid;
+    s_axi_rready = rready;
+    s_axi_awaddr = (write_now != null) ? write_now.addr : $urandom;
+    s_axi_wdata = (write_now != null) ? write_now.data : $urandom;
+    s_axi_wstrb = (write_now != null) ? write_now.strobe : $urandom;
+    s_axi_araddr = (read_now != null) ? read_now.addr : $urandom;
+    driven_awvalid = awvalid;
+    driven_wvalid = wvalid;
+    driven_bready = bready;
+    driven_arvalid = arvalid;
+    driven_rready = rready;
+    seen_awready = s_axi_awready;
+    seen_wready = s_axi_wready;
+    seen_bvalid = s_axi_bvalid;
+    seen_bresp = s_axi_bresp;
+    seen_arready = s_axi_arready;
+    seen_rvalid = s_axi_rvalid;
+    seen_rdata = s_axi_rdata;
+    seen_rresp = s_axi_rresp;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Output checks
+
+  int words_seen;
+  int free_reads_error;
+  int window_words;
+  bit window_open;
+
+  function automatic void check_outputs();
+    bit [327:0] expected;
+    expected = model.expected_res_bus;
+    if (model.core_check == CHECK_EXACT) begin
+      if (res_bus !== expected || disp_credit !== model.expected_credit) begin
+        for (int k = 0; k < 4; k++)
+          if (res_bus[82*k +: 82] !== expected[82*k +: 82]) begin
+            $display("  word %0d expected %s", k, word_text(expected[82*k +: 82]));
+            $display("  word %0d got      %s", k, word_text(res_bus[82*k +: 82]));
+          end
+        if (res_bus !== expected)
+          fail("res_bus differs from the model");
+        fail($sformatf("disp_credit is %0d, the model expects %0d", disp_credit, model.expected_credit));
+      end
+    end else if (model.core_check == CHECK_ZERO_OR_MODEL) begin
+      for (int k = 0; k < 4; k++)
+        if (res_bus[82*k +: 82] !== 82'd0 && res_bus[82*k +: 82] !== expected[82*k +: 82])
+          fail($sformatf("res_bus word %0d during reset entry is neither zero nor the model's word", k));
+      if (disp_credit !== 3'd0 && disp_credit !== model.expected_credit)
+        fail("disp_credit during reset entry is neither zero nor the model's value");
+    end
+
+    // AXI outputs hold for the whole AXI cycle
+    if (model.axi_check) begin
+      if (!model.axi_ready_unsure) begin
+        if (s_axi_awready !== model.expected_awready)
+          fail($sformatf("s_axi_awready is %0d, the model expects %0d", s_axi_awready, model.expected_awready));
+        if (s_axi_wready !== model.expected_wready)
+          fail($sformatf("s_axi_wready is %0d, the model expects %0d", s_axi_wready, model.expected_wready));
+        if (s_axi_arready !== model.expected_arready)
+          fail($sformatf("s_axi_arready is %0d, the model expects %0d", s_axi_arready, model.expected_arready));
+      end
+      if (s_axi_bvalid !== model.expected_bvalid)
+        fail($sformatf("s_axi_bvalid is %0d, the model expects %0d", s_axi_bvalid, model.expected_bvalid));
+      if (s_axi_rvalid !== model.expected_rvalid)
+        fail($sformatf("s_axi_rvalid is %0d, the model expects %0d", s_axi_rvalid, model.expected_rvalid));
+      if (model.expected_bvalid && s_axi_bresp !== model.expected_bresp)
+        fail($sformatf("s_axi_bresp is %0d, the model expects %0d", s_axi_bresp, model.expected_bresp));
+
+      // A counter read between edges 4 and 8 may take either outcome
+      if (model.expected_rfree && s_axi_rresp === 2'd2 && s_axi_rdata === 32'd0) begin
+        free_reads_error++;
+      end else begin
+        if (s_axi_rdata !== model.expected_rdata)
+          fail($sformatf("s_axi_rdata is %h, the model expects %h", s_axi_rdata, model.expected_rdata));
+        if (model.expected_rvalid && s_axi_rresp !== model.expected_rresp)
+          fail($sformatf("s_axi_rresp is %0d, the model expects %0d", s_axi_rresp, model.expected_rresp));
+      end
+    end
+
+    // Count result words
+    for (int k = 0; k < 4; k++)
+      if (res_bus[82*k + 81] === 1'b1) begin
+        words_seen++;
+        if (window_open)
+          window_words++;
+      end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // One core cycle
+
+  function automatic void drive_dispatch();
+    bit [287:0] bundle;
+    bundle = 0;
+    if (plan.size() > 0 && plan[0].forced && plan[0].earliest <= cycle) begin
+      plan_entry e;
+      e = plan.pop_front();
+      if (e.earliest < cycle)
+        fail("bench missed a forced bundle");
+      bundle = e.bundle;
+      if (!e.ignored)
+        record_bundle(bundle, !e.relaxed);
+    end else if (dispatcher_active()) begin
+      if (plan.size() > 0) begin
+        if (!plan[0].forced && plan[0].earliest <= cycle && count_valid(plan[0].bundle) <= credits) begin
+          plan_entry e;
+          e = plan.pop_front();
+          bundle = e.bundle;
+          record_bundle(bundle, !e.relaxed);
+        end
+      end else if (generator_on) begin
+        bundle = random_bundle(credits);
+        record_bundle(bundle, 1);
+      end
+      credits -= count_valid(bundle);
+      if (credits < 0)
+        fail("bench dispatcher overdrew its credits");
+      sent_valid_total += count_valid(bundle);
+      if (count_valid(bundle) > 0)
+        last_send_cycle = cycle;
+    end
+    disp_uop = bundle;
+
+    // Credits seen now are used from the next cycle
+    if (dispatcher_counting())
+      credits += disp_credit;
+  endfunction
+
+  // Compare, drive and step the model at every falling edge
+  event cycle_done;
+  bit   bench_running;
+
+  always @(negedge core_clk) begin
+    if (bench_running) begin
+      check_outputs();
+      collect_results();
+      core_rst_n = core_reset_drive;
+      axi_rst_n = axi_reset_drive;
+      drive_dispatch();
+      drive_loads();
+      if (cycle % 2 == 0)
+        drive_axi();
+      model.step(core_rst_n, disp_uop, ld_wake, ld_data, axi_rst_n, s_axi_awvalid, s_axi_awaddr,
+                 s_axi_wvalid, s_axi_wdata, s_axi_wstrb, s_axi_bready, s_axi_arvalid, s_axi_araddr,
+                 s_axi_rready);
+      if (model.bench_error != "")
+        fail({"bench discipline: ", model.bench_error});
+      cycle++;
+      -> cycle_done;
+    end
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count)
+      tick();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scenario helpers
+
+  function automatic bit [17:0] op_add_imm(bit zero_a = 0);
+    bit [17:0] op;
+    op = 0;
+    op[13] = 1;
+    op[11] = zero_a;
+    return op;
+  endfunction
+
+  function automatic bit [17:0] op_plain(int unit, int function_bits = 0);
+    bit [17:0] op;
+    op = function_bits;
+    op[17:16] = unit;
+    return op;
+  endfunction
+
+  function automatic bit [71:0] uop(bit [17:0] op, bit dest_valid, bit [6:0] dest, bit [6:0] src1, bit src1_ready,
+                                    bit [6:0] src2, bit src2_ready, bit [19:0] imm, int rob, bit prio = 0);
+    return {1'b1, prio, dest_valid, dest, src1_ready, src1, src2_ready, src2, op, imm, rob[7:0]};
+  endfunction
+
+  function automatic bit [71:0] dest_only(bit [6:0] tag);
+    bit [71:0] slot;
+    slot = 0;
+    slot[69] = 1;
+    slot[68:62] = tag;
+    slot[61:0] = {$urandom, $urandom};
+    return slot;
+  endfunction
+
+  function automatic void send(bit [287:0] bundle, int earliest = -1, bit relaxed = 0);
+    plan_entry e;
+    e.bundle = bundle;
+    e.earliest = earliest;
+    e.forced = 0;
+    e.ignored = 0;
+    e.relaxed = relaxed;
+    plan.push_back(e);
+  endfunction
+
+  function automatic void send_forced(bit [287:0] bundle, int at_cycle, bit ignored);
+    plan_entry e;
+    e.bundle = bundle;
+    e.earliest = at_cycle;
+    e.forced = 1;
+    e.ignored = ignored;
+    e.relaxed = 0;
+    plan.push_back(e);
+  endfunction
+
+  task automatic wait_sent();
+    int limit;
+    limit = 0;
+    while (plan.size() > 0) begin
+      tick();
+      limit++;
+      if (limit > 2000)
+        fail("bench plan stalled");
+    end
+  endtask
+
+  task automatic wait_axi(axi_transfer x);
+    int limit;
+    limit = 0;
+    while (!x.done) begin
+      tick();
+      limit++;
+      if (limit > 400)
+        fail("AXI transfer never completed");
+    end
+  endtask
+
+  task automatic wait_axi_idle();
+    int limit;
+    limit = 0;
+    while (!axi_idle()) begin
+      tick();
+      limit++;
+      if (limit > 2000)
+        fail("AXI traffic never completed");
+    end
+  endtask
+
+  task automatic write_register(bit [11:0] addr, bit [31:0] data);
+    axi_transfer x;
+    x = axi_write(addr, data);
+    wait_axi(x);
+  endtask
+
+  task automatic read_register(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    axi_transfer x;
+    x = axi_read(addr);
+    wait_axi(x);
+    data = x.read_data;
+    resp = x.resp;
+  endtask
+
+  function automatic bit model_empty();
+    if (model.buffer.size() > 0 || model.in_flight.size() > 0 || model.loads.size() > 0)
+      return 0;
+    for (int l = 0; l < 4; l++)
+      if (model.queue[l].size() > 0 || model.to_lane[l] != null)
+        return 0;
+    return model.db_present == 0 || count_valid(model.db_bundle) == 0;
+  endfunction
+
+  // Wait until every micro-op and load has completed
+  task automatic drain(int limit = 3000);
+    int waited;
+    bit saved;
+    saved = generator_on;
+    generator_on = 0;
+    waited = 0;
+    while (plan.size() > 0 || outstanding > 0 || load_pending_tags.size() > 0 || announce_plan.size() > 0 ||
+           !model_empty()) begin
+      tick();
+      waited++;
+      if (waited > limit)
+        fail($sformatf("drain stalled with %0d micro-ops outstanding, %0d loads waiting", outstanding,
+                       load_pending_tags.size()));
+    end
+    ticks(10);
+    generator_on = saved;
+  endtask
+
+  // Read every counter; the model checks each response
+  task automatic read_counters();
+    bit [31:0] data;
+    bit [1:0] resp;
+    for (int i = 0; i < 8; i++) begin
+      void'(axi_read(ADDR_ISSUE_COUNT + 4 * i));
+    end
+    void'(axi_read(ADDR_LANE_DISABLE));
+    void'(axi_read(ADDR_SELECT_POLICY));
+    wait_axi_idle();
+  endtask
+
+  // Write tags with known constants
+  task automatic init_tags(int first, int count, bit [19:0] base = 0, bit random_values = 1);
+    int t;
+    t = first;
+    while (t < first + count) begin
+      bit [287:0] bundle;
+      bundle = 0;
+      for (int s = 0; s < 4 && t < first + count; s++) begin
+        bit [19:0] value;
+        value = random_values ? $urandom : base + t;
+        bundle[72*s +: 72] = uop(op_add_imm(1), 1, t, 0, 1, 0, 1, value, new_rob());
+        t++;
+      end
+      send(bundle, -1, 1);
+    end
+    wait_sent();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(int low_cycles, int dispatcher_delay);
+    core_reset_drive = 0;
+    plan.delete();
+    clear_lsu();
+    clear_bookkeeping();
+    credits = 0;
+    ticks(low_cycles);
+    core_reset_drive = 1;
+    dispatcher_start = cycle + 1 + 2 + dispatcher_delay;
+  endtask
+
+  task automatic power_on();
+    core_reset_drive = 0;
+    axi_reset_drive = 0;
+    ticks(8);
+    axi_reset_drive = 1;
+    ticks(3);
+    core_reset_drive = 1;
+    dispatcher_start = cycle + 1 + 2;
+    ticks(8);
+    $display("reset released at cycle %0d", cycle);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    read_counters();
+    drain();
+    if (outstanding != 0)
+      fail("micro-ops left without a result");
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d micro-ops completed, %0d loads, %0d AXI transfers, %0d stall cycles", completed_total,
+             loads_announced, axi_transfers_done, model.stall_cycles);
+    if (free_reads_error > 0)
+      $display("%0d counter reads between edges 4 and 8 took SLVERR", free_reads_error);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed checks
+
+  bit [63:0] known[128];
+
+  function automatic bit [63:0] sign20(bit [19:0] x);
+    return {{44{x[19]}}, x};
+  endfunction
+
+  function automatic void expect_value(string what, longint got, longint want);
+    if (got != want)
+      fail($sformatf("%s is %0d, expected %0d", what, got, want));
+  endfunction
+
+  function automatic void expect_data(string what, bit [63:0] got, bit [63:0] want);
+    if (got !== want)
+      fail($sformatf("%s is %h, expected %h", what, got, want));
+  endfunction
+
+  task automatic wait_done(int robs[$], int limit = 500);
+    int waited;
+    bit all_done;
+    waited = 0;
+    do begin
+      all_done = 1;
+      foreach (robs[i])
+        if (!rob_done[robs[i]])
+          all_done = 0;
+      if (!all_done) begin
+        tick();
+        waited++;
+        if (waited > limit) begin
+          foreach (robs[i])
+            if (!rob_done[robs[i]])
+              $display("  reorder-buffer index %0d sent %0d at cycle %0d has no result", robs[i], rob_sent[robs[i]],
+                       rob_sent_cycle[robs[i]]);
+          fail("directed micro-ops did not complete");
+        end
+      end
+    end while (!all_done);
+  endtask
+
+  // Fill the slots before a micro-op so that it lands in the wanted lane
+  function automatic bit [71:0] filler(ref int robs[$]);
+    int r;
+    r = new_rob();
+    robs.push_back(r);
+    return uop(op_add_imm(1), 0, $urandom, $urandom, 1, $urandom, 1, $urandom, r);
+  endfunction
+
+  function automatic bit [287:0] place(bit [71:0] slot, int lane, ref int robs[$], input int fill_to = 4);
+    bit [287:0] bundle;
+    bundle = 0;
+    // Build fillers in a block of their own so that no filler is made for the wanted lane
+    for (int s = 0; s < fill_to; s++) begin
+      bit [71:0] content;
+      content = slot;
+      if (s != lane) begin
+        int r;
+        r = new_rob();
+        robs.push_back(r);
+        content = uop(op_add_imm(1), 0, $urandom, $urandom, 1, $urandom, 1, $urandom, r);
+      end
+      bundle[72*s +: 72] = content;
+    end
+    return bundle;
+  endfunction
+
+  // Write tags with constants and remember them
+  task automatic set_tags(int first, int count);
+    int t;
+    int robs[$];
+    t = first;
+    while (t < first + count) begin
+      bit [287:0] bundle;
+      bundle = 0;
+      for (int s = 0; s < 4 && t < first + count; s++) begin
+        bit [19:0] value;
+        int r;
+        value = $urandom;
+        r = new_rob();
+        robs.push_back(r);
+        bundle[72*s +: 72] = uop(op_add_imm(1), 1, t, 0, 1, 0, 1, value, r);
+        known[t] = sign20(value);
+        t++;
+      end
+      send(bundle, -1, 1);
+    end
+    wait_sent();
+    wait_done(robs);
+  endtask
+
+  task automatic setup_constants();
+    for (int t = generator_constant_first; t < generator_constant_first + generator_constant_count; t++)
+      tag_private[t] = 1;
+    set_tags(generator_constant_first, generator_constant_count);
+  endtask
+
+  // AXI transfer whose handshakes fall at a chosen edge
+  function automatic axi_transfer axi_read_at(bit [11:0] addr, int edge_number);
+    axi_transfer x;
+    x = axi_read(addr);
+    x.not_before = edge_number - 2;
+    return x;
+  endfunction
+
+  function automatic axi_transfer axi_write_at(bit [11:0] addr, bit [31:0] data, int edge_number,
+                                               bit [3:0] strobe = 4'hF);
+    axi_transfer x;
+    x = axi_write(addr, data, strobe);
+    x.not_before = edge_number - 2;
+    return x;
+  endfunction
+
+  function automatic void expect_handshake(axi_transfer x, int edge_number, bit [1:0] resp);
+    if (x.addr_edge != edge_number)
+      fail($sformatf("AXI handshake at edge %0d, expected edge %0d", x.addr_edge, edge_number));
+    if (x.resp != resp)
+      fail($sformatf("AXI response %0d at edge %0d, expected %0d", x.resp, edge_number, resp));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+
+  task automatic test_workload();
+    int window;
+    int figure;
+    watchdog_cycles = 4000;
+    power_on();
+    setup_constants();
+    generator_workload = 1;
+    generator_slots = 4;
+    generator_percent_send = 100;
+    generator_percent_gap = 0;
+    generator_percent_load = 0;
+    generator_percent_dependent = 70;
+    generator_percent_dest_invalid = 3;
+    generator_percent_prio = 20;
+    generator_on = 1;
+    $display("workload started at cycle %0d", cycle);
+    ticks(150);
+    window = 2000;
+    window_words = 0;
+    window_open = 1;
+    ticks(window);
+    window_open = 0;
+    figure = window_words * 1000 / window;
+    $display("workload window of %0d cycles ends at cycle %0d with %0d results", window, cycle, window_words);
+    $display("FIGURE uops_per_kcycle %0d", figure);
+    if (figure < 3900)
+      fail($sformatf("sustained rate %0d micro-ops per 1,000 cycles is below 3,900", figure));
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Dependent chains and bypass distances
+
+  task automatic test_chains();
+    int pairs[8][2];
+    watchdog_cycles = 6000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+
+    // Chain four lanes in one bundle
+    $display("chain through four lanes in one bundle");
+    for (int rep = 0; rep < 4; rep++) begin
+      int robs[$];
+      bit [19:0] imm[4];
+      bit [63:0] value;
+      bit [287:0] bundle;
+      int base;
+      int sent;
+      base = $urandom % 32;
+      bundle = 0;
+      for (int s = 0; s < 4; s++) begin
+        int r;
+        r = new_rob();
+        robs.push_back(r);
+        imm[s] = $urandom;
+        bundle[72*s +: 72] = uop(op_add_imm(), 1, 40 + s, (s == 0) ? base : 39 + s, s == 0, $urandom, 1,
+                                 imm[s], r);
+      end
+      send(bundle);
+      wait_sent();
+      sent = rob_sent_cycle[robs[0]];
+      wait_done(robs);
+      value = known[base];
+      for (int s = 0; s < 4; s++) begin
+        value = value + sign20(imm[s]);
+        expect_value($sformatf("chain link %0d result cycle", s), rob_done_cycle[robs[s]], sent + 9 + s);
+        expect_value($sformatf("chain link %0d lane", s), rob_lane[robs[s]], s);
+        expect_data($sformatf("chain link %0d data", s), rob_data[robs[s]], value);
+      end
+    end
+
+    // Place consumers one to seven cycles behind, in the same lane and in others
+    $display("consumers one to seven cycles behind their producer");
+    pairs = '{'{0, 0}, '{1, 1}, '{2, 2}, '{3, 3}, '{0, 1}, '{1, 3}, '{2, 0}, '{3, 2}};
+    for (int p = 0; p < 8; p++) begin
+      for (int distance = 1; distance <= 7; distance++) begin
+        int robs[$];
+        int producer;
+        int consumer;
+        int start;
+        int x;
+        int y;
+        bit [19:0] imm_p;
+        bit [19:0] imm_c;
+        bit via_src2;
+        bit [63:0] produced;
+        bit [63:0] want;
+        bit [71:0] slot;
+        x = $urandom % 32;
+        y = $urandom % 32;
+        imm_p = $urandom;
+        imm_c = $urandom;
+        via_src2 = (distance + p) % 2;
+        producer = new_rob();
+        consumer = new_rob();
+        robs.push_back(producer);
+        robs.push_back(consumer);
+        start = cycle + 2;
+        slot = uop(op_add_imm(), 1, 50, x, 1, $urandom, 1, imm_p, producer);
+        send(place(slot, pairs[p][0], robs), start);
+        if (via_src2)
+          slot = uop(op_plain(0), 1, 51, y, 1, 50, 0, $urandom, consumer);
+        else
+          slot = uop(op_add_imm(), 1, 51, 50, 0, $urandom, 1, imm_c, consumer);
+        send(place(slot, pairs[p][1], robs), start + distance);
+        wait_sent();
+        expect_value("producer send cycle", rob_sent_cycle[producer], start);
+        expect_value("consumer send cycle", rob_sent_cycle[consumer], start + distance);
+        wait_done(robs);
+        produced = known[x] + sign20(imm_p);
+        want = via_src2 ? known[y] + produced : produced + sign20(imm_c);
+        expect_value("producer result cycle", rob_done_cycle[producer], start + 9);
+        expect_value($sformatf("consumer at distance %0d result cycle", distance), rob_done_cycle[consumer],
+                     start + 9 + distance);
+        expect_value("producer lane", rob_lane[producer], pairs[p][0]);
+        expect_value("consumer lane", rob_lane[consumer], pairs[p][1]);
+        expect_data($sformatf("consumer at distance %0d data", distance), rob_data[consumer], want);
+      end
+    end
+
+    // Feed one consumer from two producers at different distances
+    $display("two producers at different distances");
+    for (int rep = 0; rep < 12; rep++) begin
+      int robs[$];
+      int first;
+      int second;
+      int consumer;
+      int start;
+      int gap_first;
+      int gap_second;
+      bit [19:0] imm_a;
+      bit [19:0] imm_b;
+      first = new_rob();
+      second = new_rob();
+      consumer = new_rob();
+      robs.push_back(first);
+      robs.push_back(second);
+      robs.push_back(consumer);
+      gap_first = 2 + $urandom % 5;
+      gap_second = 1 + $urandom % (gap_first - 1);
+      imm_a = $urandom;
+      imm_b = $urandom;
+      start = cycle + 2;
+      send(place(uop(op_add_imm(), 1, 52, rep, 1, 0, 1, imm_a, first), $urandom % 4, robs), start);
+      send(place(uop(op_add_imm(), 1, 53, rep + 1, 1, 0, 1, imm_b, second), $urandom % 4, robs),
+           start + gap_first - gap_second);
+      send(place(uop(op_plain(0, 18'h08000), 1, 54, 52, 0, 53, 0, 0, consumer), $urandom % 4, robs),
+           start + gap_first);
+      wait_sent();
+      wait_done(robs);
+      expect_value("two-source consumer result cycle", rob_done_cycle[consumer], start + gap_first + 9);
+      expect_data("two-source consumer data", rob_data[consumer],
+                  (known[rep] + sign20(imm_a)) - (known[rep + 1] + sign20(imm_b)));
+    end
+
+    // Sweep every operation over corner values
+    $display("operation sweep");
+    operation_sweep();
+  endtask
+
+  // Corner values and every operation field
+  task automatic operation_sweep();
+    int robs[$];
+    bit [17:0] ops[$];
+    bit [19:0] imms[8];
+    bit [287:0] bundle;
+    int slot_index;
+    int dest;
+
+    // Write corner values into tags 0 to 11
+    robs.delete();
+    send({uop(op_add_imm(1), 1, 3, 0, 1, 0, 1, 20'h7FFFF, new_rob()),
+          uop(op_add_imm(1), 1, 2, 0, 1, 0, 1, 20'h00001, new_rob()),
+          uop(op_add_imm(1), 1, 1, 0, 1, 0, 1, 20'hFFFFF, new_rob()),
+          uop(op_add_imm(1), 1, 0, 0, 1, 0, 1, 20'h00000, new_rob())});
+    send({uop(op_plain(1, 18'h02000), 1, 7, 1, 0, 0, 1, 20'h00000, new_rob()),
+          uop(op_plain(2, 18'h02000), 1, 6, 1, 0, 0, 1, 20'h0003F, new_rob()),
+          uop(op_add_imm(1) | 18'h01000, 1, 5, 0, 1, 0, 1, 20'h7FFFF, new_rob()),
+          uop(op_add_imm(1) | 18'h01000, 1, 4, 0, 1, 0, 1, 20'h80000, new_rob())});
+    send({uop(op_plain(1, 18'h04400), 1, 11, 4, 0, 5, 0, 20'h0, new_rob()),
+          uop(op_plain(2, 18'h02000), 1, 10, 1, 0, 0, 1, 20'h00020, new_rob()),
+          uop(op_add_imm() | 18'h00003, 1, 9, 1, 0, 0, 1, 20'h00000, new_rob()),
+          uop(op_plain(2, 18'h02040), 1, 8, 1, 0, 0, 1, 20'h00001, new_rob())});
+    wait_sent();
+    drain();
+    imms = '{20'h00000, 20'h00001, 20'h0001F, 20'h00020, 20'h0003F, 20'h80000, 20'hFFFFF, 20'h7FFFF};
+
+    // List every field combination of each unit
+    for (int sub = 0; sub < 2; sub++)
+      for (int word = 0; word < 2; word++)
+        for (int immediate = 0; immediate < 2; immediate++)
+          for (int extend = 0; extend < 4; extend++)
+            ops.push_back({2'd0, sub[0], word[0], immediate[0], 11'd0, extend[1:0]});
+    for (int fn = 0; fn < 4; fn++)
+      for (int invert = 0; invert < 2; invert++)
+        for (int word = 0; word < 2; word++)
+          for (int immediate = 0; immediate < 2; immediate++)
+            for (int extend = 0; extend < 4; extend++)
+              ops.push_back({2'd1, 1'b0, word[0], immediate[0], 2'd0, fn[1:0], invert[0], 6'd0, extend[1:0]});
+    for (int fn = 0; fn < 4; fn++)
+      for (int word = 0; word < 2; word++)
+        for (int immediate = 0; immediate < 2; immediate++)
+          for (int extend = 0; extend < 4; extend++)
+            ops.push_back({2'd2, 1'b0, word[0], immediate[0], 5'd0, fn[1:0], 4'd0, extend[1:0]});
+    for (int condition = 0; condition < 8; condition++)
+      for (int word = 0; word < 2; word++)
+        for (int immediate = 0; immediate < 2; immediate++)
+          for (int branch = 0; branch < 2; branch++)
+            ops.push_back({2'd3, 1'b0, word[0], immediate[0], 7'd0, condition[2:0], branch[0],
+                           2'($urandom)});
+
+    // Send them with random upper, zero-a and operand choices
+    bundle = 0;
+    slot_index = 0;
+    foreach (ops[i]) begin
+      bit [17:0] op;
+      int r;
+      op = ops[i];
+      if (op[13] && ($urandom % 4) == 0)
+        op[12] = 1;
+      if (($urandom % 10) == 0)
+        op[11] = 1;
+      r = new_rob();
+      dest = -1;
+      if (($urandom % 4) == 0) begin
+        dest = take_free_tag(128'hFFF);
+        tags_taken++;
+      end
+      bundle[72*slot_index +: 72] = uop(op, dest >= 0, (dest >= 0) ? dest : $urandom, $urandom % 12, 1,
+                                         $urandom % 12, 1, imms[$urandom % 8], r, $urandom % 2);
+      slot_index++;
+      if (slot_index == 4) begin
+        send(bundle);
+        bundle = 0;
+        slot_index = 0;
+        wait_sent();
+        if (i % 32 == 31)
+          drain();
+      end
+    end
+    if (slot_index > 0)
+      send(bundle);
+    wait_sent();
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Loads with slot reservation
+
+  task automatic test_loads();
+    watchdog_cycles = 5000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+
+    // Load on one channel with consumers at every distance
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int rep = 0; rep < 2; rep++) begin
+        int robs[$];
+        int consumers[7];
+        bit [19:0] imm[7];
+        int start;
+        int announce_cycle;
+        bit [63:0] data;
+        bit [6:0] tag;
+        $display("load on channel %0d with consumers at every distance", channel);
+        tag = 60 + channel;
+        data = {$urandom, $urandom};
+        start = cycle + 2;
+        announce_cycle = start + 3;
+        for (int d = 0; d < 7; d++) begin
+          consumers[d] = new_rob();
+          robs.push_back(consumers[d]);
+          imm[d] = $urandom;
+        end
+
+        // Distance 0 rides with the destination-only slot, in lane 2
+        send({uop(op_add_imm(), 1, 70, tag, 0, 0, 1, imm[0], consumers[0]), filler(robs), filler(robs),
+              dest_only(tag)}, start);
+        for (int d = 1; d < 7; d++) begin
+          int lane;
+          lane = (d == 1) ? rep : (d + rep) % 4;
+          send(place(uop(op_add_imm(), 1, 70 + d, tag, 0, 0, 1, imm[d], consumers[d]), lane, robs, lane + 1),
+               announce_cycle + d - 2);
+        end
+        announce(channel, tag, data, announce_cycle);
+        wait_sent();
+        wait_done(robs);
+        expect_value("load consumer in the renaming bundle, result cycle", rob_done_cycle[consumers[0]],
+                     announce_cycle + 8);
+        expect_data("load consumer data", rob_data[consumers[0]], data + sign20(imm[0]));
+        for (int d = 1; d < 7; d++) begin
+          expect_value($sformatf("load consumer at distance %0d, result cycle", d), rob_done_cycle[consumers[d]],
+                       announce_cycle + 2 + d + 5);
+          expect_data($sformatf("load consumer at distance %0d, data", d), rob_data[consumers[d]],
+                      data + sign20(imm[d]));
+        end
+        drain();
+      end
+    end
+
+    // Load on both channels at once, against ready micro-ops in lanes 2 and 3
+    $display("loads on both channels in one cycle");
+    for (int rep = 0; rep < 3; rep++) begin
+      int robs[$];
+      int joined;
+      int blocked2;
+      int blocked3;
+      int start;
+      int announce_cycle;
+      bit [63:0] data0;
+      bit [63:0] data1;
+      data0 = {$urandom, $urandom};
+      data1 = {$urandom, $urandom};
+      start = cycle + 2;
+      announce_cycle = start + 4;
+      joined = new_rob();
+      blocked2 = new_rob();
+      blocked3 = new_rob();
+      robs.push_back(joined);
+      robs.push_back(blocked2);
+      robs.push_back(blocked3);
+      send({144'd0, dest_only(61), dest_only(60)}, start);
+      send({uop(op_add_imm(), 1, 81, 3, 1, 0, 1, 20'h00011, blocked3),
+            uop(op_add_imm(), 1, 80, 2, 1, 0, 1, 20'h00022, blocked2), filler(robs), filler(robs)},
+           announce_cycle - 2);
+      send({216'd0, uop(op_plain(0), 1, 82, 60, 0, 61, 0, 0, joined)}, announce_cycle - 1);
+      announce(0, 60, data0, announce_cycle);
+      announce(1, 61, data1, announce_cycle);
+      wait_sent();
+      wait_done(robs);
+      expect_value("consumer of both loads, result cycle", rob_done_cycle[joined], announce_cycle + 8);
+      expect_data("consumer of both loads, data", rob_data[joined], data0 + data1);
+      expect_value("lane 2 micro-op behind a reservation, result cycle", rob_done_cycle[blocked2],
+                   announce_cycle + 8);
+      expect_value("lane 3 micro-op behind a reservation, result cycle", rob_done_cycle[blocked3],
+                   announce_cycle + 8);
+      expect_value("lane of the reserved micro-op", rob_lane[blocked2], 2);
+      drain();
+    end
+
+    // Announce loads back to back on alternating channels
+    $display("back-to-back loads");
+    for (int rep = 0; rep < 2; rep++) begin
+      int robs[$];
+      int consumers[6];
+      int start;
+      bit [63:0] data[6];
+      bit [287:0] bundle;
+      start = cycle + 2;
+      send({dest_only(65), dest_only(64), dest_only(63), dest_only(62)}, start);
+      send({144'd0, dest_only(67), dest_only(66)}, start + 1);
+      for (int i = 0; i < 6; i++) begin
+        consumers[i] = new_rob();
+        robs.push_back(consumers[i]);
+        data[i] = {$urandom, $urandom};
+        announce((i + rep) % 2, 62 + i, data[i], start + 3 + i / 2 * (1 + rep));
+      end
+      send({144'd0, uop(op_add_imm(), 1, 91, 63, 0, 0, 1, 20'h1, consumers[1]),
+            uop(op_add_imm(), 1, 90, 62, 0, 0, 1, 20'h1, consumers[0])}, start + 2);
+      send({144'd0, uop(op_add_imm(), 1, 93, 65, 0, 0, 1, 20'h1, consumers[3]),
+            uop(op_add_imm(), 1, 92, 64, 0, 0, 1, 20'h1, consumers[2])}, start + 3);
+      send({144'd0, uop(op_add_imm(), 1, 95, 67, 0, 0, 1, 20'h1, consumers[5]),
+            uop(op_add_imm(), 1, 94, 66, 0, 0, 1, 20'h1, consumers[4])}, start + 4);
+      wait_sent();
+      wait_done(robs);
+      for (int i = 0; i < 6; i++)
+        expect_data("back-to-back load consumer data", rob_data[consumers[i]], data[i] + 1);
+      drain();
+    end
+
+    // Reuse a tag written by an ALU micro-op for a load
+    $display("tag reused from an ALU result for a load");
+    for (int rep = 0; rep < 4; rep++) begin
+      int robs[$];
+      int consumer;
+      int younger;
+      int start;
+      int announce_cycle;
+      bit [63:0] data;
+      bit [6:0] tag;
+      tag = 96 + rep;
+      robs.push_back(new_rob());
+      send({216'd0, uop(op_add_imm(1), 1, tag, 0, 1, 0, 1, $urandom, robs[0])});
+      wait_sent();
+      wait_done(robs);
+      ticks(2);
+      consumer = new_rob();
+      younger = new_rob();
+      robs.push_back(consumer);
+      robs.push_back(younger);
+      data = {$urandom, $urandom};
+      start = cycle + 2;
+      announce_cycle = start + 4 + rep * 3;
+      send({144'd0, uop(op_add_imm(), 1, 101, tag, 0, 0, 1, 20'h5, younger), dest_only(tag)}, start);
+      send(place(uop(op_add_imm(), 1, 100, tag, 0, 0, 1, 20'h3, consumer), 1, robs, 2), start + 2);
+      announce(rep % 2, tag, data, announce_cycle);
+      wait_sent();
+      wait_done(robs);
+      expect_value("consumer of a reused load tag, result cycle", rob_done_cycle[consumer], announce_cycle + 8);
+      expect_data("consumer of a reused load tag, data", rob_data[consumer], data + 3);
+      expect_value("younger slot after a destination-only slot, result cycle", rob_done_cycle[younger],
+                   announce_cycle + 8);
+      expect_data("younger slot after a destination-only slot, data", rob_data[younger], data + 5);
+      drain();
+    end
+
+    // Read a tag in a slot older than its destination-only slot
+    $display("consumer older than the destination-only slot");
+    for (int rep = 0; rep < 2; rep++) begin
+      int robs[$];
+      int older;
+      int later;
+      int start;
+      bit [63:0] data;
+      older = new_rob();
+      robs.push_back(older);
+      start = cycle + 2;
+      send({144'd0, dest_only(20 + rep), uop(op_add_imm(), 1, 102, 20 + rep, 0, 0, 1, 20'h7, older)}, start, 1);
+      wait_sent();
+      wait_done(robs);
+      expect_value("older consumer result cycle", rob_done_cycle[older], start + 9);
+      expect_data("older consumer data", rob_data[older], known[20 + rep] + 7);
+      data = {$urandom, $urandom};
+      announce(rep, 20 + rep, data);
+      ticks(9);
+      later = new_rob();
+      robs.push_back(later);
+      send({216'd0, uop(op_add_imm(), 1, 103, 20 + rep, 1, 0, 1, 20'h9, later)});
+      wait_sent();
+      wait_done(robs);
+      expect_data("consumer after the load data", rob_data[later], data + 9);
+      known[20 + rep] = data;
+      drain();
+    end
+
+    // Meet a broadcast and a clear of one tag in one cycle
+    $display("broadcast and clear of one tag in one cycle");
+    begin
+      int robs[$];
+      int reader;
+      int late;
+      int start;
+      int announce_cycle;
+      bit [63:0] first;
+      bit [63:0] second;
+      first = {$urandom, $urandom};
+      second = {$urandom, $urandom};
+      start = cycle + 2;
+      announce_cycle = start + 2;
+      send({216'd0, dest_only(110)}, start);
+      announce(0, 110, first, announce_cycle);
+      send({216'd0, dest_only(110)}, announce_cycle + 1, 1);
+      reader = new_rob();
+      robs.push_back(reader);
+      send({216'd0, uop(op_add_imm(), 1, 111, 110, 0, 0, 1, 20'h1, reader)}, announce_cycle + 3, 1);
+      wait_sent();
+      wait_done(robs);
+      expect_value("reader after a meeting broadcast and clear, result cycle", rob_done_cycle[reader],
+                   announce_cycle + 3 + 9);
+      expect_data("reader after a meeting broadcast and clear, data", rob_data[reader], first + 1);
+      announce(1, 110, second);
+      ticks(9);
+      late = new_rob();
+      robs.push_back(late);
+      send({216'd0, uop(op_add_imm(), 1, 112, 110, 1, 0, 1, 20'h2, late)});
+      wait_sent();
+      wait_done(robs);
+      expect_data("reader of the second load", rob_data[late], second + 2);
+      drain();
+    end
+
+    // Run random traffic with loads on both channels
+    $display("random traffic with loads");
+    generator_percent_load = 25;
+    generator_percent_dependent = 80;
+    generator_load_delay = 8;
+    lsu_random = 1;
+    lsu_percent = 70;
+    generator_on = 1;
+    ticks(600);
+    generator_on = 0;
+  endtask
+
+  // Fill lane 0 with micro-ops that become ready together and check the grant order
+  task automatic select_competition(bit policy, bit scramble, bit flip, int lane = 0);
+    int robs[$];
+    int competing[$];
+    bit prio[$];
+    int order[$];
+    int announce_cycle;
+    int count;
+    write_register(ADDR_SELECT_POLICY, policy);
+    write_register(ADDR_LANE_DISABLE, 4'hF & ~(4'h1 << lane));
+    count = slice_model::QUEUE_ENTRIES;
+
+    // Free a random set of entries first so that entry numbers no longer follow age
+    if (scramble) begin
+      int early[$];
+      send({144'd0, dest_only(71), dest_only(70)});
+      for (int i = 0; i < slice_model::QUEUE_ENTRIES; i++) begin
+        int r;
+        bit leave;
+        r = new_rob();
+        leave = $urandom % 2;
+        if (leave) begin
+          early.push_back(r);
+          prio.push_back(0);
+        end else begin
+          competing.push_back(r);
+          prio.push_back($urandom % 2);
+        end
+        send({216'd0, uop(op_add_imm(), 0, 0, leave ? 71 : 70, 0, 0, 1, i, r, prio[prio.size() - 1])});
+        if (leave)
+          void'(prio.pop_back());
+      end
+      count = early.size();
+      wait_sent();
+      announce(1, 71, {$urandom, $urandom});
+      wait_done(early);
+      send({216'd0, dest_only(72)});
+    end else begin
+      send({216'd0, dest_only(70)});
+    end
+    for (int i = 0; i < count; i++) begin
+      int r;
+      r = new_rob();
+      competing.push_back(r);
+      prio.push_back($urandom % 2);
+      send({216'd0, uop(op_add_imm(), 0, 0, scramble ? 72 : 70, 0, 0, 1, 100 + i, r, prio[prio.size() - 1])});
+    end
+    wait_sent();
+    ticks(6);
+    announce_cycle = cycle;
+    announce(0, 70, {$urandom, $urandom});
+    if (scramble)
+      announce(1, 72, {$urandom, $urandom});
+    if (flip)
+      void'(axi_write(ADDR_SELECT_POLICY, !policy));
+    wait_done(competing, 1000);
+    if (!flip) begin
+      for (int pass = (policy ? 0 : 1); pass < 2; pass++)
+        foreach (competing[i])
+          if (!policy || prio[i] == (pass == 0))
+            order.push_back(competing[i]);
+      foreach (order[i])
+        expect_value($sformatf("select order under policy %0d", policy), rob_done_cycle[order[i]],
+                     announce_cycle + 8 + i);
+    end
+    write_register(ADDR_LANE_DISABLE, 0);
+    drain();
+    wait_axi_idle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Full lanes, entry reuse, destinations without dest valid, policies
+
+  task automatic test_queue();
+    watchdog_cycles = 5000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+
+    // Fill lane 0 behind four loads, then reuse each freed entry at once
+    $display("lane 0 filled, freed entries reused at once");
+    for (int rep = 0; rep < 2; rep++) begin
+      int robs[$];
+      int blocked[$];
+      int next;
+      bit [63:0] data[4];
+      send({dest_only(63), dest_only(62), dest_only(61), dest_only(60)});
+      for (int i = 0; i < slice_model::QUEUE_ENTRIES + 6; i++) begin
+        bit [17:0] op;
+        int r;
+        r = new_rob();
+        robs.push_back(r);
+        blocked.push_back(r);
+        op = random_op();
+        op[13] = 1;
+        op[11] = 0;
+        if (op[17:16] == 1)
+          op[10:9] = 0;
+        send({216'd0, uop(op, 1, 64 + i, 60 + (i * 3 + rep) % 4, 0, 0, 1, $urandom, r, $urandom % 2)});
+      end
+      wait_sent();
+      for (int c = 0; c < 4; c++)
+        data[c] = {$urandom, $urandom};
+
+      // Independent micro-ops keep arriving while the loads come back
+      next = 0;
+      for (int i = 0; i < 70; i++) begin
+        int r;
+        r = new_rob();
+        robs.push_back(r);
+        send({216'd0, uop(random_op() | 18'h02000, 0, $urandom, $urandom % 32, 1, 0, 1, $urandom, r,
+                          $urandom % 2)});
+        if (i == 4 || i == 20 || i == 28 || i == 45) begin
+          announce(next % 2, 60 + (next + 2) % 4, data[next]);
+          next++;
+        end
+        tick();
+      end
+      wait_sent();
+      wait_done(robs);
+      for (int i = 0; i < slice_model::QUEUE_ENTRIES; i++)
+        expect_value("lane of a micro-op that filled lane 0", rob_lane[blocked[i]], 0);
+      expect_value("lane of the first micro-op after lane 0 filled", rob_lane[blocked[slice_model::QUEUE_ENTRIES]], 1);
+      drain();
+      if (rep == 0) begin
+        write_register(ADDR_SELECT_POLICY, 1);
+      end else begin
+        write_register(ADDR_SELECT_POLICY, 0);
+      end
+    end
+
+    // Fill all four lanes and release their entries in scattered order
+    $display("all lanes filled, entries released out of order");
+    begin
+      int robs[$];
+      bit [63:0] data[8];
+      send({dest_only(67), dest_only(66), dest_only(65), dest_only(64)});
+      send({dest_only(71), dest_only(70), dest_only(69), dest_only(68)});
+      for (int i = 0; i < slice_model::QUEUE_ENTRIES + 4; i++) begin
+        bit [287:0] bundle;
+        bundle = 0;
+        for (int s = 0; s < 4; s++) begin
+          bit [17:0] op;
+          int r;
+          r = new_rob();
+          robs.push_back(r);
+          op = random_op();
+          op[13] = 1;
+          op[11] = 0;
+          if (op[17:16] == 1)
+            op[10:9] = 0;
+          bundle[72*s +: 72] = uop(op, 0, $urandom, 64 + ($urandom % 8), 0, 0, 1, $urandom, r, $urandom % 2);
+        end
+        send(bundle);
+      end
+      wait_sent();
+      for (int i = 0; i < 8; i++)
+        data[i] = {$urandom, $urandom};
+      for (int i = 0; i < 8; i++) begin
+        announce(i % 2, 64 + (i * 5) % 8, data[i]);
+        for (int k = 0; k < 3 + $urandom % 8; k++) begin
+          int r;
+          r = new_rob();
+          robs.push_back(r);
+          send({216'd0, uop(random_op() | 18'h02000, 0, $urandom, $urandom % 32, 1, 0, 1, $urandom, r,
+                            $urandom % 2)});
+          tick();
+        end
+      end
+      wait_sent();
+      wait_done(robs, 1000);
+      drain();
+    end
+
+    // Branch with dest valid 0 naming a register whose producer is in flight
+    $display("destination field without dest valid");
+    for (int rep = 0; rep < 3; rep++) begin
+      int robs[$];
+      int producer;
+      int branch;
+      int consumer;
+      int reader;
+      int extra;
+      int announce_cycle;
+      bit [17:0] compare;
+      bit [63:0] data;
+      data = {$urandom, $urandom};
+      producer = new_rob();
+      branch = new_rob();
+      consumer = new_rob();
+      robs.push_back(producer);
+      robs.push_back(branch);
+      robs.push_back(consumer);
+      compare = {2'd3, 1'b0, 1'b0, 1'b0, 7'd0, 3'(rep), 1'b1, 2'd0};
+      send({144'd0, uop(op_add_imm(), 1, 85, 66, 0, 0, 1, 20'h00042, producer), dest_only(66)});
+      send({144'd0, uop(op_add_imm(), 1, 86, 85, 0, 0, 1, 20'h00001, consumer),
+            uop(compare, 0, 85, rep, 1, rep + 1, 1, 0, branch)});
+      wait_sent();
+      ticks(12);
+      announce_cycle = cycle;
+      announce(rep % 2, 66, data);
+      wait_done(robs);
+      expect_value("branch completes before the live tag's producer", rob_done_cycle[branch] < announce_cycle, 1);
+      expect_value("branch result dest valid", rob_word_dest_valid[branch], 0);
+      expect_value("branch result dest tag", rob_word_dest[branch], 85);
+      expect_value("producer of the live tag, result cycle", rob_done_cycle[producer], announce_cycle + 8);
+      expect_value("consumer of the live tag, result cycle", rob_done_cycle[consumer], announce_cycle + 9);
+      expect_data("consumer of the live tag, data", rob_data[consumer], data + 16'h0043);
+      drain();
+
+      // The live register keeps its value
+      robs.delete();
+      branch = new_rob();
+      reader = new_rob();
+      robs.push_back(branch);
+      robs.push_back(reader);
+      send({216'd0, uop({2'd3, 1'b0, 1'b0, 1'b1, 7'd0, 3'd6, 1'b1, 2'd0}, 0, 85, 0, 1, 0, 1, 0, branch)});
+      extra = new_rob();
+      robs.push_back(extra);
+      send({216'd0, uop(op_add_imm(), 0, 85, 0, 1, 0, 1, 0, extra)});
+      send({216'd0, uop(op_add_imm(), 1, 87, 85, 1, 0, 1, 0, reader)}, cycle + 12);
+      wait_sent();
+      wait_done(robs);
+      expect_data("live register after micro-ops without dest valid", rob_data[reader], data + 16'h0042);
+      drain();
+    end
+
+    // Priority select against oldest first, over a full lane
+    $display("priority and oldest-first select");
+    for (int rep = 0; rep < 5; rep++)
+      select_competition(rep % 2, rep >= 2, rep == 4);
+    for (int lane = 0; lane < 4; lane++)
+      for (int policy = 0; policy < 2; policy++)
+        select_competition(policy, 1, 0, lane);
+    write_register(ADDR_SELECT_POLICY, 0);
+
+    // Random traffic that keeps lanes full
+    $display("random traffic with full lanes");
+    generator_percent_load = 10;
+    generator_percent_dependent = 90;
+    generator_percent_prio = 30;
+    generator_load_delay = 40;
+    lsu_random = 1;
+    lsu_percent = 10;
+    generator_on = 1;
+    write_register(ADDR_SELECT_POLICY, 1);
+    ticks(500);
+    write_register(ADDR_SELECT_POLICY, 0);
+    ticks(100);
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lane disables and select policies through AXI
+
+  // Steer single micro-ops while LANE_DISABLE changes, and check each lane
+  task automatic disable_step(bit [3:0] from_mask, bit [3:0] to_mask);
+    int robs[$];
+    axi_transfer x;
+    int first_lane_before;
+    int first_lane_after;
+    for (int l = 3; l >= 0; l--) begin
+      if (!from_mask[l])
+        first_lane_before = l;
+      if (!to_mask[l])
+        first_lane_after = l;
+    end
+    x = axi_write(ADDR_LANE_DISABLE, to_mask);
+    for (int i = 0; i < 12; i++) begin
+      int r;
+      r = new_rob();
+      robs.push_back(r);
+      send({216'd0, uop(op_add_imm(1), 0, 0, 0, 1, 0, 1, i, r)});
+      tick();
+    end
+    wait_sent();
+    wait_axi(x);
+    wait_done(robs);
+    foreach (robs[i]) begin
+      int steer;
+      steer = rob_sent_cycle[robs[i]] + 2;
+      expect_value($sformatf("lane of a micro-op steered %0d cycles after the write", steer - x.addr_edge),
+                   rob_lane[robs[i]], (steer <= x.addr_edge) ? first_lane_before : first_lane_after);
+    end
+  endtask
+
+  task automatic test_lanes();
+    watchdog_cycles = 6000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+
+    // Exact cycle from which steering uses a new disable
+    $display("lane disable timing");
+    disable_step(4'h0, 4'h1);
+    disable_step(4'h1, 4'h3);
+    disable_step(4'h3, 4'h0);
+    drain();
+
+    // Mid-traffic disables
+    generator_percent_load = 15;
+    generator_percent_dependent = 60;
+    generator_percent_prio = 30;
+    generator_load_delay = 6;
+    lsu_random = 1;
+    lsu_percent = 60;
+    generator_on = 1;
+    ticks(60);
+    $display("lane 1 disabled");
+    write_register(ADDR_LANE_DISABLE, 32'h2);
+    ticks(60);
+    $display("lanes 2 and 3 disabled while loads return");
+    generator_percent_load = 30;
+    write_register(ADDR_LANE_DISABLE, 32'hC);
+    ticks(80);
+    $display("all lanes disabled");
+    write_register(ADDR_LANE_DISABLE, 32'hF);
+    ticks(40);
+    read_counters();
+    $display("all lanes enabled again");
+    write_register(ADDR_LANE_DISABLE, 32'h0);
+    ticks(60);
+    $display("priority select under traffic");
+    generator_percent_load = 15;
+    write_register(ADDR_SELECT_POLICY, 32'h1);
+    ticks(80);
+
+    // Random configuration changes
+    $display("random configuration changes");
+    for (int i = 0; i < 24; i++) begin
+      bit [3:0] mask;
+      mask = ($urandom % 3 == 0) ? 4'h0 : 4'($urandom);
+      void'(axi_write(ADDR_LANE_DISABLE, mask));
+      if ($urandom % 2)
+        void'(axi_write(ADDR_SELECT_POLICY, $urandom % 2));
+      if ($urandom % 3 == 0)
+        void'(axi_read(ADDR_ISSUE_COUNT + 4 * ($urandom % 8)));
+      ticks(10 + $urandom % 40);
+    end
+    wait_axi_idle();
+    write_register(ADDR_LANE_DISABLE, 0);
+    write_register(ADDR_SELECT_POLICY, 0);
+    ticks(40);
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite registers
+
+  task automatic test_axi();
+    bit [31:0] data;
+    bit [1:0] resp;
+    bit [11:0] unmapped[8];
+    axi_transfer w;
+    axi_transfer r;
+    watchdog_cycles = 6000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+    generator_percent_send = 50;
+    generator_percent_load = 10;
+    generator_percent_prio = 20;
+    lsu_random = 1;
+    lsu_percent = 50;
+    generator_on = 1;
+
+    $display("registers after reset");
+    read_register(ADDR_LANE_DISABLE, data, resp);
+    expect_value("LANE_DISABLE after reset", data, 0);
+    read_register(ADDR_SELECT_POLICY, data, resp);
+    expect_value("SELECT_POLICY after reset", data, 0);
+    read_counters();
+
+    $display("configuration registers");
+    write_register(ADDR_LANE_DISABLE, 32'hFFFF_FFF5);
+    read_register(ADDR_LANE_DISABLE, data, resp);
+    expect_value("LANE_DISABLE after writing all ones above lane bits", data, 5);
+    expect_value("LANE_DISABLE read response", resp, 0);
+    write_register(ADDR_SELECT_POLICY, 32'hFFFF_FFFF);
+    read_register(ADDR_SELECT_POLICY, data, resp);
+    expect_value("SELECT_POLICY after writing all ones", data, 1);
+    write_register(ADDR_SELECT_POLICY, 0);
+    write_register(ADDR_LANE_DISABLE, 0);
+
+    $display("byte strobes");
+    w = axi_write(ADDR_LANE_DISABLE, 32'h3, 4'hE);
+    wait_axi(w);
+    read_register(ADDR_LANE_DISABLE, data, resp);
+    expect_value("LANE_DISABLE after a write without byte 0", data, 0);
+    w = axi_write(ADDR_LANE_DISABLE, 32'hFFFF_FF03, 4'h1);
+    wait_axi(w);
+    read_register(ADDR_LANE_DISABLE, data, resp);
+    expect_value("LANE_DISABLE after a byte 0 write", data, 3);
+    write_register(ADDR_LANE_DISABLE, 0);
+    for (int i = 0; i < 8; i++) begin
+      w = axi_write(ADDR_ISSUE_COUNT + 4 * i, {$urandom}, 4'($urandom));
+      wait_axi(w);
+      read_register(ADDR_ISSUE_COUNT + 4 * i, data, resp);
+    end
+
+    $display("byte strobes on every register");
+    for (int i = 0; i < 10; i++) begin
+      bit [11:0] addr;
+      bit [3:0] strobes[10];
+      strobes = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h6, 4'h9, 4'hE, 4'h7, 4'hF};
+      addr = (i < 8) ? ADDR_ISSUE_COUNT + 4 * i : (i == 8) ? ADDR_LANE_DISABLE : ADDR_SELECT_POLICY;
+      foreach (strobes[k]) begin
+        w = axi_write(addr, $urandom, strobes[k]);
+        wait_axi(w);
+        expect_value("write response with byte strobes", w.resp, 0);
+        read_register(addr, data, resp);
+      end
+    end
+    write_register(ADDR_LANE_DISABLE, 0);
+    write_register(ADDR_SELECT_POLICY, 0);
+
+    $display("every counter written and read");
+    for (int i = 0; i < 8; i++) begin
+      write_register(ADDR_ISSUE_COUNT + 4 * i, 32'h1000 * i + ($urandom % 256));
+      read_register(ADDR_ISSUE_COUNT + 4 * i, data, resp);
+      expect_value("counter read response", resp, 0);
+    end
+
+    $display("unmapped addresses");
+    unmapped = '{12'h008, 12'h00C, 12'h030, 12'h034, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      read_register(unmapped[i], data, resp);
+      expect_value($sformatf("read response at %h", unmapped[i]), resp, 2);
+      expect_value($sformatf("read data at %h", unmapped[i]), data, 0);
+      w = axi_write(unmapped[i], 32'hFFFF_FFFF);
+      wait_axi(w);
+      expect_value($sformatf("write response at %h", unmapped[i]), w.resp, 2);
+      w = axi_write(unmapped[i] | (i % 4), 32'hFFFF_FFFF, 4'hF, 0, 1 + i % 3);
+      wait_axi(w);
+      expect_value($sformatf("write response at %h, address first", unmapped[i]), w.resp, 2);
+      w = axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, 1 + i % 3, 0);
+      wait_axi(w);
+      expect_value($sformatf("write response at %h, data first", unmapped[i]), w.resp, 2);
+    end
+    for (int i = 0; i < 12; i++) begin
+      w = axi_write(12'h001 + 4 * i + (i % 3), 32'hFFFF_FFFF, 4'hF, i % 2, (i + 1) % 2 + i % 3);
+      wait_axi(w);
+      expect_value("write response at an unaligned address, split handshakes", w.resp, 2);
+    end
+    read_register(ADDR_LANE_DISABLE, data, resp);
+    expect_value("LANE_DISABLE after unmapped writes", data, 0);
+    read_register(ADDR_SELECT_POLICY, data, resp);
+    expect_value("SELECT_POLICY after unmapped writes", data, 0);
+    read_counters();
+
+    $display("addresses with bits 1:0 set");
+    write_register(ADDR_LANE_DISABLE, 32'h6);
+    for (int low = 1; low < 4; low++) begin
+      w = axi_write(ADDR_LANE_DISABLE + low, 32'h9);
+      wait_axi(w);
+      expect_value("write response with address bits 1:0 set", w.resp, 2);
+      read_register(ADDR_LANE_DISABLE + low, data, resp);
+      expect_value("read response with address bits 1:0 set", resp, 2);
+      expect_value("read data with address bits 1:0 set", data, 0);
+      w = axi_write(ADDR_CYCLE_COUNT + low, 32'h0);
+      wait_axi(w);
+      expect_value("counter write response with address bits 1:0 set", w.resp, 2);
+    end
+    read_register(ADDR_LANE_DISABLE, data, resp);
+    expect_value("LANE_DISABLE after writes to unaligned addresses", data, 6);
+    write_register(ADDR_LANE_DISABLE, 0);
+    read_counters();
+
+    $display("address before data and data before address");
+    for (int delay = 1; delay <= 3; delay++) begin
+      w = axi_write(ADDR_LANE_DISABLE, delay, 4'hF, 0, delay);
+      wait_axi(w);
+      read_register(ADDR_LANE_DISABLE, data, resp);
+      expect_value("LANE_DISABLE after address before data", data, delay);
+      w = axi_write(ADDR_LANE_DISABLE, 4 + delay, 4'hF, delay, 0);
+      wait_axi(w);
+      read_register(ADDR_LANE_DISABLE, data, resp);
+      expect_value("LANE_DISABLE after data before address", data, 4 + delay);
+      w = axi_write(ADDR_ISSUE_COUNT + 4 * delay, 32'h100, 4'hF, delay, 0);
+      wait_axi(w);
+      w = axi_write(ADDR_LOAD_COUNT, 32'h200, 4'hF, 0, delay);
+      wait_axi(w);
+      read_counters();
+    end
+    write_register(ADDR_LANE_DISABLE, 0);
+
+    $display("read and write of one register at one edge");
+    for (int i = 0; i < 6; i++) begin
+      bit [11:0] addr;
+      bit [31:0] old_value;
+      addr = (i == 0) ? ADDR_LANE_DISABLE : (i == 1) ? ADDR_SELECT_POLICY :
+             (i == 2) ? ADDR_CYCLE_COUNT : ADDR_ISSUE_COUNT + 4 * (i - 3);
+      if (i < 2)
+        read_register(addr, old_value, resp);
+      wait_axi_idle();
+      w = axi_write(addr, (i == 0) ? 32'h9 : 32'h1);
+      r = axi_read(addr);
+      wait_axi(w);
+      wait_axi(r);
+      expect_value("read and write at one edge", r.addr_edge, w.addr_edge);
+      if (i < 2)
+        expect_value("read at the write's edge returns the old value", r.read_data, old_value);
+    end
+    write_register(ADDR_LANE_DISABLE, 0);
+    write_register(ADDR_SELECT_POLICY, 0);
+
+    $display("counter write against an increment");
+    generator_percent_send = 100;
+    for (int i = 0; i < 8; i++) begin
+      w = axi_write((i % 2) ? ADDR_CYCLE_COUNT : ADDR_ISSUE_COUNT + 4 * ($urandom % 4), 32'd100 * i);
+      wait_axi(w);
+      ticks($urandom % 6);
+      r = axi_read((i % 2) ? ADDR_CYCLE_COUNT : ADDR_STALL_COUNT);
+      wait_axi(r);
+      if (i % 2)
+        expect_value("CYCLE_COUNT after a write", r.read_data, 100 * i + r.addr_edge - w.addr_edge - 2);
+    end
+    read_counters();
+
+    $display("back-pressure on BREADY and RREADY");
+    for (int delay = 1; delay <= 6; delay++) begin
+      void'(axi_write(ADDR_LANE_DISABLE, delay % 4, 4'hF, 0, 0, delay));
+      void'(axi_write(ADDR_SELECT_POLICY, delay % 2, 4'hF, 0, 0, 6 - delay));
+      void'(axi_read(ADDR_LANE_DISABLE, 0, delay));
+      void'(axi_read(ADDR_CYCLE_COUNT, 0, 7 - delay));
+      void'(axi_read(ADDR_SELECT_POLICY, 0, 0));
+      wait_axi_idle();
+    end
+    write_register(ADDR_LANE_DISABLE, 0);
+    write_register(ADDR_SELECT_POLICY, 0);
+
+    $display("counter wrap");
+    write_register(ADDR_CYCLE_COUNT, 32'hFFFF_FFF0);
+    write_register(ADDR_ISSUE_COUNT, 32'hFFFF_FFFE);
+    ticks(40);
+    read_register(ADDR_CYCLE_COUNT, data, resp);
+    if (data > 32'h100)
+      fail($sformatf("CYCLE_COUNT did not wrap, reads %h", data));
+    read_counters();
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset alone
+
+  // Queue constant writes without waiting for them
+  function automatic void queue_tags(int first, int count);
+    int t;
+    t = first;
+    while (t < first + count) begin
+      bit [287:0] bundle;
+      bundle = 0;
+      for (int s = 0; s < 4 && t < first + count; s++) begin
+        bit [19:0] value;
+        value = $urandom;
+        bundle[72*s +: 72] = uop(op_add_imm(1), 1, t, 0, 1, 0, 1, value, new_rob());
+        known[t] = sign20(value);
+        t++;
+      end
+      send(bundle, -1, 1);
+    end
+  endfunction
+
+  // Assert the core reset in mid-traffic, with counter and configuration accesses around it
+  task automatic core_reset_with_accesses(int low_cycles, int delay, int parity);
+    int low_edge;
+    int release_edge;
+    int in_reset_edge;
+    int late_edge;
+    int normal_edge;
+    int free_edge;
+    int base;
+    axi_transfer free_read;
+    axi_transfer config_write;
+    axi_transfer counter_read;
+    axi_transfer counter_write;
+    axi_transfer late_write;
+    axi_transfer normal_read;
+    wait_axi_idle();
+    while ((cycle + 1) % 2 != parity)
+      tick();
+    low_edge = cycle + 1;
+    release_edge = low_edge + low_cycles;
+    in_reset_edge = low_edge + 4 + (low_edge % 2);
+    late_edge = release_edge + 3 - ((release_edge + 3) % 2);
+    free_edge = in_reset_edge + 4;
+    normal_edge = release_edge + 8 + (release_edge % 2);
+    if (normal_edge < free_edge + 4)
+      normal_edge = free_edge + 4;
+    counter_read = axi_read_at(ADDR_CYCLE_COUNT, in_reset_edge);
+    if (late_edge - in_reset_edge >= 8) begin
+      counter_write = axi_write_at(ADDR_ISSUE_COUNT + 4, 32'h5555, in_reset_edge);
+      config_write = axi_write_at(ADDR_SELECT_POLICY, 32'h1, in_reset_edge + 4);
+    end else begin
+      config_write = axi_write_at(ADDR_SELECT_POLICY, 32'h1, in_reset_edge - 2);
+    end
+    late_write = axi_write_at(ADDR_STALL_COUNT, 32'h7777, late_edge);
+    if (free_edge >= release_edge + 4)
+      free_read = axi_read_at(ADDR_CYCLE_COUNT, free_edge);
+    normal_read = axi_read_at(ADDR_CYCLE_COUNT, normal_edge);
+    $display("core reset of %0d cycles from edge %0d, dispatcher %0d cycles late", low_cycles, low_edge, delay);
+    generator_on = 0;
+    lsu_random = 0;
+    core_reset(low_cycles, delay);
+    base = cycle + 1;
+    if (base != release_edge)
+      fail("bench reset timing");
+
+    // C3 is ignored and C4 is taken
+    send_forced({uop(op_add_imm(1), 1, 30, 0, 1, 0, 1, 1, 200), dest_only(29),
+                 uop(op_add_imm(1), 1, 31, 0, 1, 0, 1, 2, 201), uop(op_add_imm(1), 1, 28, 0, 1, 0, 1, 3, 202)},
+                base + 3, 1);
+    send_forced({144'd0, dest_only(27), dest_only(26)}, base + 4, 0);
+    announce(0, 27, 64'h0123_4567_89AB_CDEF, base + 3, 1);
+    announce(1, 25, 64'hFEDC_BA98_7654_3210, base + 4, 0, 1);
+    while (cycle < normal_edge + 4)
+      tick();
+    wait_axi_idle();
+    expect_handshake(counter_read, in_reset_edge, 2);
+    expect_value("counter read in reset, data", counter_read.read_data, 0);
+    if (late_edge - in_reset_edge >= 8) begin
+      expect_handshake(counter_write, in_reset_edge, 2);
+      expect_handshake(config_write, in_reset_edge + 4, 0);
+    end else begin
+      expect_handshake(config_write, in_reset_edge - 2, 0);
+    end
+    expect_handshake(late_write, late_edge, 2);
+    if (free_edge >= release_edge + 4)
+      expect_value("free counter read handshake", free_read.addr_edge, free_edge);
+    expect_handshake(normal_read, normal_edge, 0);
+    expect_value("CYCLE_COUNT at the first normal read", normal_read.read_data, normal_edge - release_edge - 2);
+  endtask
+
+  // Check the first micro-ops after a reset against C3 and C4 inputs
+  task automatic check_reset_edges(int base);
+    int robs[$];
+    int free_reader;
+    int load_reader;
+    int ignored_reader;
+    int accepted_reader;
+    int announce_cycle;
+    free_reader = new_rob();
+    load_reader = new_rob();
+    ignored_reader = new_rob();
+    robs.push_back(free_reader);
+    robs.push_back(load_reader);
+    robs.push_back(ignored_reader);
+
+    // Tag 29 was renamed in C3, which is ignored, so its reader goes at once
+    send({144'd0, uop(op_add_imm(), 1, 24, 26, 0, 0, 1, 20'h1, load_reader),
+          uop({2'd3, 1'b0, 1'b0, 1'b1, 7'd0, 3'd6, 1'b0, 2'd0}, 1, 23, 29, 0, 0, 1, 0, free_reader)}, -1, 1);
+    send({216'd0, uop(op_add_imm(), 1, 22, 27, 0, 0, 1, 20'h2, ignored_reader)});
+    wait_sent();
+    announce_cycle = cycle + 6;
+    announce(0, 26, 64'h1111, announce_cycle);
+    announce(1, 27, 64'h2222, announce_cycle + 1);
+    ticks(12);
+    accepted_reader = new_rob();
+    robs.push_back(accepted_reader);
+    send({216'd0, uop(op_add_imm(), 1, 21, 25, 1, 0, 1, 20'h3, accepted_reader)});
+    wait_sent();
+    wait_done(robs);
+    expect_value("reader of a tag renamed in C3, result cycle", rob_done_cycle[free_reader],
+                 rob_sent_cycle[free_reader] + 9);
+    expect_value("reader of a tag renamed in C4, result cycle", rob_done_cycle[load_reader], announce_cycle + 8);
+    expect_data("reader of a tag renamed in C4, data", rob_data[load_reader], 64'h1112);
+    expect_value("reader of a load announced in C3, result cycle", rob_done_cycle[ignored_reader],
+                 announce_cycle + 9);
+    expect_data("reader of a load announced in C3, data", rob_data[ignored_reader], 64'h2224);
+    expect_data("reader of a load announced in C4, data", rob_data[accepted_reader], 64'hFEDC_BA98_7654_3213);
+    lsu_random = 1;
+  endtask
+
+  task automatic test_core_reset();
+    watchdog_cycles = 8000;
+    power_on();
+    setup_constants();
+    set_tags(0, 20);
+    generator_percent_load = 15;
+    generator_percent_dependent = 60;
+    generator_percent_prio = 20;
+    lsu_random = 1;
+    lsu_percent = 60;
+    generator_on = 1;
+    ticks(120);
+
+    // Minimum-width core resets in mid-traffic, both AXI alignments
+    for (int pass = 0; pass < 2; pass++) begin
+      void'(axi_write(ADDR_SELECT_POLICY, pass));
+      wait_axi_idle();
+      core_reset_with_accesses(4, pass, pass);
+      check_reset_edges(model.core_release_edge);
+      queue_tags(generator_constant_first, generator_constant_count);
+      queue_tags(0, 20);
+      wait_sent();
+      drain();
+      read_counters();
+      generator_on = 1;
+      ticks(100);
+    end
+
+    // Dispatcher leaving reset 0, 1 and 2 cycles late
+    for (int delay = 0; delay < 3; delay++) begin
+      int base;
+      int measured;
+      generator_on = 0;
+      wait_axi_idle();
+      $display("core reset with the dispatcher %0d cycles late", delay);
+      core_reset(4, delay);
+      base = cycle + 1;
+      queue_tags(generator_constant_first, generator_constant_count);
+      generator_workload = 1;
+      generator_percent_gap = 0;
+      generator_percent_load = 0;
+      generator_percent_send = 100;
+      generator_on = 1;
+      while (cycle < base + 20)
+        tick();
+      window_words = 0;
+      window_open = 1;
+      ticks(200);
+      window_open = 0;
+      measured = window_words;
+      $display("%0d results in 200 cycles after the reset", measured);
+      if (measured < 800)
+        fail($sformatf("rate after reset with the dispatcher %0d cycles late is %0d per 200 cycles", delay, measured));
+      generator_workload = 0;
+      generator_percent_gap = 10;
+      generator_percent_load = 15;
+      ticks(50);
+    end
+
+    // Longer reset with accesses inside it
+    generator_on = 0;
+    core_reset_with_accesses(9, 2, 1);
+    check_reset_edges(model.core_release_edge);
+    queue_tags(generator_constant_first, generator_constant_count);
+    queue_tags(0, 20);
+    wait_sent();
+    drain();
+    generator_on = 1;
+    ticks(150);
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI reset alone
+
+  // Hold the AXI reset for a number of AXI cycles and return edge a0
+  task automatic axi_reset(int low_cycles, output int release_edge);
+    wait_axi_idle();
+    while (cycle % 2 != 0)
+      tick();
+    axi_reset_drive = 0;
+    ticks(2 * low_cycles);
+    axi_reset_drive = 1;
+    release_edge = cycle + 2;
+    $display("AXI reset of %0d AXI cycles released at edge %0d", low_cycles, release_edge);
+  endtask
+
+  task automatic test_axi_reset();
+    int release_edge;
+    axi_transfer first_read;
+    axi_transfer first_write;
+    axi_transfer second_read;
+    bit [31:0] data;
+    bit [1:0] resp;
+    watchdog_cycles = 6000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+    generator_percent_load = 20;
+    generator_percent_dependent = 60;
+    lsu_random = 1;
+    lsu_percent = 60;
+    generator_on = 1;
+    ticks(100);
+
+    // Configuration already at its reset values: traffic goes on untouched
+    $display("AXI reset with the configuration at its reset values");
+    for (int pass = 0; pass < 2; pass++) begin
+      axi_reset(4 + pass * 3, release_edge);
+      first_read = axi_read_at(ADDR_LANE_DISABLE, release_edge + 2);
+      first_write = axi_write_at(ADDR_ISSUE_COUNT + 8, 32'h77, release_edge + 2);
+      wait_axi_idle();
+      expect_handshake(first_read, release_edge + 4, 0);
+      expect_handshake(first_write, release_edge + 4, 0);
+      expect_value("LANE_DISABLE at a2", first_read.read_data, 0);
+      read_counters();
+      ticks(60);
+    end
+
+    // Configuration away from its reset values: dispatch pauses over the reset
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("AXI reset with lanes disabled and the priority policy");
+      write_register(ADDR_LANE_DISABLE, pass ? 32'hC : 32'hA);
+      write_register(ADDR_SELECT_POLICY, 1);
+      generator_percent_prio = 30;
+      ticks(80);
+      generator_percent_prio = 0;
+      lsu_percent = 100;
+      generator_load_delay = 2;
+      ticks(60);
+      dispatcher_held = 1;
+      while (model.buffer.size() > 0 || plan.size() > 0 || prio_waiting())
+        tick();
+      axi_reset(4, release_edge);
+      first_read = axi_read_at(ADDR_LANE_DISABLE, release_edge + 2);
+      second_read = axi_read_at(ADDR_SELECT_POLICY, release_edge + 6);
+      wait_axi_idle();
+      expect_handshake(first_read, release_edge + 4, 0);
+      expect_value("LANE_DISABLE after the AXI reset", first_read.read_data, 0);
+      expect_value("SELECT_POLICY after the AXI reset", second_read.read_data, 0);
+      while (cycle < model.config_unsure_until)
+        tick();
+      dispatcher_held = 0;
+      lsu_percent = 60;
+      generator_load_delay = 6;
+      ticks(100);
+    end
+    read_counters();
+    generator_on = 0;
+  endtask
+
+  // A micro-op with prio set is still waiting in a lane
+  function automatic bit prio_waiting();
+    for (int l = 0; l < 4; l++) begin
+      foreach (model.queue[l][i])
+        if (model.queue[l][i].prio)
+          return 1;
+      if (model.to_lane[l] != null && model.to_lane[l].prio)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Random traffic with configuration changes and resets
+
+  task automatic test_random();
+    int steps;
+    watchdog_cycles = 15000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+    generator_slots = 1 + $urandom % 4;
+    generator_percent_send = 50 + $urandom % 51;
+    generator_percent_gap = $urandom % 30;
+    generator_percent_load = $urandom % 25;
+    generator_percent_dependent = 30 + $urandom % 61;
+    generator_percent_dest_invalid = $urandom % 15;
+    generator_percent_prio = $urandom % 40;
+    generator_percent_ready_bit = $urandom % 101;
+    generator_load_delay = 1 + $urandom % 10;
+    lsu_random = 1;
+    lsu_percent = 20 + $urandom % 81;
+    generator_on = 1;
+    $display("random traffic: %0d slots, send %0d%%, loads %0d%%, dependent %0d%%, prio %0d%%", generator_slots,
+             generator_percent_send, generator_percent_load, generator_percent_dependent, generator_percent_prio);
+    steps = 90;
+    for (int i = 0; i < steps; i++) begin
+      int action;
+      ticks(20 + $urandom % 60);
+      action = $urandom % 20;
+      if (action < 7) begin
+        void'(axi_write(ADDR_LANE_DISABLE, ($urandom % 2) ? 4'h0 : 4'($urandom)));
+      end else if (action < 10) begin
+        void'(axi_write(ADDR_SELECT_POLICY, $urandom % 2));
+      end else if (action < 13) begin
+        void'(axi_read(ADDR_ISSUE_COUNT + 4 * ($urandom % 8), 0, $urandom % 3));
+      end else if (action < 15) begin
+        void'(axi_write(ADDR_ISSUE_COUNT + 4 * ($urandom % 8), $urandom, 4'($urandom), $urandom % 3,
+                        $urandom % 3, $urandom % 3));
+      end else if (action < 16) begin
+        void'(axi_read(12'h030 + 4 * ($urandom % 100)));
+        void'(axi_write(($urandom % 2) ? 12'h030 + ($urandom % 400) : ($urandom % 48) | 12'h001, $urandom,
+                        4'($urandom), $urandom % 3, $urandom % 3, $urandom % 3));
+      end else if (action < 18) begin
+        generator_slots = 1 + $urandom % 4;
+        generator_percent_send = 50 + $urandom % 51;
+        generator_percent_prio = $urandom % 40;
+        generator_percent_load = $urandom % 25;
+      end else if (action < 19) begin
+        int release_edge;
+        write_register(ADDR_LANE_DISABLE, 0);
+        write_register(ADDR_SELECT_POLICY, 0);
+        axi_reset(4 + $urandom % 3, release_edge);
+      end else begin
+        write_register(ADDR_LANE_DISABLE, $urandom % 15);
+        wait_axi_idle();
+        generator_on = 0;
+        $display("core reset at cycle %0d", cycle);
+        core_reset(4 + $urandom % 4, $urandom % 3);
+        queue_tags(generator_constant_first, generator_constant_count);
+        queue_tags(0, 32);
+        wait_sent();
+        drain();
+        generator_on = 1;
+      end
+    end
+    wait_axi_idle();
+    write_register(ADDR_LANE_DISABLE, 0);
+    write_register(ADDR_SELECT_POLICY, 0);
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run selection
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "chains": test_chains();
+      "loads": test_loads();
+      "queue": test_queue();
+      "lanes": test_lanes();
+      "axi": test_axi();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    core_clk = 0;
+    axi_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Watchdog
+
+  initial begin
+    watchdog_cycles = 20000;
+    forever begin
+      @(posedge core_clk);
+      if (cycle > watchdog_cycles) begin
+        $display("  outstanding %0d, plan %0d, loads waiting %0d, announcements %0d, buffer %0d, credits %0d",
+                 outstanding, plan.size(), load_pending_tags.size(), announce_plan.size(), model.buffer.size(),
+                 credits);
+        fail("watchdog expired");
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Start
+
+  initial begin
+    bench_running = 0;
+    model = new;
+    cycle = 0;
+    core_reset_drive = 0;
+    axi_reset_drive = 0;
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    scan_en = 0;
+    scan_in = 0;
+    disp_uop = 0;
+    ld_wake = 0;
+    ld_data = 0;
+    s_axi_awaddr = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_araddr = 0;
+    axi_clear();
+    seen_awready = 0;
+    seen_wready = 0;
+    seen_bvalid = 0;
+    seen_bresp = 0;
+    seen_arready = 0;
+    seen_rvalid = 0;
+    seen_rdata = 0;
+    seen_rresp = 0;
+    axi_transfers_done = 0;
+    for (int t = 0; t < 128; t++) begin
+      tag_private[t] = 0;
+      tag_announce_after[t] = 0;
+    end
+    clear_bookkeeping();
+    clear_lsu();
+    rob_next = 0;
+    completed_total = 0;
+    plan.delete();
+    credits = 0;
+    dispatcher_start = 1 << 30;
+    dispatcher_held = 0;
+    generator_on = 0;
+    sent_valid_total = 0;
+    last_send_cycle = 0;
+    lsu_random = 0;
+    lsu_percent = 0;
+    loads_announced = 0;
+    words_seen = 0;
+    free_reads_error = 0;
+    window_words = 0;
+    window_open = 0;
+    generator_slots = 4;
+    generator_percent_send = 100;
+    generator_percent_gap = 10;
+    generator_percent_load = 0;
+    generator_percent_dependent = 50;
+    generator_percent_dest_invalid = 5;
+    generator_percent_prio = 0;
+    generator_percent_ready_bit = 50;
+    generator_load_delay = 6;
+    generator_same_bundle = 1;
+    generator_workload = 0;
+    generator_constant_first = 120;
+    generator_constant_count = 8;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(seed));
+    $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
+    bench_running = 1;
+
+    run_test();
+  end
+
+endmodule
