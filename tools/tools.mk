@@ -52,15 +52,22 @@ endef
 $(eval $(call layout_stage,1,floorplan,build/%/synth.v $$$$(call partition_views,$$$$*) $$$$(call facing_inputs,$$$$*)))
 $(eval $(call layout_stage,2,pdn,build/%/1_floorplan.odb))
 $(eval $(call layout_stage,3,place,build/%/2_pdn.odb))
+$(eval $(call layout_stage,4,cts,build/%/3_place.odb))
+$(eval $(call layout_stage,5,route,build/%/4_cts.odb))
+$(eval $(call layout_stage,6,final,build/%/5_route.odb))
 
-# Products of the place stage
-# The place script also writes the netlist, which make cannot see being written.
+# Products of the place and final stages
+# The scripts also write the netlist and the final DEF, which make cannot see being written.
 build/%/3_place.v: build/%/3_place.odb
 	@test -f $@ || { echo "place: $* wrote no $@"; exit 1; }
 
+build/%/6_final.v build/%/6_final.def build/%/6_final.spef: build/%/6_final.odb
+	@test -f $@ || { echo "final: $* wrote no $@"; exit 1; }
+
 # Partition views
-# Each view is written in a session of its own, since with several corners loaded the fast view takes slow delays.
-build/%/views.inputs: build/%/3_place.odb flow/views.tcl $$(call level_flow,$$*) $$(call level_constraints,$$*) $(PNR_HOOKS) FORCE
+# Each view is written from the routed database and its extracted wires in a session of its own, since with several
+# corners loaded the fast view takes slow delays.
+build/%/views.inputs: build/%/6_final.odb build/%/6_final.spef flow/views.tcl $$(call level_flow,$$*) $$(call level_constraints,$$*) $(PNR_HOOKS) FORCE
 	$(call write_stamp,$(PNR_VERSION))
 
 define partition_view
@@ -84,6 +91,19 @@ build/%/reports/loops.rpt: build/%/3_place.odb flow/report_loops.tcl $$(call par
 	    $(PNR) -threads $(THREADS) -no_splash -exit flow/report_loops.tcl 2>&1 | tee build/$*/4_loops.log
 	@test -f $@ || { echo "loops: $* wrote no $@"; exit 1; }
 
+# Power feed points of the top
+# The points stand on the top's M9 straps and are listed as the top's sources in its sign-off configuration.
+power-sources: build/$(TOP)/reports/power_sources.toml
+
+build/$(TOP)/reports/power_sources.toml: build/$(TOP)/2_pdn.odb flow/top_power.tcl
+	@echo "power sources: $(TOP)"
+	@rm -f $@
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/top_power.tcl 2>&1 | tee build/$(TOP)/2_power_sources.log
+	@test -f $@ || { echo "power sources: $(TOP) wrote no $@"; exit 1; }
+
+.PHONY: power-sources
+
 # Equivalence
 # The scan outputs are taken off the reference and off a copy of the netlist,
 # since scan is stitched in layout and the reference has no chains. The checker
@@ -91,7 +111,7 @@ build/%/reports/loops.rpt: build/%/3_place.odb flow/report_loops.tcl $$(call par
 EQUIV_TEMPLATE := tools/equiv.yaml.in
 EQUIV_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach file,$(LIBERTY),'$(file)'))
 
-equiv_netlist = $(firstword $(wildcard build/$(1)/3_place.v) build/$(1)/synth.v)
+equiv_netlist = $(firstword $(wildcard build/$(1)/6_final.v build/$(1)/3_place.v) build/$(1)/synth.v)
 equiv_dir = $(realpath build)/$(1)/equiv
 
 equiv-%: $$(call equiv_netlist,$$*) $(EQUIV_TEMPLATE) FORCE
@@ -115,3 +135,4 @@ equiv-%: $$(call equiv_netlist,$$*) $(EQUIV_TEMPLATE) FORCE
 	@echo "equiv: running the check in $(call equiv_dir,$*)"
 	cd $(call equiv_dir,$*) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
 	@echo "equiv: $* passed"
+include tools/checks.mk

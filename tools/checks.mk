@@ -1,0 +1,147 @@
+# Own checks
+
+CHECK_DIR := build/checks
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+MACRO_MODELS := $(sort $(wildcard models/*.v))
+SLVT_LIMIT_PCT := 35
+CHECK_CORNERS := slow fast
+
+# Stage of each level's layout
+# A level's checks read its final layout once it exists, else its placed one. CHECK_STAGE names a stage for all.
+CHECK_STAGE ?=
+check_stage = $(or $(CHECK_STAGE),$(if $(wildcard build/$(1)/6_final.odb),6_final,3_place))
+check_netlist = build/$(1)/$(call check_stage,$(1)).v
+check_db = build/$(1)/$(call check_stage,$(1)).odb
+
+# Fault cases, each meant to make its check fail
+# make scan-shift LEVEL=issue_lane SCAN_EDITS=tests/cases/scan_shift_bad/issue_lane.edits
+# make xprop-rtl XPROP_CASE=tests/cases/xprop_bad/core_reset_off.f
+# make slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
+# make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
+# make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
+SCAN_EDITS ?=
+XPROP_CASE ?=
+SLVT_EDITS ?=
+CLOCK_EDIT ?=
+FLAT_CASE ?=
+
+# Cell models for simulation
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --output $@
+
+# Scan shift through every chain
+scan-shift: $(addprefix scan-shift-,$(LEVEL))
+
+scan-shift-%: $(CELL_MODELS) FORCE
+	@echo "scan-shift: $* on $(call check_netlist,$*)"
+	@rm -rf $(CHECK_DIR)/scan_shift/$*
+	python3 scripts/scan_shift.py --level $* --netlist $(call check_netlist,$*) \
+	    $(foreach partition,$(BLACKBOXES_$*),--partition $(partition)=$(call check_netlist,$(partition))) \
+	    --cells $(CELL_MODELS) $(addprefix --macro ,$(MACRO_MODELS)) $(if $(SCAN_EDITS),--edits $(SCAN_EDITS)) \
+	    --out $(CHECK_DIR)/scan_shift/$*
+	cd $(CHECK_DIR)/scan_shift/$* && $(SIM) sim -nospecify --threads $(THREADS) --top scan_shift_tb -f files.f 2>&1 \
+	    | tee sim.log
+	@grep -q '^scan_shift: PASS' $(CHECK_DIR)/scan_shift/$*/sim.log || { echo "scan_shift: FAIL $*, no pass line"; exit 1; }
+
+# Reset with unknown inputs, on the RTL and on the netlists
+XPROP_BENCH := tests/reset_xprop/reset_xprop_tb.sv
+XPROP_RTL = $(call json_files,designs/issue_slice.json) $(MACRO_MODELS)
+XPROP_NETLISTS = $(MACRO_MODELS) $(foreach level,$(LEVELS),$(call check_netlist,$(level)))
+
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl: $(CELL_MODELS) FORCE
+	@echo "xprop: RTL from designs/issue_slice.json"
+	@mkdir -p $(CHECK_DIR)/xprop
+	$(SIM) sim --threads $(THREADS) --top reset_xprop_tb $(CELL_MODELS) $(XPROP_RTL) $(XPROP_BENCH) \
+	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/rtl.log
+	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/rtl.log || { echo "reset_xprop: FAIL RTL, no pass line"; exit 1; }
+
+xprop-netlist: $(CELL_MODELS) FORCE
+	@echo "xprop: netlists $(filter build/%,$(XPROP_NETLISTS))"
+	@mkdir -p $(CHECK_DIR)/xprop
+	$(SIM) sim -nospecify --threads $(THREADS) --top reset_xprop_tb $(CELL_MODELS) $(XPROP_NETLISTS) $(XPROP_BENCH) \
+	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/netlist.log
+	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/netlist.log || { echo "reset_xprop: FAIL netlists, no pass line"; exit 1; }
+
+# SLVT share
+slvt: $(addprefix slvt-,$(LEVEL))
+
+slvt-%: FORCE
+	python3 scripts/slvt_share.py --level $* --netlist $(call check_netlist,$*) --limit-pct $(SLVT_LIMIT_PCT) \
+	    $(if $(SLVT_EDITS),--edits $(SLVT_EDITS))
+
+# Utilization, skew and insertion delay
+# SPEF_LEVEL_CORNER names a level's parasitics at a corner. Without it the wires are estimated from placement.
+clock-report: $(addprefix clock-report-,$(LEVEL))
+
+clock-report-%: FORCE
+	@mkdir -p $(CHECK_DIR)/clock_report
+	@failed=0; \
+	$(foreach corner,$(CHECK_CORNERS),\
+	    echo "clock-report: $* at $(corner) on $(call check_db,$*)"; \
+	    CHECK_LEVEL=$* CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) CHECK_EDIT=$(CLOCK_EDIT) \
+	    CHECK_SPEF=$(SPEF_$*_$(corner)) CHECK_REPORT=$(CHECK_DIR)/clock_report/$*.$(corner).rpt \
+	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl \
+	        > $(CHECK_DIR)/clock_report/$*.$(corner).log 2>&1; \
+	    grep '^clock_report' $(CHECK_DIR)/clock_report/$*.$(corner).log \
+	        || tail -5 $(CHECK_DIR)/clock_report/$*.$(corner).log; \
+	    grep -q '^clock_report: PASS' $(CHECK_DIR)/clock_report/$*.$(corner).log || failed=$$((failed + 1));) \
+	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL $*, $$failed of $(words $(CHECK_CORNERS)) corners failed"; exit 1; fi; \
+	echo "clock-report: PASS $*"
+
+# Estimated parasitics of a placed level
+# The database is read, never named as a prerequisite, so that no check starts the layout stages of a level.
+$(CHECK_DIR)/parasitics/%.place.spef: FORCE
+	@mkdir -p $(@D)
+	@test -f build/$*/3_place.odb || { echo "parasitics: FAIL $*, no build/$*/3_place.odb"; exit 1; }
+	@if [ -s $@ ] && [ $@ -nt build/$*/3_place.odb ] && [ $@ -nt scripts/estimate_spef.tcl ]; then \
+	    echo "parasitics: $* estimate is newer than its placement"; \
+	else \
+	    echo "parasitics: estimating $* from its placement"; \
+	    CHECK_LEVEL=$* CHECK_DB=build/$*/3_place.odb CHECK_SPEF=$@ \
+	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/estimate_spef.tcl > $(@D)/$*.place.log 2>&1 \
+	        || { tail -20 $(@D)/$*.place.log; rm -f $@; exit 1; }; \
+	    grep '^estimate_spef' $(@D)/$*.place.log; \
+	fi
+
+# Flat timing of the top with the partitions
+# The final netlists are used once every level has one, and then each level's SPEF at each corner must be given
+# as SPEF_LEVEL_CORNER or stand as build/LEVEL/LEVEL.CORNER.spef. Placed netlists take estimated parasitics.
+FLAT_STAGE ?= $(if $(and $(wildcard build/issue_lane/6_final.v),$(wildcard build/exec_unit/6_final.v),$(wildcard build/issue_slice/6_final.v)),6_final,3_place)
+FLAT_RUNS ?= func:1250 func:1200 shift:10000
+FLAT_INPUTS := $(CHECK_DIR)/flat_timing/inputs.tcl
+flat_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 3_place,$(FLAT_STAGE)),$(CHECK_DIR)/parasitics/$(1).place.spef,build/$(1)/$(1).$(2).spef))
+flat_estimates = $(if $(filter 3_place,$(FLAT_STAGE)),$(foreach level,$(LEVELS),$(CHECK_DIR)/parasitics/$(level).place.spef))
+
+$(FLAT_INPUTS): $(flat_estimates) FORCE
+	@mkdir -p $(@D)
+	@{ echo "# Flat timing inputs at $(FLAT_STAGE)"; \
+	   echo "set clocks $(if $(filter 3_place,$(FLAT_STAGE)),ideal,propagated)"; \
+	   echo "set netlists {$(foreach level,$(LEVELS),$(level) build/$(level)/$(FLAT_STAGE).v)}"; \
+	   echo "set spef {"; \
+	   $(foreach level,$(LEVELS),echo "    $(level) {$(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_spef,$(level),$(corner)))}";) \
+	   echo "}"; } > $@
+	@echo "flat-timing: inputs in $@"
+
+flat-timing: $(FLAT_INPUTS)
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+	    mode=$${run%:*}; period=$${run#*:}; \
+	    echo "flat-timing: $$mode at $$period ps"; \
+	    FLAT_INPUTS=$(or $(FLAT_CASE),$(FLAT_INPUTS)) FLAT_MODE=$$mode FLAT_PERIOD=$$period \
+	    FLAT_REPORT=$(CHECK_DIR)/flat_timing/$${mode}_$$period.rpt \
+	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	        > $(CHECK_DIR)/flat_timing/$${mode}_$$period.log 2>&1; \
+	    grep '^flat_timing' $(CHECK_DIR)/flat_timing/$${mode}_$$period.log || tail -5 $(CHECK_DIR)/flat_timing/$${mode}_$$period.log; \
+	    grep -q '^flat_timing: PASS' $(CHECK_DIR)/flat_timing/$${mode}_$$period.log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, $$failed of $(words $(FLAT_RUNS)) runs failed"; exit 1; fi; \
+	echo "flat-timing: PASS, $(words $(FLAT_RUNS)) runs"
+
+# Every fault case
+check-cases:
+	bash tests/check_cases.sh
+
+.PHONY: scan-shift xprop xprop-rtl xprop-netlist slvt clock-report flat-timing check-cases
