@@ -1,0 +1,137 @@
+Partition routing and sign-off
+==============================
+
+The lane and the execution partition were taken from placement through the new stages
+(clock tree, global and detailed route, final) and signed off whole, both modes, one run at
+a time. Four findings changed the flow.
+
+Macros back to back
+-------------------
+
+The lane's first detailed route ended with 9 markers, all metal spacing on M1 to M3 between
+two macros' obstructions, at x = 34.01 um and 66.95 um. The floorplan put the two pairs of
+register-file columns, and the payload after them, back to back, and snapping to sites left
+them 10 nm apart.
+
+::
+
+    route drc_violations 9
+    violation type: Metal Spacing
+        srcs: inst:u_regfile.u_copy_r0_w3.u_macro inst:u_regfile.u_copy_r1_w2.u_macro
+        bbox = (34.0100, 2.1600) - (34.0200, 35.7600) on Layer M1
+
+The floorplan now leaves ``regfile_pair_gap`` (0.27 um, five sites) between the pairs and
+before the payload. The next route ended with no marker.
+
+Wells and drop in the lane
+--------------------------
+
+The lane's first whole sign-off failed lvs and ir. Fill had skipped the keep-out strips in
+front of the macro pins, so 220 n-wells there reached no tap. The final stage now lifts the
+keep-outs before it fills the rows. The drop was 1.59% on VDD, at the rows along the top
+edge, and 2.43% on VSS at the payload, which one M6 strap of VSS crosses and two M5 straps
+of 0.12 um fed. The core's M5 straps went from 10.8 to 5.4 um, and the macros' M5 straps
+to 0.216 um every 1.08 um.
+
+::
+
+    fail wells: 220 n-wells reach no tap (fill every row): 50.76,42.93 um, ...
+    fail drop/VDD: 1.5897 % (at most 1), 11.1 mV at macro_clock_buffer_7 (11.124, 72.63)
+    fail drop/VSS: 2.4289 % (at most 1), 17 mV at u_payload.u_macro (70.54, 46.656)
+
+The second run passed both, with a drop of 0.70% (4.9 mV).
+
+Drop in the execution partition
+-------------------------------
+
+Its first whole sign-off failed ir on VDD, 1.12% (7.84 mV) at a hold buffer by the south
+edge, where the port and hold buffers of the result and load pins crowd. Its M5 straps went
+from 10.8 to 5.4 um as in the lane. The pins keep off the M6 straps only, so they did not
+move.
+
+Figures
+-------
+
+Flow figures are the final stage's own reports on extracted wires; sign-off's are its whole
+runs. Slack is at SS for setup and at FF for hold, in the functional mode. The lane's third
+run, with ``--record``, read the same database as its second and gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - figure
+     - lane, run 1
+     - lane, runs 2 and 3
+     - exec, run 1
+     - exec, run 2
+   * - stage reached
+     - final, GDS
+     - final, GDS
+     - final, GDS
+     - final, GDS
+   * - setup WNS (sign-off)
+     - +34.5 ps
+     - +33.8 ps
+     - +37.0 ps
+     - +38.0 ps
+   * - setup TNS
+     - 0
+     - 0
+     - 0
+     - 0
+   * - hold WNS (sign-off)
+     - +8.2 ps
+     - +8.0 ps
+     - +8.0 ps
+     - +6.9 ps
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cell area
+     - 1,760.9 um2
+     - 1,756.4 um2
+     - 2,656.7 um2
+     - 2,667.3 um2
+   * - utilization
+     - 60.5%
+     - 60.4%
+     - 61.0%
+     - 61.2%
+   * - drop (limit 1%)
+     - 2.43%
+     - 0.70%
+     - 1.12%
+     - 0.71%
+   * - verdict
+     - FAIL: lvs, ir, gatesim, mutants, record
+     - FAIL: gatesim, mutants
+     - FAIL: ir, gatesim, record
+     - FAIL: gatesim
+
+::
+
+    PASS  ir           2 of 2 items passed, 585 s
+    PASS  routing      6 of 6 items passed, 103 s
+    PASS  slack        36 of 36 items passed, 73 s
+    SIGNOFF FAIL issue_lane (not signed off): 25 passed; failed: mutants, gatesim
+    PASS  ir           2 of 2 items passed, 695 s
+    SIGNOFF FAIL exec_unit (not signed off): 25 passed; failed: gatesim
+
+Open after these runs: gatesim fails at both levels on the slice bench, from random and
+all-ones starts, on the synthesized netlist as on the final one (the top's ``s_axi_rvalid``
+at cycle 2 in the lane's runs, a lane queue's assertion in the first cycle in the execution
+partition's), so the layout is not its cause. The lane's mutants check catches 8 of 30
+mutants. Both belong to the shared bench and stand in ``signoff/pending``. The runs with
+``--record`` wrote both levels' rows into ``runs/signoff.csv``.
+
+Also run: ``make place LEVEL=issue_slice`` in a scratch copy, on the partitions' routed
+views, which reached placement with +106.6 ps at SS and no overflow. Not run: the bench,
+coverage and mutants beyond what sign-off ran, and eqcheck through ``make equiv``.

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Continuous integration
+
+set -eu -o pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+threads=${THREADS:-4}
+started=$(date +%s)
+
+# Report a step and its time
+step() {
+    echo
+    echo "== ci: $* ($(( $(date +%s) - started )) s)"
+}
+
+# Fail on any sign-off verdict but PASS, OPEN or PARTIAL
+signoff_step() {
+    local out=$1
+    shift
+    signoff run "$@" --out "build/ci/$out" 2>&1 | tee "build/ci/$out.log" | tail -25
+    local verdict
+    verdict=$(tail -1 "build/ci/$out.log")
+    case "$verdict" in
+        "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) echo "ci: $out: $verdict" ;;
+        *) echo "ci: $out failed: $verdict"; exit 1 ;;
+    esac
+}
+
+step "locked limits"
+signoff lock
+
+step "testbench and mutants on the slice"
+signoff_step slice_function signoff/issue_slice.toml --only lock,design,bench,mutants
+
+step "lane through global placement"
+make place LEVEL=issue_lane THREADS=$threads
+
+step "lane equivalence"
+make equiv LEVEL=issue_lane THREADS=$threads
+
+step "synthesis of the execution partition and the top"
+make synth LEVEL="exec_unit issue_slice" THREADS=$threads
+
+step "early sign-off of every level"
+signoff_step early_lane signoff/issue_lane.toml --early build/issue_lane/3_place.def
+signoff_step early_exec signoff/exec_unit.toml --early build/exec_unit/synth.v
+signoff_step early_slice signoff/issue_slice.toml --early build/issue_slice/synth.v
+
+step "floorplan and scan targets"
+bash tests/check_floorplan.sh
+
+step "done"
