@@ -21,17 +21,23 @@ BLACKBOXES_issue_slice := issue_lane exec_unit
 # Layout stages, each run by flow/STAGE.tcl
 # A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
 # scripts that run on their own.
-LAYOUT_STAGES := floorplan pdn place
+LAYOUT_STAGES := floorplan pdn place cts route final
 SEPARATE_SCRIPTS := views report_loops picture check_floorplan
-STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS)))
-FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) $(foreach level,$(LEVELS),flow/$(level).%) %.rst %.md,\
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS))) flow/gds_merge.py
+# The top's own scripts, flow/top_*, count for the top alone, so that they leave the partitions' stamps alone.
+TOP_FLOW := $(sort $(wildcard flow/top_*))
+FLOW_SHARED := $(filter-out $(STAGE_SCRIPTS) $(TOP_FLOW) $(foreach level,$(LEVELS),flow/$(level).%) %.rst %.md,\
     $(sort $(shell find flow -type f 2>/dev/null)))
-level_flow = $(wildcard flow/$(1).tcl) $(FLOW_SHARED)
+level_flow = $(wildcard flow/$(1).tcl) $(if $(filter $(TOP),$(1)),$(TOP_FLOW)) $(FLOW_SHARED)
+
+# Levels taken past placement
+ROUTED_LEVELS := issue_lane exec_unit issue_slice
+routed = $(filter $(ROUTED_LEVELS),$(LEVEL))
 
 # Partition views
-# A partition's place stage is followed by its abstract and a timing view at each corner, which the top reads.
+# A partition's final stage is followed by its abstract and a timing view at each corner, which the top reads.
 PARTITIONS := $(BLACKBOXES_issue_slice)
-VIEW_CORNERS := slow typ fast
+VIEW_CORNERS := slow typical fast
 level_views = $(if $(filter $(1),$(PARTITIONS)),\
     $(addprefix build/$(1)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib)))
 partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call level_views,$(partition)))
@@ -78,7 +84,10 @@ all: place
 synth: $(foreach level,$(LEVEL),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVEL),build/$(level)/1_floorplan.odb)
 pdn: $(foreach level,$(LEVEL),build/$(level)/2_pdn.odb)
-place: $(foreach level,$(LEVEL),build/$(level)/3_place.odb $(call level_views,$(level)) $(call level_reports,$(level)))
+place: $(foreach level,$(LEVEL),build/$(level)/3_place.odb $(call level_reports,$(level)))
+cts: $(foreach level,$(routed),build/$(level)/4_cts.odb)
+route: $(foreach level,$(routed),build/$(level)/5_route.odb)
+final: $(foreach level,$(routed),build/$(level)/6_final.odb build/$(level)/6_final.gds $(call level_views,$(level)))
 views: $(foreach level,$(LEVEL),$(call level_views,$(level)))
 equiv: $(addprefix equiv-,$(LEVEL))
 
@@ -87,6 +96,46 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan pdn place views equiv clean FORCE
+.PHONY: all synth floorplan pdn place cts route final views equiv clean FORCE
+
+# Final GDS
+# KLayout streams the final DEF with the platform's layer map and merges in the cells' own layout. The macros have
+# none and stay as their abstracts.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+build/%/6_final.gds: build/%/6_final.def flow/gds_merge.py
+	@echo "gds: $*"
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --platform $(PLATFORM_DIR) \
+	    --lef-dir $(PLATFORM_DIR)/lef --out $@ 2>&1 | tee build/$*/6_gds.log
+	@test -f $@ || { echo "gds: $* wrote no $@"; exit 1; }
+
+# Final GDS of the top
+# The partitions' routed layouts take the place of their abstracts, and the kit's cells that of theirs.
+PARTITION_GDS := $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
+
+build/$(TOP)/6_final.gds: build/$(TOP)/6_final.def flow/top_gds_merge.py $(PARTITION_GDS) $(call partition_views,$(TOP))
+	@echo "gds: $(TOP) with $(PARTITIONS)"
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/top_gds_merge.py --def $< --platform $(PLATFORM_DIR) \
+	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)/$(partition).lef,build/$(partition)/6_final.gds) \
+	    --out $@ 2>&1 | tee build/$(TOP)/6_gds.log
+	@test -f $@ || { echo "gds: $(TOP) wrote no $@"; exit 1; }
+
+# Layout picture of the top
+# openroad draws the final DEF without the power grid, and a copy 800 pixels wide goes into the documents.
+PICTURE := build/$(TOP)/reports/6_final.png
+
+picture: doc/layout.png
+
+doc/layout.png: build/$(TOP)/6_final.def flow/picture.tcl
+	@echo "picture: $(TOP)"
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP) STAGE=6_final \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)/6_picture.log
+	@test -f $(PICTURE) || { echo "picture: $(TOP) drew no $(PICTURE)"; exit 1; }
+	convert $(PICTURE) -resize 800x $@
+
+.PHONY: picture
 
 include tools/tools.mk

@@ -56,10 +56,11 @@ set sync_first_stage {stage1}
 set scan_strip_height 5.4
 
 # Power grid
-# Straps every 10.8 um on M5 and M6 hold rail and strap drop near 2.5 mV of the 6.3 mV share at 3 uA/um2.
+# Straps every 5.4 um on M5 and every 10.8 um on M6, whose rows the pins keep off. With M5 at 10.8 um the port and
+# hold buffers along the south edge dropped 7.8 mV, 1.1% of the supply at TT.
 set grid_pin_layer M6
 set grid_straps {
-    M5 {width 0.216 spacing 5.184 pitch 10.8 offset 2.7}
+    M5 {width 0.216 spacing 2.484 pitch 5.4 offset 2.7}
     M6 {width 0.288 spacing 5.112 pitch 10.8 offset 2.7}
 }
 set grid_connects {
@@ -72,3 +73,26 @@ set grid_connects {
 set place_density 0.62
 set max_slvt_share 0.35
 set output_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# LVT buffers, as the flops are, estimated on M5 where the tree is routed.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+# Register clock pins keep room under sign-off's 60 ps of slew at TT for what routing adds.
+set clock_max_slew 45
+
+# Timing repair
+# Hold keeps 8 ps in hand, since flat timing at the top reads blocks 4 to 6 ps worse than alone.
+set setup_margin 10
+set hold_margin 8
+
+# Routing
+# Detailed routing starts only within the allowance of timing at global route.
+set route_slack_allowance 10
+
+# Final
+# Each threshold's rows take fill of their own implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

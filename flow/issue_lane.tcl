@@ -21,6 +21,9 @@ set regfile_master fakeregfile_128x64
 set pin_edge right
 set payload_master fakeregfile_32x46
 set regfile_channel 16.2
+# Pairs of columns stand back to back with a gap, since macros a site apart break the spacing of their M1 to M3
+# obstructions.
+set regfile_pair_gap 0.27
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set pin_keepout 2.16
@@ -53,11 +56,12 @@ set sync_first_stage {stage1}
 set scan_strip_height 5.4
 
 # Power grid
-# Straps every 10.8 um on M5 and M6 hold rail and strap drop near 2.5 mV of the 6.3 mV share at 2.5 uA/um2.
-# M3 stays free for pin access: the rails reach M5 straps directly at 10.8 um with under 0.5 mV of drop.
+# Straps every 5.4 um on M5 and every 10.8 um on M6, whose rows the pins keep off. With M5 at 10.8 um the rows along
+# the top edge and in the channels between macros dropped 11 mV, 1.6% of the supply at TT.
+# M3 stays free for pin access, since the rails reach the M5 straps directly.
 set grid_pin_layer M6
 set grid_straps {
-    M5 {width 0.216 spacing 5.184 pitch 10.8 offset 2.7}
+    M5 {width 0.216 spacing 2.484 pitch 5.4 offset 2.7}
     M6 {width 0.288 spacing 5.112 pitch 10.8 offset 2.7}
 }
 set grid_connects {
@@ -65,9 +69,10 @@ set grid_connects {
     {M2 M5} {}
     {M5 M6} {}
 }
-# Four VDD straps of M5 cross each register file, so its 1.2 mW drops under 1 mV before reaching M6.
+# Straps of 0.216 um every 1.08 um on M5 cross each macro, so that five of each supply reach the one M6 strap of
+# that supply over the payload. Two of 0.12 um every 2.16 um left the payload 17 mV down on VSS.
 set macro_grid_straps {
-    M5 {width 0.12 spacing 0.96 pitch 2.16 offset 0.54}
+    M5 {width 0.216 spacing 0.324 pitch 1.08 offset 0.27}
 }
 set macro_grid_connects {
     {M4 M5} {}
@@ -78,3 +83,29 @@ set macro_grid_connects {
 set place_density 0.62
 set max_slvt_share 0.35
 set output_buffer BUFx2_ASAP7_75t_R
+
+# Clock tree
+# LVT buffers, as the flops are, estimated on M5 where the tree is routed.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+# Register clock pins keep room under sign-off's 60 ps of slew at TT for what routing adds.
+set clock_max_slew 45
+# The register files and the payload sample 50 ps ahead of the flops, which gives their 50 ps hold time room.
+set macro_clock_lead 50
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Timing repair
+# Hold keeps 8 ps in hand, since flat timing at the top reads blocks 4 to 6 ps worse than alone.
+set setup_margin 10
+set hold_margin 8
+
+# Routing
+# Detailed routing starts only within the allowance of timing at global route.
+set route_slack_allowance 10
+
+# Final
+# Each threshold's rows take fill of their own implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -83,7 +83,7 @@ proc place_fixed {inst x y orient} {
 
 # Place register files
 proc place_lane_macros {} {
-    global regfile_master payload_master regfile_channel pin_edge
+    global regfile_master payload_master regfile_channel regfile_pair_gap pin_edge
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set regfiles [find_instances $regfile_master {copy_r\d+_w\d+}]
@@ -113,7 +113,7 @@ proc place_lane_macros {} {
     }
     set north_y [aligned_y [expr {[$core yMax] - $height}] $master R0 M4 down]
     set south_y [aligned_y [$core yMin] $master R0 M4 up]
-    set pair_width [expr {2 * $width + $channel}]
+    set pair_width [expr {2 * $width + $channel + [to_dbu $regfile_pair_gap]}]
 
     puts "Register files: two rows, channels of $regfile_channel um"
     foreach inst $regfiles {

@@ -8,7 +8,9 @@ proc design_figures {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * 1.0 * [$master getHeight]}]
-        if {[$master isBlock]} {
+        if {[$master isFiller]} {
+            continue
+        } elseif {[$master isBlock]} {
             dict set figures macros [expr {[dict get $figures macros] + $area}]
         } elseif {[$master isEndCap] || [string match TAPCELL* [$master getName]]} {
             dict set figures taps [expr {[dict get $figures taps] + $area}]
@@ -78,6 +80,29 @@ proc report_worst_slack {stage} {
     report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 > $::report_dir/$stage.paths.rpt
     return $slack
+}
+
+# Report worst hold slack
+proc report_worst_hold {stage} {
+    set text $stage
+    foreach corner {slow fast} {
+        append text [format "\nworst_hold_slack_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+    }
+    write_report $stage.hold.rpt $text
+    report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} \
+        -digits 1 > $::report_dir/$stage.hold_paths.rpt
+}
+
+# Count the router's markers
+# A missing report counts as a failed check.
+proc count_drc_markers {file} {
+    if {![file exists $file]} {
+        error "no routing check report $file"
+    }
+    set source [open $file]
+    set count [regexp -all -line {^violation type} [read $source]]
+    close $source
+    return $count
 }
 
 # Report routing overflow

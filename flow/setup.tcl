@@ -73,7 +73,7 @@ proc read_physical {} {
 proc read_libraries {corners} {
     global platform_dir macro_masters partitions
     set lib_dir $platform_dir/lib/NLDM
-    set tags [dict create slow SS typ TT fast FF]
+    set tags [dict create slow SS typical TT fast FF]
     define_corners {*}$corners
     foreach corner $corners {
         set tag [dict get $tags $corner]

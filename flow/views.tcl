@@ -6,7 +6,7 @@ set view $::env(PARTITION_VIEW)
 # Write the abstract
 if {$view eq "abstract"} {
     stage_banner "abstract"
-    read_db $build_dir/3_place.odb
+    read_db $build_dir/6_final.odb
     write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
     puts "Abstract of $level written"
     exit
@@ -16,13 +16,14 @@ if {$view eq "abstract"} {
 # Each corner gets a session of its own, since with several loaded the fast view takes slow delays.
 stage_banner "timing view at $view"
 read_libraries [list $view]
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
 
 # Leave out port drivers, which the model would count into every arc.
 set ::skip_port_drivers 1
+set ::clock_tree_built 1
 read_sdc $build_dir/synth.sdc
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef -corner $view $build_dir/6_final.spef
 
 write_timing_model -corner $view -library_name ${level}_$view $build_dir/$level.$view.lib
 puts "Timing view of $level at $view written"

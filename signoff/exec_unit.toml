@@ -4,8 +4,8 @@ design = "designs/exec_unit.json"
 
 [files]
 synth = "build/exec_unit/synth.v"
-def = "build/exec_unit/final.def"
-gds = "build/exec_unit/final.gds"
+def = "build/exec_unit/6_final.def"
+gds = "build/exec_unit/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ design = "designs/issue_lane.json"
 
 [files]
 synth = "build/issue_lane/synth.v"
-def = "build/issue_lane/final.def"
-gds = "build/issue_lane/final.gds"
+def = "build/issue_lane/6_final.def"
+gds = "build/issue_lane/6_final.gds"
 
 [[mode]]
 name = "func"
