@@ -228,10 +228,19 @@ module dispatch_buffer (
         end
     endgenerate
 
+    // Arm the check at the first reset
+    // Simulation starts every register at random, so the check waits for a reset to have acted.
+    reg reset_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // Check that the dispatcher kept within its credits
     // The test sits in the if, so that unknown pointers before the first reset edge pass it
     always @(posedge core_clk) begin
-        if (rst_n && next_occupancy > 5'd16) begin
+        if (reset_seen && rst_n && next_occupancy > 5'd16) begin
             assert (1'b0);
         end
     end

@@ -162,6 +162,21 @@ module issue_lane #(
         .write_data   (al_uop[45:0])
     );
 
+    // Arm the checks at the first reset
+    // Simulation starts every register at random, so the checks wait for a reset to have acted.
+    reg reset_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    // Check that a payload row is never written while it is read
+    always @(posedge core_clk) begin
+        if (reset_seen && rst_n && al_valid && ra_valid)
+            assert (al_index != ra_index);
+    end
+
     // Register file, read at RA and written at WB2
     lane_regfile u_regfile (
         .clk          (core_clk),

@@ -259,13 +259,22 @@ module issue_queue #(
         ra_src2_tag <= pick_tag(select, src2_tag);
     end
 
+    // Arm the checks at the first reset
+    // Simulation starts every register at random, so the checks wait for a reset to have acted.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
     // Check allocation, select and release
     always @(posedge clk) begin
-        if (rst_n && al_valid)
+        if (reset_seen && rst_n && al_valid)
             assert (|free);
-        if (rst_n)
+        if (reset_seen && rst_n)
             assert ((select & (select - 1'b1)) == {QUEUE_ENTRIES{1'b0}} && |select == |request);
-        if (rst_n && ra_valid)
+        if (reset_seen && rst_n && ra_valid)
             assert (|(release_entry & valid & ~pending));
     end
 

@@ -45,8 +45,16 @@ module live_value_table (
     integer first;
     integer second;
 
+    // Arm the check at the first reset, since simulation starts every register at random
+    reg reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n)
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (reset_seen && rst_n)
             for (first = 0; first < 3; first = first + 1)
                 for (second = first + 1; second < 4; second = second + 1)
                     assert (!(write_valid[first] && write_valid[second]

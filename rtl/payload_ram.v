@@ -24,10 +24,4 @@ module payload_ram (
         .wmask_in  ({46{1'b1}})
     );
 
-    // Check that a row is never written while it is read
-    always @(posedge clk) begin
-        if (write_enable && read_enable)
-            assert (write_addr != read_addr);
-    end
-
 endmodule
