@@ -880,15 +880,15 @@ module slice_tb;
     end
 
     // AXI outputs hold for the whole AXI cycle
-    if (model.axi_check) begin
-      if (!model.axi_ready_unsure) begin
-        if (s_axi_awready !== model.expected_awready)
-          fail($sformatf("s_axi_awready is %0d, the model expects %0d", s_axi_awready, model.expected_awready));
-        if (s_axi_wready !== model.expected_wready)
-          fail($sformatf("s_axi_wready is %0d, the model expects %0d", s_axi_wready, model.expected_wready));
-        if (s_axi_arready !== model.expected_arready)
-          fail($sformatf("s_axi_arready is %0d, the model expects %0d", s_axi_arready, model.expected_arready));
-      end
+    // Until the AXI reset has passed its synchronizer, every AXI output may still hold its
+    // value from before the reset, or a random one at power-up.
+    if (model.axi_check && !model.axi_outputs_unsure) begin
+      if (s_axi_awready !== model.expected_awready)
+        fail($sformatf("s_axi_awready is %0d, the model expects %0d", s_axi_awready, model.expected_awready));
+      if (s_axi_wready !== model.expected_wready)
+        fail($sformatf("s_axi_wready is %0d, the model expects %0d", s_axi_wready, model.expected_wready));
+      if (s_axi_arready !== model.expected_arready)
+        fail($sformatf("s_axi_arready is %0d, the model expects %0d", s_axi_arready, model.expected_arready));
       if (s_axi_bvalid !== model.expected_bvalid)
         fail($sformatf("s_axi_bvalid is %0d, the model expects %0d", s_axi_bvalid, model.expected_bvalid));
       if (s_axi_rvalid !== model.expected_rvalid)
