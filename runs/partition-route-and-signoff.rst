@@ -54,7 +54,11 @@ Figures
 
 Flow figures are the final stage's own reports on extracted wires; sign-off's are its whole
 runs. Slack is at SS for setup and at FF for hold, in the functional mode. The lane's third
-run, with ``--record``, read the same database as its second and gave the same figures.
+run wrote its row of ``runs/signoff.csv`` with ``--record``, and the execution partition's
+second its row. The flow then moved the tree's limits into the router's hooks and took
+parasitics through SPEF files; the rebuilt DEF, netlist and abstracts of both partitions
+came out byte for byte as signed off, and the last runs (lane run 4, exec run 3) read the
+same figures as the runs before them.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +66,9 @@ run, with ``--record``, read the same database as its second and gave the same f
 
    * - figure
      - lane, run 1
-     - lane, runs 2 and 3
+     - lane, runs 2 to 4
      - exec, run 1
-     - exec, run 2
+     - exec, runs 2 and 3
    * - stage reached
      - final, GDS
      - final, GDS
@@ -112,23 +116,24 @@ run, with ``--record``, read the same database as its second and gave the same f
      - 0.71%
    * - verdict
      - FAIL: lvs, ir, gatesim, mutants, record
-     - FAIL: gatesim, mutants
+     - OPEN in run 4: gatesim, mutants
      - FAIL: ir, gatesim, record
-     - FAIL: gatesim
+     - OPEN in run 3: gatesim
 
 ::
 
     PASS  ir           2 of 2 items passed, 585 s
     PASS  routing      6 of 6 items passed, 103 s
     PASS  slack        36 of 36 items passed, 73 s
-    SIGNOFF FAIL issue_lane (not signed off): 25 passed; failed: mutants, gatesim
+    SIGNOFF OPEN issue_lane (not signed off): 26 passed; open: mutants, gatesim; not applicable: ...
     PASS  ir           2 of 2 items passed, 695 s
-    SIGNOFF FAIL exec_unit (not signed off): 25 passed; failed: gatesim
+    SIGNOFF OPEN exec_unit (not signed off): 26 passed; open: gatesim; not applicable: ...
 
 Open after these runs: gatesim fails at both levels on the slice bench, from random and
 all-ones starts, on the synthesized netlist as on the final one (the top's ``s_axi_rvalid``
 at cycle 2 in the lane's runs, a lane queue's assertion in the first cycle in the execution
-partition's), so the layout is not its cause. The lane's mutants check catches 8 of 30
+partition's), so the layout is not its cause. The bench grew from 4 to 15 runs between the
+lane's run 4 and the execution partition's run 3, and the lane was not run again on it. The lane's mutants check catches 8 of 30
 mutants. Both belong to the shared bench and stand in ``signoff/pending``. The runs with
 ``--record`` wrote both levels' rows into ``runs/signoff.csv``.
 
