@@ -29,8 +29,8 @@ signoff_step() {
 step "locked limits"
 signoff lock
 
-step "testbench and mutants on the slice"
-signoff_step slice_function signoff/issue_slice.toml --only lock,design,bench,mutants
+step "testbench, coverage and mutants on the slice"
+signoff_step slice_function signoff/issue_slice.toml --only lock,design,bench,coverage,mutants
 
 step "lane through global placement"
 make place LEVEL=issue_lane THREADS=$threads
