@@ -80,7 +80,7 @@ define write_stamp
 endef
 
 # Targets
-all: place
+all: final handoff picture
 synth: $(foreach level,$(LEVEL),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVEL),build/$(level)/1_floorplan.odb)
 pdn: $(foreach level,$(LEVEL),build/$(level)/2_pdn.odb)
@@ -97,6 +97,34 @@ clean:
 FORCE:
 
 .PHONY: all synth floorplan pdn place cts route final views equiv clean FORCE
+
+# Hand-off views
+# Each level's GDS, netlist, parasitics and constraints by mode, and each partition's abstract and timing views,
+# gathered in one folder for chip integration.
+HANDOFF := build/handoff
+
+handoff: $(addprefix handoff-,$(routed))
+
+handoff-%: build/%/6_final.gds build/%/6_final.odb $$(call level_views,$$*) FORCE
+	@mkdir -p $(HANDOFF)/$*
+	cp build/$*/6_final.gds $(HANDOFF)/$*/$*.gds
+	cp build/$*/6_final.v $(HANDOFF)/$*/$*.v
+	cp build/$*/6_final.spef $(HANDOFF)/$*/$*.spef
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(call level_views,$*) $(HANDOFF)/$*/
+	@echo "handoff: $* in $(HANDOFF)/$*"
+
+# Sign-off of every level
+# The partitions run first, since the top's check of its levels reads their reports, and the own checks follow.
+SIGNOFF_OUT := build/signoff
+
+signoff: final
+	@for level in $(PARTITIONS) $(TOP); do \
+	    echo "signoff: $$level"; \
+	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || exit 1; \
+	done
+	$(MAKE) scan-shift xprop slvt clock-report flat-timing
+
+.PHONY: handoff signoff
 
 # Final GDS
 # KLayout streams the final DEF with the platform's layer map and merges in the cells' own layout. The macros have
