@@ -32,8 +32,8 @@ fixed. The last column names the test or run that covers the fix.
      - medium
      - A granted entry rejoins the free list only at the end of t+1.
      - Lane assertion that the payload write and read rows differ whenever both are
-       enabled; testbench run ``test=realloc``; the payload SRAM model returns X on a
-       same-row collision.
+       enabled; testbench run ``test=queue`` (lane 0 filled, each freed entry reused at
+       once); the payload SRAM model returns X on a same-row collision.
    * - DR-3
      - The slice returns its first credits before the dispatcher leaves reset, and an
        ``ld_wake`` in the first cycle after reset is lost.
@@ -41,46 +41,52 @@ fixed. The last column names the test or run that covers the fix.
      - The specification fixes C4 as the first cycle with credits and with ``disp_uop`` and
        ``ld_wake`` accepted, two cycles after the logic leaves reset; the integration notes
        bind the neighbours to it.
-     - Testbench run ``test=resets`` (dispatcher leaving reset 0, 1 and 2 cycles late with
-       the rate measured after, ``ld_wake`` in C3 and in C4).
+     - Testbench run ``test=core_reset`` (dispatcher leaving reset 0, 1 and 2 cycles late
+       with the rate measured after, ``ld_wake`` and ``disp_uop`` in C3 and in C4).
    * - DR-4
      - The select policy register in ``axi_clk`` drove the lanes, which have only
        ``core_clk``.
      - medium
      - Every AXI-domain bit is registered again in ``core_clk`` inside the top.
-     - Flat timing script (no path from ``axi_clk`` to a pin under ``u_lane*`` or
-       ``u_exec``) and the CI floorplan check.
+     - Flat timing script (``make flat-timing``: no path from ``axi_clk`` to a pin under
+       ``u_lane*`` or ``u_exec``), and the floorplan check on the placed top
+       (``axi_paths``).
    * - DR-5
      - The scan flops of the library have no asynchronous clear, so a short reset pulse is
        never seen.
      - low
      - Both resets are sampled by two-flop synchronizers for assertion and release, and an
        assertion must last 4 cycles of its own clock.
-     - Netlist query for non-scan flops; four-state reset simulation with each reset held
-       for exactly the minimum width.
+     - CI floorplan check (no flop without scan); four-state reset simulation
+       (``make xprop``) and testbench runs ``test=core_reset`` and ``test=axi_reset``, each
+       reset held for exactly the minimum width.
    * - DR-6
      - A branch with dest valid 0 and a stale dest tag reached the execution partition,
        which had no dest-valid bit, and overwrote a live register.
      - low
      - ``rd_`` carries dest valid, and the execution partition pipes it with the tag.
-     - Testbench run ``test=nodest`` (dest valid 0 with a live tag; no write-back, result
-       word with dest valid 0, the live value unchanged when read later).
+     - Testbench run ``test=queue`` (a branch with dest valid 0 naming a register whose
+       producer is in flight; result word with dest valid 0, the live value unchanged when
+       read later).
    * - DR-7
      - The load-return path was budgeted at exactly one period.
      - medium
      - Pin to execution-partition edge 15%, edge to R0 15%, remainder 15%.
-     - Flat STA at SS, 1.25 and 1.20 ns, from ``ld_data`` to R0 slots 2 and 3.
+     - Flat timing script (``make flat-timing``) at SS, 1.25 and 1.20 ns, from ``ld_data``
+       to R0 slots 2 and 3, and the loop report of the placed top.
    * - DR-8
      - The wakeup loop's remainder could not hold uncertainty, derate, clock OCV and setup.
      - medium
      - Shares of 50%, 10%, 25% and a remainder of 15%.
-     - Flat STA at SS, 1.25 and 1.20 ns, from a ready flop of ``u_lane1`` through
-       ``wake_tag`` to one of ``u_lane2``, and lane 0 to lane 3.
+     - Flat timing script (``make flat-timing``) at SS, 1.25 and 1.20 ns, from a ready flop
+       of ``u_lane1`` through ``wake_tag`` to one of ``u_lane2``, and lane 0 to lane 3, and
+       the loop report of the placed top.
    * - DR-9
      - The regions north and south of the execution partition read as 75 um channels
        against the 10 um limit.
      - low
      - Those regions are the top's logic regions; the limit applies where partitions face
        each other.
-     - CI floorplan check (gap between every pair of facing partition edges, area and cell
-       count of each top region).
+     - Floorplan check: in CI on the flow's settings (channel widths), and on the placed
+       top (gap between every pair of facing partition edges, area and cell area of each
+       top region).
