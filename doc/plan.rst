@@ -326,6 +326,12 @@ partitions' M6 pins. The 3% static drop is shared as 1% inside each partition an
 top, because the drops of the levels add. Macro power is taken as 1.2 mW for each 128x64
 macro and 0.5 mW for each 32x46 macro.
 
+With those macros a lane draws about 55 mW, so the slice draws about 245 mW, some 5 W/mm2
+over its die, or three times the density at which single feed points 50 um apart on such a
+mesh dropped 2.7%. The drop grows with the density and the square of the feed pitch, so the
+top's 2% allows a pitch of at most 24 um, and each supply is fed on every one of its M9 straps,
+21.6 um apart, at points 21.6 um apart along them.
+
 Scan
 ----
 

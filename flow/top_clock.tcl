@@ -15,8 +15,11 @@ set trunk_span 50.0
 set balance_tolerance 8.0
 
 # Timing repair
+# Hold keeps 15 ps in hand. Flat timing counts the input budgets from the mean of every register, the partitions'
+# too, which sits earlier than the top's own at the fast corner: with 8 ps in hand disp_uop missed hold there by
+# 5.6 ps, with 15 ps the top's paths met.
 set setup_margin 10
-set hold_margin 8
+set hold_margin 15
 
 stage_banner "top clock trees"
 read_libraries {slow fast}
@@ -295,6 +298,9 @@ proc report_balance {title} {
     lassign [arrival_spread $core_pins] first last
     puts [format "Balance %s: top core registers %.1f ps (%.1f to %.1f), axi registers %.1f ps" $title $core_mean \
         $first $last [mean_arrival $axi_pins]]
+    if {[info exists ::crossing_pins]} {
+        puts [format "  crossing core registers %.1f ps" [mean_arrival $::crossing_pins]]
+    }
     dict for {name branch} $branches {
         puts [format "  %-8s pin %6.1f ps, registers %6.1f ps, %+6.1f ps from the top's" $name \
             [latest_arrival [pin_name [lindex $branch 0]]] [flat_arrival $name] [expr {[flat_arrival $name] - $core_mean}]]
@@ -307,9 +313,25 @@ proc pad_pin {name iterm} {
     dict incr padding $name
     set index [dict get $padding $name]
     lassign [centre_of [[$iterm getInst] getBBox]] x y
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [pin_name $iterm]] \
+    return [insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [pin_name $iterm]] \
         -location [list [to_microns $x] [to_microns [expr {$y + $step}]]] \
-        -buffer_name clock_pad_${name}_$index -net_name clock_pad_${name}_${index}_out
+        -buffer_name clock_pad_${name}_$index -net_name clock_pad_${name}_${index}_out]
+}
+
+# Pad clock pins where that brings a gap nearer to zero
+# A pad that overshoots further than the gap it closes is taken out again, since each pad is a step of 20 ps or so.
+proc try_pad {name iterms gap} {
+    global padding
+    set before [{*}$gap]
+    set pads [lmap iterm $iterms {pad_pin $name $iterm}]
+    estimate_parasitics -placement
+    if {abs([{*}$gap]) < abs($before)} {
+        return 1
+    }
+    remove_buffers $pads
+    dict incr padding $name -[llength $pads]
+    estimate_parasitics -placement
+    return 0
 }
 
 set core_pins [registers_behind $core_net]
@@ -320,44 +342,73 @@ report_balance "after the register trees"
 
 # Balance the branches
 # The partitions' registers sit 130 to 190 ps behind their pins, more than the top's register trees, so the group
-# roots get delay until the top's registers come level with the latest partition. Early partition branches and
-# axi_clk are then padded up to the top's registers. One pass serves: a second one only chased each pad's step of
-# about 20 ps upward, and added 50 ps of latency for no better balance.
+# roots get delay until the top's registers come level with the latest partition. Early partition branches are then
+# padded up to the top's registers, and axi_clk up to the core registers that it exchanges data with. One pass
+# serves: a second one only chased each pad's step of about 20 ps upward, and added 50 ps of latency for no better
+# balance.
+proc top_gap {} {
+    global branches core_pins
+    set latest [tcl::mathfunc::max {*}[lmap name [dict keys $branches] {flat_arrival $name}]]
+    return [expr {$latest - [mean_arrival $core_pins]}]
+}
+
+proc branch_gap {name} {
+    global core_pins
+    return [expr {[mean_arrival $core_pins] - [flat_arrival $name]}]
+}
+
+proc axi_gap {} {
+    global crossing_pins axi_pins
+    return [expr {[mean_arrival $crossing_pins] - [mean_arrival $axi_pins]}]
+}
+
+# Find the core registers that exchange data with axi_clk
+# axi_clk is balanced to these alone, since its registers meet core_clk only there.
+proc crossing_register_pins {} {
+    set pins {}
+    foreach {from to} {axi_clk core_clk core_clk axi_clk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+            -group_path_count 5000 -endpoint_path_count 1] {
+            set pin [expr {$to eq "core_clk" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+            if {$clock_pin ne ""} {
+                lappend pins [get_full_name $clock_pin]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 proc balance_branches {} {
-    global branches groups core_pins axi_pins axi_root balance_tolerance
+    global branches groups axi_root balance_tolerance
     set added 0
+    set roots [lmap side {north south} {[lindex [dict get $groups $side] 0] findITerm A}]
     for {set round 0} {$round < 12} {incr round} {
-        set latest [tcl::mathfunc::max {*}[lmap name [dict keys $branches] {flat_arrival $name}]]
-        if {[mean_arrival $core_pins] >= $latest - $balance_tolerance} {
+        if {[top_gap] <= $balance_tolerance || ![try_pad group $roots top_gap]} {
             break
         }
-        foreach side {north south} {
-            pad_pin $side [[lindex [dict get $groups $side] 0] findITerm A]
-        }
-        incr added
-        estimate_parasitics -placement
+        incr added 2
     }
     dict for {name branch} $branches {
+        set input [[lindex $branch 1] findITerm A]
         for {set round 0} {$round < 12} {incr round} {
-            if {[flat_arrival $name] >= [mean_arrival $core_pins] - $balance_tolerance} {
+            if {[branch_gap $name] <= $balance_tolerance || ![try_pad $name [list $input] [list branch_gap $name]]} {
                 break
             }
-            pad_pin $name [[lindex $branch 1] findITerm A]
             incr added
-            estimate_parasitics -placement
         }
     }
     for {set round 0} {$round < 12} {incr round} {
-        if {[mean_arrival $axi_pins] >= [mean_arrival $core_pins] - $balance_tolerance} {
+        if {[axi_gap] <= $balance_tolerance || ![try_pad axi [list [$axi_root findITerm A]] axi_gap]} {
             break
         }
-        pad_pin axi [$axi_root findITerm A]
         incr added
-        estimate_parasitics -placement
     }
     return $added
 }
 
+set crossing_pins [crossing_register_pins]
+puts "Clock crossing: [llength $crossing_pins] core registers exchange data with axi_clk"
 puts "Balance: [balance_branches] buffers added"
 report_balance "after padding"
 puts "Clock padding: [dict size $padding] branches, [tcl::mathfunc::max 0 {*}[dict values $padding]] buffers at most"

@@ -1,0 +1,147 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS for setup and at FF for hold,
+in the functional mode at 1.25 ns. Overflow is the global router's, and markers are the
+router's own check (sign-off's where the run was a sign-off run). Each record names the
+reports that the figures come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 10 8 9 9 8 12
+
+   * - run (record)
+     - level
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - markers
+     - area, utilization
+   * - first synthesis (``first-synthesis.rst``)
+     - lane, 28 entries
+     - synthesis
+     - -27.8 ps
+     -
+     -
+     -
+     -
+     - 9,165 cells
+   * - first synthesis
+     - exec
+     - synthesis
+     - -134.3 ps
+     -
+     -
+     -
+     -
+     - 15,737 cells
+   * - first synthesis
+     - top
+     - synthesis
+     - -18.5 ps
+     -
+     -
+     -
+     -
+     - 14,016 cells
+   * - first placement (``first-placement.rst``)
+     - lane
+     - placement
+     - +56.8 ps
+     - 0
+     -
+     - 0
+     -
+     - 92.07 x 74.52 um, 60.9%
+   * - first placement
+     - exec
+     - placement
+     - +4.9 ps
+     - 0
+     -
+     - 0
+     -
+     - 46.06 x 98.28 um, 57.6%
+   * - first placement
+     - top
+     - placement
+     - +76.6 ps
+     - 0
+     -
+     - 2,597
+     -
+     - 251.80 x 160.92 um, 87.7%
+   * - second placement
+     - lane
+     - placement
+     - +62.8 ps
+     - 0
+     -
+     - 0
+     -
+     - 97.20 x 74.52 um, 57.5%
+   * - second placement
+     - exec
+     - placement
+     - +53.3 ps
+     - 0
+     -
+     - 0
+     -
+     - 83.16 x 56.43 um, 57.3%
+   * - second placement
+     - top
+     - placement
+     - +75.7 ps
+     - 0
+     -
+     - 0
+     -
+     - 299.16 x 159.84 um, 76.2%
+   * - lane sign-off 1 (``partition-route-and-signoff.rst``)
+     - lane
+     - GDS
+     - +34.5 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 60.5%, drop 2.43%
+   * - lane sign-off 6
+     - lane
+     - GDS, SIGNOFF PASS
+     - +33.8 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 60.4%, drop 0.70%
+   * - exec sign-off 1
+     - exec
+     - GDS
+     - +37.0 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 61.0%, drop 1.12%
+   * - exec sign-off 4
+     - exec
+     - GDS, SIGNOFF PASS
+     - +38.0 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 61.2%, drop 0.71%
+   * - top sign-off 1 (``top-clock-and-route.rst``)
+     - top
+     - GDS, SIGNOFF FAIL
+     - +72.3 ps
+     - 0
+     - +13.7 ps
+     - 0
+     - 11,019
+     - 77.6%, drop 8.94%
