@@ -132,11 +132,11 @@ layout.
 
 Between these runs gatesim failed at both levels on the slice bench from random and
 all-ones starts, on the synthesized netlist as on the final one, and the lane's mutants
-check caught 8 of 30 mutants. The bench then grew to fifteen runs and judged its outputs
+check caught 8 of 30 mutants. The bench then grew to twelve runs and judged its outputs
 and the RTL's checks only after reset, and both checks passed on the same layouts. The
 lane's run 5 failed only on its own pending rows, which nothing failed under any more, and
 run 6 passed without them.
 
 Also run: ``make place LEVEL=issue_slice`` in a scratch copy, on the partitions' routed
-views, which reached placement with +106.6 ps at SS and no overflow. Not run: eqcheck
+views, which reached placement with +106.6 ps at SS and no overflow. Not run: the equivalence checker
 through ``make equiv`` on the final netlists, beyond sign-off's own equiv and rtl checks.
