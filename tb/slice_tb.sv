@@ -1345,8 +1345,7 @@ module slice_tb;
   // Dependent chains and bypass distances
 
   task automatic test_chains();
-    int pairs[8][2];
-    watchdog_cycles = 6000;
+    watchdog_cycles = 9000;
     power_on();
     setup_constants();
     set_tags(0, 32);
@@ -1383,10 +1382,13 @@ module slice_tb;
       end
     end
 
-    // Place consumers one to seven cycles behind, in the same lane and in others
+    // Place consumers one to seven cycles behind, for every pair of producer and consumer lanes
     $display("consumers one to seven cycles behind their producer");
-    pairs = '{'{0, 0}, '{1, 1}, '{2, 2}, '{3, 3}, '{0, 1}, '{1, 3}, '{2, 0}, '{3, 2}};
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < 16; p++) begin
+      int producer_lane;
+      int consumer_lane;
+      producer_lane = p % 4;
+      consumer_lane = (p + p / 4) % 4;
       for (int distance = 1; distance <= 7; distance++) begin
         int robs[$];
         int producer;
@@ -1411,12 +1413,12 @@ module slice_tb;
         robs.push_back(consumer);
         start = cycle + 2;
         slot = uop(op_add_imm(), 1, 50, x, 1, $urandom, 1, imm_p, producer);
-        send(place(slot, pairs[p][0], robs), start);
+        send(place(slot, producer_lane, robs), start);
         if (via_src2)
           slot = uop(op_plain(0), 1, 51, y, 1, 50, 0, $urandom, consumer);
         else
           slot = uop(op_add_imm(), 1, 51, 50, 0, $urandom, 1, imm_c, consumer);
-        send(place(slot, pairs[p][1], robs), start + distance);
+        send(place(slot, consumer_lane, robs), start + distance);
         wait_sent();
         expect_value("producer send cycle", rob_sent_cycle[producer], start);
         expect_value("consumer send cycle", rob_sent_cycle[consumer], start + distance);
@@ -1426,8 +1428,8 @@ module slice_tb;
         expect_value("producer result cycle", rob_done_cycle[producer], start + 9);
         expect_value($sformatf("consumer at distance %0d result cycle", distance), rob_done_cycle[consumer],
                      start + 9 + distance);
-        expect_value("producer lane", rob_lane[producer], pairs[p][0]);
-        expect_value("consumer lane", rob_lane[consumer], pairs[p][1]);
+        expect_value("producer lane", rob_lane[producer], producer_lane);
+        expect_value("consumer lane", rob_lane[consumer], consumer_lane);
         expect_data($sformatf("consumer at distance %0d data", distance), rob_data[consumer], want);
       end
     end
@@ -1467,9 +1469,99 @@ module slice_tb;
                   (known[rep] + sign20(imm_a)) - (known[rep + 1] + sign20(imm_b)));
     end
 
+    // Write every tag through every write port and read it back in every lane
+    port_sweep();
+
     // Sweep every operation over corner values
     $display("operation sweep");
     operation_sweep();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Every tag through every write port
+
+  // Results the bench computes for itself, checked as they arrive
+  typedef struct {
+    int        rob;
+    bit [63:0] value;
+  } value_check;
+
+  value_check value_checks[$];
+
+  function automatic void check_values();
+    for (int i = value_checks.size() - 1; i >= 0; i--) begin
+      if (rob_done[value_checks[i].rob]) begin
+        expect_data($sformatf("result of reorder-buffer index %0d", value_checks[i].rob),
+                    rob_data[value_checks[i].rob], value_checks[i].value);
+        value_checks.delete(i);
+      end
+    end
+  endfunction
+
+  // Readers trail their producers by this many bundles, so that each is granted five cycles after
+  // its producer and reads the register-file macros
+  localparam int SWEEP_LAG = 5;
+  localparam int SWEEP_STEPS = 256;
+
+  // One bundle of the sweep. Step s of round s / 32 writes the tags of group s % 32 and lane w
+  // writes through write port w. The rotation changes with the round, so that four rounds take
+  // every tag through every port. Each lane reads two tags of the group written five steps before,
+  // and the last four rounds read the other two, so every lane reads every tag after every port.
+  function automatic bit [287:0] port_sweep_step(int step);
+    bit [287:0] bundle;
+    bit [63:0] values[4];
+    bit [6:0] dests[4];
+    bit write;
+    bundle = 0;
+    write = step < SWEEP_STEPS;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      bit [6:0] a;
+      bit [6:0] b;
+      int r;
+      if (step < SWEEP_LAG) begin
+        a = 120 + lane;
+        b = 124 + lane;
+      end else begin
+        int earlier;
+        int half;
+        earlier = step - SWEEP_LAG;
+        half = earlier / (SWEEP_STEPS / 2);
+        a = 4 * (earlier % 32) + (lane + 2 * half) % 4;
+        b = 4 * (earlier % 32) + (lane + 2 * half + 1) % 4;
+      end
+      dests[lane] = 4 * (step % 32) + (lane + 4 - (step / 32) % 4) % 4;
+      values[lane] = known[a] + known[b];
+      r = new_rob();
+      value_checks.push_back('{r, values[lane]});
+      bundle[72*lane +: 72] = uop(op_plain(0), write, write ? dests[lane] : 7'($urandom), a,
+                                  tag_state[a] == TAG_FREE, b, tag_state[b] == TAG_FREE, $urandom, r,
+                                  $urandom % 2);
+    end
+    if (write)
+      for (int lane = 0; lane < lane_count; lane++)
+        known[dests[lane]] = values[lane];
+    return bundle;
+  endfunction
+
+  task automatic port_sweep();
+    int waited;
+    drain();
+    for (int step = 0; step < SWEEP_STEPS + SWEEP_LAG; step++) begin
+      if (step % 32 == 0 && step < SWEEP_STEPS)
+        $display("tag sweep round %0d of 8", step / 32);
+      check_values();
+      send(port_sweep_step(step));
+      wait_sent();
+    end
+    waited = 0;
+    while (value_checks.size() > 0) begin
+      tick();
+      check_values();
+      waited++;
+      if (waited > 100)
+        fail("tag sweep results missing");
+    end
+    $display("tag sweep done: every tag written through every port and read in every lane");
   endtask
 
   // Corner values and every operation field
@@ -1784,6 +1876,11 @@ module slice_tb;
       drain();
     end
 
+    // Rename a load's tag again one to three cycles after its announcement and load it again, so
+    // that both loads sit in the result and history registers when consumers of the second read it
+    $display("second load of one tag one to three cycles behind the first");
+    second_load_of_tag();
+
     // Run random traffic with loads on both channels
     $display("random traffic with loads");
     generator_percent_load = 25;
@@ -1794,6 +1891,81 @@ module slice_tb;
     generator_on = 1;
     ticks(600);
     generator_on = 0;
+  endtask
+
+  // The second destination-only slot goes out gap - 1 cycles after the first announcement and the
+  // second load is announced gap cycles after it. Consumers of the second load in one lane leave
+  // with that slot and in the two cycles after it. With gaps of one to three cycles they find the
+  // newer load in EX, R0 or H1 and the older one in R0, H1 or H2 in every combination.
+  task automatic second_load_of_tag();
+    for (int scenario = 0; scenario < 24; scenario++) begin
+      int robs[$];
+      int consumers[3];
+      int sent[3];
+      int gap;
+      int lane;
+      bit via_src2;
+      int first_announce;
+      bit [6:0] tag;
+      bit [6:0] other;
+      bit [19:0] imm;
+      bit [63:0] first;
+      bit [63:0] second;
+      gap = 1 + scenario % 3;
+      lane = (scenario / 3) % 4;
+      via_src2 = scenario >= 12;
+      tag = 104 + scenario % 8;
+      other = $urandom % 20;
+      imm = $urandom;
+      first = {$urandom, $urandom};
+      second = {$urandom, $urandom};
+      first_announce = cycle + 3;
+      send({216'd0, dest_only(tag)}, first_announce - 1);
+      announce(scenario % 2, tag, first, first_announce);
+      announce((scenario + gap) % 2, tag, second, first_announce + gap, 0, 1);
+      for (int k = 0; k < 3; k++) begin
+        bit [71:0] slot;
+        sent[k] = first_announce + gap - 1 + k;
+
+        // A consumer in lane 3 cannot share a bundle with the destination-only slot
+        if (k == 0 && lane == 3) begin
+          send({216'd0, dest_only(tag)}, sent[k], 1);
+          consumers[k] = -1;
+          continue;
+        end
+        consumers[k] = new_rob();
+        robs.push_back(consumers[k]);
+        if (via_src2)
+          slot = uop(op_plain(0), 0, $urandom, other, 1, tag, 0, 0, consumers[k]);
+        else
+          slot = uop(op_add_imm(), 0, $urandom, tag, 0, $urandom, 1, imm, consumers[k]);
+        if (k == 0) begin
+          bit [287:0] bundle;
+          bundle = 0;
+          bundle[71:0] = dest_only(tag);
+          for (int s = 0; s < lane; s++)
+            bundle[72*(s+1) +: 72] = filler(robs);
+          bundle[72*(lane+1) +: 72] = slot;
+          send(bundle, sent[k], 1);
+        end else begin
+          send(place(slot, lane, robs, lane + 1), sent[k]);
+        end
+      end
+      wait_sent();
+      wait_done(robs);
+      for (int k = 0; k < 3; k++) begin
+        if (consumers[k] < 0)
+          continue;
+        expect_value($sformatf("consumer %0d of the second load, send cycle", k), rob_sent_cycle[consumers[k]],
+                     sent[k]);
+        expect_value($sformatf("consumer %0d of the second load, result cycle", k), rob_done_cycle[consumers[k]],
+                     sent[k] + 9);
+        expect_value($sformatf("consumer %0d of the second load, lane", k), rob_lane[consumers[k]], lane);
+        expect_data($sformatf("consumer %0d of the second load, data", k), rob_data[consumers[k]],
+                    via_src2 ? known[other] + second : second + sign20(imm));
+      end
+      drain();
+    end
   endtask
 
   // Fill lane 0 with micro-ops that become ready together and check the grant order
@@ -1867,10 +2039,239 @@ module slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Every pair of queue entries adjacent in age
+
+  // The entries of a lane are named by the order in which the empty lane takes them. While the lane
+  // stays full, a refill steered in the cycle after a grant finds only the entry of that grant free,
+  // so the bench knows which named entry holds each micro-op without looking inside. All four lanes
+  // get the same micro-ops and grant in step, so one set of names serves them all.
+  localparam int AGE_CLASSES = 4;
+  localparam int AGE_ENTRIES = slice_model::QUEUE_ENTRIES;
+
+  typedef struct {
+    int rob;
+    int cycle;
+    int lane;
+  } grant_check;
+
+  // Loop bounds held in variables, so that the simulator keeps these loops as loops
+  int         age_entries;
+  int         age_classes;
+  int         age_attempts;
+  int         lane_count;
+
+  grant_check grant_checks[$];
+  int         age_order[AGE_ENTRIES];
+  int         age_class[AGE_ENTRIES];
+  int         age_next_class[AGE_ENTRIES];
+  int         age_rob[4][AGE_ENTRIES];
+  bit         age_adjacent[AGE_ENTRIES][AGE_ENTRIES];
+  int         age_pairs;
+
+  function automatic void check_grants();
+    for (int i = grant_checks.size() - 1; i >= 0; i--) begin
+      grant_check g;
+      g = grant_checks[i];
+      if (rob_done[g.rob]) begin
+        expect_value("age sweep result cycle", rob_done_cycle[g.rob], g.cycle);
+        expect_value("age sweep result lane", rob_lane[g.rob], g.lane);
+        grant_checks.delete(i);
+      end else if (cycle > g.cycle + 1) begin
+        fail($sformatf("age sweep micro-op with reorder-buffer index %0d has no result in cycle %0d", g.rob,
+                       g.cycle));
+      end
+    end
+  endfunction
+
+  function automatic int age_tag(int pass, int class_index);
+    return 100 + AGE_CLASSES * (pass % 3) + class_index;
+  endfunction
+
+  function automatic bit age_lanes_full();
+    for (int l = 0; l < lane_count; l++)
+      if (model.queue[l].size() != AGE_ENTRIES)
+        return 0;
+    return 1;
+  endfunction
+
+  // Share the entries out among the classes of the next pass. Each entry, in age order, joins the
+  // class whose latest entry it has not yet followed. The best of twenty random tries is kept and
+  // the classes are released in a random order.
+  function automatic void age_plan();
+    int best;
+    int order[AGE_CLASSES];
+    best = -1;
+    for (int attempt = 0; attempt < age_attempts; attempt++) begin
+      int last[AGE_CLASSES];
+      int chosen[AGE_ENTRIES];
+      int score;
+      score = 0;
+      for (int c = 0; c < age_classes; c++)
+        last[c] = -1;
+      for (int i = 0; i < age_entries; i++) begin
+        int e;
+        int pick;
+        int pick_weight;
+        e = age_order[i];
+        pick = 0;
+        pick_weight = -1;
+        for (int c = 0; c < age_classes; c++) begin
+          int weight;
+          if (last[c] < 0)
+            weight = 50 + $urandom % 10;
+          else if (!age_adjacent[last[c]][e])
+            weight = 100 + $urandom % 90;
+          else
+            weight = $urandom % 90;
+          if (weight > pick_weight) begin
+            pick = c;
+            pick_weight = weight;
+          end
+        end
+        if (last[pick] >= 0 && !age_adjacent[last[pick]][e])
+          score++;
+        last[pick] = e;
+        chosen[e] = pick;
+      end
+      if (score > best) begin
+        best = score;
+        age_next_class = chosen;
+      end
+    end
+    for (int c = 0; c < age_classes; c++)
+      order[c] = c;
+    for (int c = age_classes - 1; c > 0; c--) begin
+      int other;
+      int held;
+      other = $urandom % (c + 1);
+      held = order[c];
+      order[c] = order[other];
+      order[other] = held;
+    end
+    for (int e = 0; e < age_entries; e++)
+      age_next_class[e] = order[age_next_class[e]];
+  endfunction
+
+  // Queue the micro-ops of a pass behind the destination-only slots of its class tags. Refill k
+  // takes the entry granted k-th, which is age_order[k] once the order has moved on.
+  function automatic void age_send_generation(int pass, bit policy);
+    bit [287:0] bundle;
+    bit used[AGE_CLASSES];
+    for (int c = 0; c < age_classes; c++)
+      used[c] = 0;
+    for (int e = 0; e < age_entries; e++)
+      used[age_next_class[e]] = 1;
+    bundle = 0;
+    for (int c = 0; c < age_classes; c++)
+      if (used[c])
+        bundle[72*c +: 72] = dest_only(age_tag(pass, c));
+    send(bundle);
+    for (int k = 0; k < age_entries; k++) begin
+      int e;
+      e = age_order[k];
+      bundle = 0;
+      for (int l = 0; l < lane_count; l++) begin
+        int r;
+        r = new_rob();
+        age_rob[l][e] = r;
+        bundle[72*l +: 72] = uop(op_add_imm(), 0, $urandom, age_tag(pass, age_next_class[e]), 0, $urandom, 1,
+                                 $urandom, r, policy ? 1'b1 : 1'($urandom));
+      end
+      send(bundle);
+    end
+  endfunction
+
+  // Release the classes one after another, with an idle cycle between them for the load
+  // reservation, and expect the grants of each class back to back in age order. The grant order
+  // becomes the next age order, and the cycle of the last grant is returned.
+  function automatic int age_release(int pass, int start);
+    int next_order[$];
+    int at;
+    at = start;
+    for (int c = 0; c < age_classes; c++) begin
+      int members;
+      int previous;
+      members = 0;
+      previous = -1;
+      for (int i = 0; i < age_entries; i++) begin
+        int e;
+        e = age_order[i];
+        if (age_class[e] != c)
+          continue;
+        for (int l = 0; l < lane_count; l++)
+          grant_checks.push_back('{age_rob[l][e], at + 8 + members, l});
+        if (previous >= 0 && !age_adjacent[previous][e]) begin
+          age_adjacent[previous][e] = 1;
+          age_pairs++;
+        end
+        previous = e;
+        next_order.push_back(e);
+        members++;
+      end
+      if (members > 0) begin
+        announce(c % 2, age_tag(pass, c), {$urandom, $urandom}, at);
+        at += members + 1;
+      end
+    end
+    for (int i = 0; i < age_entries; i++)
+      age_order[i] = next_order[i];
+    return at + 1;
+  endfunction
+
+  // Fill every lane and release its micro-ops in passes until each entry has been granted right
+  // after each other entry, with both requesting
+  task automatic age_sweep(bit policy);
+    int resume;
+    int waited;
+    write_register(ADDR_SELECT_POLICY, policy);
+    drain();
+    age_pairs = 0;
+    for (int i = 0; i < age_entries; i++) begin
+      age_order[i] = i;
+      for (int j = 0; j < age_entries; j++)
+        age_adjacent[i][j] = 0;
+    end
+    age_plan();
+    age_class = age_next_class;
+    age_send_generation(0, policy);
+    resume = cycle;
+    for (int pass = 0; ; pass++) begin
+      int last_grant;
+      while (cycle < resume || (pass == 0 && !age_lanes_full())) begin
+        tick();
+        check_grants();
+      end
+      last_grant = age_release(pass, cycle + 3);
+      if (pass % 10 == 0)
+        $display("age sweep under policy %0d, pass %0d, %0d of %0d ordered pairs adjacent", policy, pass, age_pairs,
+                 AGE_ENTRIES * (AGE_ENTRIES - 1));
+      if (age_pairs == AGE_ENTRIES * (AGE_ENTRIES - 1)) begin
+        $display("age sweep under policy %0d complete after %0d passes", policy, pass + 1);
+        break;
+      end
+      if (pass >= 150)
+        fail("age sweep did not make every pair of entries adjacent");
+      age_plan();
+      age_send_generation(pass + 1, policy);
+      age_class = age_next_class;
+      resume = last_grant - 2;
+    end
+    waited = 0;
+    while (grant_checks.size() > 0) begin
+      tick();
+      check_grants();
+      waited++;
+      if (waited > 100)
+        fail("age sweep results missing");
+    end
+    drain();
+  endtask
+
+  // ------------------------------------------------------------------
   // Full lanes, entry reuse, destinations without dest valid, policies
 
   task automatic test_queue();
-    watchdog_cycles = 5000;
+    watchdog_cycles = 12000;
     power_on();
     setup_constants();
     set_tags(0, 32);
@@ -2030,6 +2431,8 @@ module slice_tb;
     for (int lane = 0; lane < 4; lane++)
       for (int policy = 0; policy < 2; policy++)
         select_competition(policy, 1, 0, lane);
+    for (int policy = 0; policy < 2; policy++)
+      age_sweep(policy);
     write_register(ADDR_SELECT_POLICY, 0);
 
     // Random traffic that keeps lanes full
@@ -2819,6 +3222,10 @@ module slice_tb;
     generator_workload = 0;
     generator_constant_first = 120;
     generator_constant_count = 8;
+    age_entries = AGE_ENTRIES;
+    age_classes = AGE_CLASSES;
+    age_attempts = 20;
+    lane_count = 4;
 
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
