@@ -43,11 +43,15 @@ level_views = $(if $(filter $(1),$(PARTITIONS)),\
 partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call level_views,$(partition)))
 
 # Pins that face another level's
-# The exec places each lane's pins across the channel from the lane's own, by the lane's abstract and the top's
-# settings, so its floorplan waits for them.
+# The exec places each lane's pins across the channel from the lane's own, by the lane's pin abstract from its
+# floorplan and the top's settings, so its floorplan waits for them.
 TOP := issue_slice
 FACING_exec_unit := issue_lane
-facing_inputs = $(foreach partition,$(FACING_$(1)),build/$(partition)/$(partition).lef flow/$(TOP).tcl)
+facing_inputs = $(foreach partition,$(FACING_$(1)),build/$(partition)/$(partition).pins.lef flow/$(TOP).tcl)
+PIN_ABSTRACTS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).pins.lef)
+
+$(PIN_ABSTRACTS): build/%.pins.lef: build/$$(dir $$*)1_floorplan.odb
+	@test -f $@ || { echo "floorplan: $(@D) wrote no $@"; exit 1; }
 
 # Reports after placement
 # The top reports the loops between partitions.

@@ -293,13 +293,23 @@ them north to south alone.
 The outlines are fixed from the first synthesis's areas at 56% utilization for the lane
 and 54% for the execution partition. The lane's height is set by its two rows of 33.6 um
 macros, so a lane is 97.20 x 74.52 um and the height of the top follows from two lanes and
-the 7.56 um channel between them. The execution partition is made wide and short (83.16 x
-56.43 um) so that the top reaches 299.16 x 159.84 um, an aspect ratio of 1.87. A taller
+the 7.66 um channel between them. The execution partition is made wide and short (83.16 x
+56.43 um) so that the top reaches 299.16 x 159.03 um, an aspect ratio of 1.88. A taller
 execution partition of the same area (46 x 98 um) gave 252 x 161 um (1.56) and left each
 lane facing it over only part of its edge. Rotated lane macros would give lanes of about
 140 x 52 um and a top of 3.3:1, and would lengthen the read-data wires. The regions north
-and south of the execution partition are 102.6 x 50.5 um each. The lane-to-exec channels
+and south of the execution partition are 102.6 x 50.3 um each. The lane-to-exec channels
 are 9.72 um.
+
+Every level lays its M4 and M6 tracks 12 nm from its die's edge, at pitches of 48 and 64
+nm, so that a partition's pins on both layers fall on the top's tracks in either
+orientation. This holds when the partition's lower edge stands on a multiple of 192 nm, the
+common multiple of the two pitches. The lane's height of 74,520 nm is 24 nm past a multiple
+of 48 nm and of 64 nm alike, so a lane flipped north to south keeps its pins' 12 nm phase.
+The platform's own M6 tracks start 16 nm from the edge, which leaves no position for a
+flipped lane, so the floorplan lays M6 again. The partitions therefore stand off the top's
+rows: the south lanes at 1.152 um, the north lanes at 83.328 um and the execution partition
+at 51.264 um.
 
 Every execution-partition pin that connects to a lane is placed across the channel from
 that lane's pin of the same signal, found from the lane's abstract and the lane's place and
@@ -330,7 +340,20 @@ With those macros a lane draws about 55 mW, so the slice draws about 245 mW, som
 over its die, or three times the density at which single feed points 50 um apart on such a
 mesh dropped 2.7%. The drop grows with the density and the square of the feed pitch, so the
 top's 2% allows a pitch of at most 24 um, and each supply is fed on every one of its M9 straps,
-21.6 um apart, at points 21.6 um apart along them.
+21.6 um apart, at points 21.6 um apart along them. The lanes' 55 mW includes the clock energy
+of the SRAM views (1.345 pJ an edge on each clock), so the analysis carries about five times
+the assumed macro power.
+
+The drop analysis takes a partition's current in equal shares at the middle of each of its
+supply pin shapes. A partition's supply pins are therefore pieces of its M6 straps, 1.08 um
+long, one under each of the top's M7 straps, and not the whole straps, which would send each
+strap's share through the one via nearest its middle. Each supply has an M7 strap every
+5.4 um with VDD at 1.08 um past a multiple of 5.4 um from the top's origin, and an M8 strap
+every 5.4 um, so that no M7 run to M8 is longer than 2.7 um. The lanes stand 199.8 um (37
+pitches) apart and place their pieces symmetrically about their middle, so the pieces meet
+the straps in every orientation. With whole straps as pins and M7 and M8 every 10.8 um, the
+lanes dropped 8.9% (run S2); with pieces and the grid above, the top's estimate is 0.42% on
+VDD and 0.80% on VSS (``runs/top-power-grid.rst``).
 
 Scan
 ----

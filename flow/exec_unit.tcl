@@ -69,6 +69,14 @@ set grid_connects {
     {M5 M6} {}
 }
 
+# Supply pins
+# The top lays M7 straps of each supply every 5.4 um, VDD at 1.08 um past a multiple of 5.4 um from its origin, and
+# places the exec at x = 108.0 um, 20 pitches in. Pieces of 1.08 um every 5.4 um from 1.08 um, and the VSS pieces
+# half a pitch over, fall under those straps.
+set supply_pin_pitch 5.4
+set supply_pin_first 1.08
+set supply_pin_length 1.08
+
 # Placement
 set place_density 0.62
 set max_slvt_share 0.35

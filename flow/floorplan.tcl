@@ -22,6 +22,12 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_margin $core_margin \
         [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# Lay M6 tracks in phase with M4
+# A partition flipped north to south keeps the pins of both layers on the top's tracks only when the two layers'
+# tracks start equally far from the die's edge, 12 nm here, against 16 nm for M6 in the platform's tracks.
+odb::dbTrackGrid_destroy [$block findTrackGrid [[$block getTech] findLayer M6]]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.064
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
 
 # Swap flops for scan flops
@@ -57,3 +63,9 @@ $block setMaxRoutingLayer [[$tech findLayer $max_routing_layer] getRoutingLevel]
 source $flow_dir/reports.tcl
 report_utilization_figures floorplan
 write_stage 1_floorplan
+
+# Write the pins of a partition
+# The exec places its pins across the channel from the lanes' as soon as these are fixed.
+if {[llength $partitions] == 0} {
+    write_abstract_lef $build_dir/$level.pins.lef
+}

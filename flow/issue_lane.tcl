@@ -79,6 +79,14 @@ set macro_grid_connects {
     {M5 M6} {}
 }
 
+# Supply pins
+# The top lays M7 straps of each supply every 5.4 um, VDD at 1.08 um past a multiple of 5.4 um from its origin, and
+# places the lanes at x = 1.08 and 200.88 um, 37 pitches apart. Pieces of 1.08 um at the lane's middle and every
+# 5.4 um from it, and the VSS pieces half a pitch over, fall under those straps in either orientation.
+set supply_pin_pitch 5.4
+set supply_pin_first 48.6
+set supply_pin_length 1.08
+
 # Placement
 set place_density 0.62
 set max_slvt_share 0.35

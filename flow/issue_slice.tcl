@@ -11,10 +11,11 @@ set lane_orients {R0 MX MY R180}
 set lane_channel 7.56
 set exec_channel 9.72
 set max_channel 10.0
-# Partitions keep their M4 pins on the top's tracks. A lane flipped north to south cannot have its M6 pins on
-# them too, since its top edge would have to lie 24 nm past a multiple of 48 nm and 32 nm past one of 64 nm.
-# M6 pins therefore face their partner within half a track, and the floorplan stops at 0.1 um.
-set partition_pin_layer M4
+# Partitions keep their M4 and M6 pins on the top's tracks, which every level lays 12 nm from its die's edge.
+# Each partition then stands on a multiple of 192 nm, the two pitches' common multiple, in either orientation.
+# A pin whose partner's track is taken by a strap moves to the nearest free track, so a net may jog by a track in
+# the channel, and the floorplan stops at 0.1 um.
+set partition_pin_layers {M4 M6}
 set max_facing_offset 0.1
 # Rows stay in the channels: registers and buffers beside the partitions' pins spare the channels' vertical
 # tracks, which overflowed by some 12,000 when the top's cells were held to the regions north and south.
@@ -54,19 +55,23 @@ set sync_first_stage {stage1}
 set scan_strip_height 5.4
 
 # Power grid
-# No M5 or M6 straps, which would block the partitions' pins: the rails join M7 straps directly.
-# The mesh on M8 and M9 carries no signals, so it is dense: M7 every 10.8 um into the partitions drops under 1 mV,
-# M8 of 1.6 um every 10.8 um and M9 every 21.6 um add under 1 mV more, well inside the 12.6 mV share at 0.7 W/mm2.
+# No M5 or M6 straps, which would block the partitions' pins: the rails join M7 straps directly. The M8 and M9 mesh
+# carries no signals, so it is dense. The drop analysis takes a partition's current at the middle of each of its
+# pin pieces, so every piece must have an M7 strap right over it: each supply has an M7 strap every 5.4 um, VDD at
+# 1.08 um past a multiple of 5.4 um, which is where the partitions put their pieces. M8 every 5.4 um keeps each
+# M7 run to an M8 strap under 2.7 um. With M7 and M8 every 10.8 um and whole straps as the lanes' pins the lanes
+# dropped 9%, with pieces and M7 every 5.4 um 2.2%, and with M8 every 5.4 um as well 0.5% (the exec 1.0%, still
+# with whole straps), against the 2% share (runs/top-power-grid.rst).
 set grid_pin_layer M9
 set grid_straps {
-    M7 {width 0.288 spacing 5.112 pitch 10.8 offset 2.7}
-    M8 {width 1.6 spacing 3.8 pitch 10.8 offset 2.7}
+    M7 {width 0.288 spacing 2.412 pitch 5.4 offset 2.7}
+    M8 {width 1.6 spacing 1.1 pitch 5.4 offset 2.7}
     M9 {width 1.6 spacing 9.2 pitch 21.6 offset 5.4}
 }
-# Default via arrays break cut spacing from M6 to M7 and from M8 to M9.
+# Default via arrays break cut spacing on V6 and from M8 to M9.
 set grid_connects {
     {M1 M2} {}
-    {M2 M7} {}
+    {M2 M7} {0.078 0.078}
     {M7 M8} {}
     {M8 M9} 0.114
 }

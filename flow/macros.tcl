@@ -205,30 +205,43 @@ proc lcm {a b} {
     return [expr {$a / $x * $b}]
 }
 
-# Test whether a row puts a partition's pins on the top's tracks
-# Every level lays the same tracks from its die's origin. An upright partition then needs a position on the pitch,
-# and one flipped north to south a position that maps the phase of its pins back onto itself.
-proc on_top_tracks {y orient height phase pitch} {
-    if {$orient in {R0 MY}} {
-        return [expr {$y % $pitch == 0}]
+# Test whether a position puts a partition's pins on the top's tracks
+# Every level lays the same tracks from its die's origin. An upright partition then needs a position on each
+# layer's pitch, and one flipped north to south a position that maps the phase of its pins back onto itself.
+proc on_top_tracks {y orient height layers} {
+    foreach {pitch phase} $layers {
+        if {$orient in {R0 MY}} {
+            set shift $y
+        } else {
+            set shift [expr {$y + $height - 2 * $phase}]
+        }
+        if {$shift % $pitch != 0} {
+            return 0
+        }
     }
-    return [expr {($y + $height - 2 * $phase) % $pitch == 0}]
+    return 1
 }
 
-proc track_row {wanted direction orient height phase pitch origin row} {
-    set base [expr {$origin + ($wanted - $origin) / $row * $row}]
+# Find the nearest position on the top's tracks
+# Partitions need not stand on the top's rows, so every position on the manufacturing grid is tried.
+proc track_position {wanted direction orient height layers origin} {
+    set step [[[ord::get_db] getTech] getManufacturingGrid]
+    set reach 1
+    foreach {pitch phase} $layers {
+        set reach [lcm $reach $pitch]
+    }
+    set base [expr {$wanted / $step * $step}]
     set best ""
-    for {set step -64} {$step <= 64} {incr step} {
-        set y [expr {$base + $step * $row}]
+    for {set y [expr {$base - $reach}]} {$y <= $base + $reach} {incr y $step} {
         if {$y < $origin || ($direction eq "up" && $y < $wanted) || ($direction eq "down" && $y > $wanted)} {
             continue
         }
-        if {[on_top_tracks $y $orient $height $phase $pitch] && ($best eq "" || abs($y - $wanted) < abs($best - $wanted))} {
+        if {[on_top_tracks $y $orient $height $layers] && ($best eq "" || abs($y - $wanted) < abs($best - $wanted))} {
             set best $y
         }
     }
     if {$best eq ""} {
-        error "no row near [to_microns $wanted] um puts the pins of a $orient partition on tracks"
+        error "no position near [to_microns $wanted] um puts the pins of a $orient partition on tracks"
     }
     return $best
 }
@@ -236,12 +249,12 @@ proc track_row {wanted direction orient height phase pitch origin row} {
 # Plan the partitions of the top
 # Lanes stand at the west and east edges, the exec between them, and north lanes above south ones across the lane
 # channel. The exec sits halfway up the lane channel, so it faces both lanes of a side alike. Positions are in
-# database units. They put the partitions' pins on partition_pin_layer onto the top's tracks, and the exec's pins
+# database units. They put the partitions' pins on partition_pin_layers onto the top's tracks, and the exec's pins
 # on its north and south edges too. The settings come from the namespace given, so that the exec can plan the top
 # it will stand in.
 proc partition_plan {settings lane exec_width exec_height} {
     set orients [set ${settings}::lane_orients]
-    set pin_layer [set ${settings}::partition_pin_layer]
+    set pin_layers [set ${settings}::partition_pin_layers]
     set origin [to_dbu [set ${settings}::core_margin]]
     set lane_gap [to_dbu [set ${settings}::lane_channel]]
     set exec_gap [to_dbu [set ${settings}::exec_channel]]
@@ -251,14 +264,20 @@ proc partition_plan {settings lane exec_width exec_height} {
     set site_width [$site getWidth]
     set lane_width [$lane getWidth]
     set lane_height [$lane getHeight]
-    set pitch [[$tech findLayer $pin_layer] getPitch]
-    set phase [expr {[pin_offset $lane $pin_layer] % $pitch}]
+    set lane_layers {}
+    set exec_layers {}
+    foreach layer_name $pin_layers {
+        set pitch [[$tech findLayer $layer_name] getPitch]
+        lappend lane_layers $pitch [expr {[pin_offset $lane $layer_name] % $pitch}]
+        lappend exec_layers $pitch 0
+    }
 
     # Stack the lanes across the lane channel
     set south_orient [lindex [lmap orient $orients {expr {$orient in {MX R180} ? $orient : [continue]}}] 0]
     set north_orient [lindex [lmap orient $orients {expr {$orient in {R0 MY} ? $orient : [continue]}}] 0]
-    set south_y [track_row $origin up $south_orient $lane_height $phase $pitch $origin $row]
-    set north_y [track_row [expr {$south_y + $lane_height + $lane_gap}] up $north_orient $lane_height $phase $pitch $origin $row]
+    set south_y [track_position $origin up $south_orient $lane_height $lane_layers $origin]
+    set north_y [track_position [expr {$south_y + $lane_height + $lane_gap}] up $north_orient $lane_height \
+        $lane_layers $origin]
 
     # Put the exec between the lane columns
     # The exec's own session has no master of it, and needs only the heights.
@@ -271,11 +290,11 @@ proc partition_plan {settings lane exec_width exec_height} {
     set exec_x [expr {($west_edge + $exec_gap) / $x_step * $x_step}]
     set east_x [expr {$origin + int(ceil(double($exec_x + $exec_width + $exec_gap - $origin) / $site_width)) * $site_width}]
     set middle [expr {($south_y + $lane_height + $north_y) / 2}]
-    set exec_y [track_row [expr {$middle - $exec_height / 2}] nearest R0 $exec_height 0 $pitch $origin $row]
+    set exec_y [track_position [expr {$middle - $exec_height / 2}] nearest R0 $exec_height $exec_layers $origin]
 
     set plan [dict create \
         core_width [expr {$east_x + $lane_width - $origin}] \
-        core_height [expr {$north_y + $lane_height - $origin}] \
+        core_height [expr {int(ceil(double($north_y + $lane_height - $origin) / $row)) * $row}] \
         u_exec [list $exec_x $exec_y R0]]
     foreach orient $orients index {0 1 2 3} {
         set x [expr {$orient in {R0 MX} ? $origin : $east_x}]

@@ -53,6 +53,47 @@ if {[llength $partitions] > 0} {
 
 pdngen
 
+# Cut the supply pins into pieces
+# A partition's pins are the pieces of its M6 straps that lie under the top's M7 straps. The top's drop analysis
+# takes a partition's current in equal shares at the middle of each pin shape, so whole straps as pins would draw
+# it through the one via nearest each strap's middle. The rest of each strap stays wire under the abstract's
+# obstruction, and short pieces that the macro grids leave between macro rows are no pins.
+if {[info exists supply_pin_pitch]} {
+    set core [$block getCoreArea]
+    set pitch [to_dbu $supply_pin_pitch]
+    set half [to_dbu [expr {$supply_pin_length / 2.0}]]
+    foreach net_name {VDD VSS} first [list $supply_pin_first [expr {$supply_pin_first + $supply_pin_pitch / 2.0}]] {
+        set bterm [lindex [[$block findNet $net_name] getBTerms] 0]
+        set straps {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $grid_pin_layer && [$box getDX] > [$core dx] / 2} {
+                    lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        set pieces 0
+        foreach strap $straps {
+            lassign $strap layer x0 y0 x1 y1
+            set centre [expr {[to_dbu $first] % $pitch}]
+            for {set x $centre} {$x + $half <= $x1} {incr x $pitch} {
+                if {$x - $half < $x0} {
+                    continue
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1
+                $bpin setPlacementStatus FIRM
+                incr pieces
+            }
+        }
+        puts [format "Supply pins: %s %d pieces on %d straps of %s" $net_name $pieces [llength $straps] $grid_pin_layer]
+        if {$pieces == 0} {
+            error "$net_name has no supply pin pieces on $grid_pin_layer"
+        }
+    }
+}
+
 # Check grid connections
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -55,14 +55,16 @@ proc read_physical {} {
     foreach master $macro_masters {
         read_lef $platform_dir/lef/$master.lef
     }
-    set abstracts $partitions
-    if {[info exists ::facing_master]} {
-        lappend abstracts $::facing_master
+    set abstracts {}
+    foreach partition $partitions {
+        lappend abstracts [partition_dir $partition]/$partition.lef
     }
-    foreach partition $abstracts {
-        set lef [partition_dir $partition]/$partition.lef
+    if {[info exists ::facing_master]} {
+        lappend abstracts [partition_dir $::facing_master]/$::facing_master.pins.lef
+    }
+    foreach lef $abstracts {
         if {![file exists $lef]} {
-            error "missing abstract $lef: build the views of $partition first"
+            error "missing abstract $lef: build that partition first"
         }
         read_lef $lef
     }
