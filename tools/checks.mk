@@ -19,6 +19,7 @@ check_db = build/$(1)/$(call check_stage,$(1)).odb
 # make slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
 # make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
+# make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
 SCAN_EDITS ?=
 XPROP_CASE ?=
 SLVT_EDITS ?=
@@ -64,6 +65,18 @@ xprop-netlist: $(CELL_MODELS) FORCE
 	$(SIM) sim -nospecify --threads $(THREADS) --top reset_xprop_tb $(CELL_MODELS) $(XPROP_NETLISTS) $(XPROP_BENCH) \
 	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/netlist.log
 	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/netlist.log || { echo "reset_xprop: FAIL netlists, no pass line"; exit 1; }
+
+# One bench run on the RTL with chosen plusargs
+BENCH_ARGS ?= +test=workload +seed=1
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+BENCH_SOURCES = $(call json_files,designs/issue_slice.json) $(MACRO_MODELS) $(call bench_files,designs/issue_slice.json)
+
+bench-run: $(CELL_MODELS) FORCE
+	@echo "bench: $(BENCH_ARGS)"
+	@mkdir -p $(CHECK_DIR)/bench
+	$(SIM) sim --threads $(THREADS) --top slice_tb $(CELL_MODELS) $(BENCH_SOURCES) $(BENCH_ARGS) 2>&1 \
+	    | tee $(CHECK_DIR)/bench/run.log
+	@grep -q '^BENCH PASS' $(CHECK_DIR)/bench/run.log || { echo "bench: FAIL, no pass line"; exit 1; }
 
 # SLVT share
 slvt: $(addprefix slvt-,$(LEVEL))
@@ -144,4 +157,4 @@ flat-timing: $(FLAT_INPUTS)
 check-cases:
 	bash tests/check_cases.sh
 
-.PHONY: scan-shift xprop xprop-rtl xprop-netlist slvt clock-report flat-timing check-cases
+.PHONY: scan-shift xprop xprop-rtl xprop-netlist bench-run slvt clock-report flat-timing check-cases
