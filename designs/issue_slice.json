@@ -62,10 +62,10 @@
       "+test=axi +seed=1",
       "+test=core_reset +seed=1",
       "+test=axi_reset +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=1 +seeds=2",
+      "+test=random +seed=3 +seeds=2",
+      "+test=boot +seed=1",
+      "+test=reuse +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started. The r
 had no part in the plan and worked concrete cases through it: areas and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each fault below was shown with a failing case, and the plan was
-fixed. The last column names the test or run that covers the fix.
+fixed. The last column names the test or run that covers the fix. DR-10 to DR-12 came from a
+second reading of the plan against the requirements, after the first layouts.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +91,41 @@ fixed. The last column names the test or run that covers the fix.
      - Floorplan check: in CI on the flow's settings (channel widths), and on the placed
        top (gap between every pair of facing partition edges, area and cell area of each
        top region).
+   * - DR-10
+     - The slice has no flush. A squashed micro-op waiting for a load still issues later
+       and broadcasts its tag, which the dispatcher may already have given to a new
+       producer, so the new producer's consumers wake early. A squashed load that is never
+       announced leaves its consumers in the queues for good, and repeated mispredictions
+       fill them.
+     - high
+     - The specification states that every accepted micro-op gives one result word, that a
+       tag or reorder-buffer index is sent again only after its previous producer is done,
+       and that every destination-only slot is followed by an announcement and return, a
+       squashed or faulting load included.
+     - Testbench run ``test=reuse`` (a few hundred mispredictions with squashed micro-ops
+       and cancelled loads, tags and indices reused as soon as the rule allows, then more
+       micro-ops than all queues hold); the testbench's port monitor on every run; a
+       ready-table assertion that fails when a tag is cleared while its bit is already 0.
+   * - DR-11
+     - With the ready bits reset to 0, a micro-op reading a never-written register waits
+       forever. With them at 1, a dispatcher that leaves reset early sends a load's
+       destination-only slot while the slice still ignores its port, so the tag stays
+       ready and a later consumer reads a stale register.
+     - medium
+     - Every ready bit resets to 1, and the dispatcher sends no slot, a destination-only
+       slot included, before the cycle after its first credit.
+     - Testbench run ``test=boot`` (micro-ops reading never-written registers after the
+       power-on reset and after a core reset in mid-traffic, a destination-only slot as the
+       first slot after reset with its consumer sent before the announcement); the port
+       monitor fails any slot sent before the first credit.
+   * - DR-12
+     - The top's drop analysis had no power for the partitions, whose SRAMs and cells draw
+       most of the current, so a grid far too weak could pass the 2% share.
+     - high
+     - The top's analysis takes each partition instance at the power of that partition's
+       own sign-off run, drawn at its M6 pins, and the top cannot pass while a partition's
+       run is missing or open.
+     - Sign-off checks ``power`` and ``ir`` of the top (run S2: each lane at 55.1 mW and the
+       exec at 9.83 mW, 237.7 mW in all) and ``levels``. The partitions' power includes the
+       SRAM views' clock energy on top of the assumed 1.2 mW and 0.5 mW per macro, so the
+       top's analysis draws more current than the requirement assumes.

@@ -137,9 +137,16 @@ Credits
 
 The dispatch buffer holds 16 micro-ops. The dispatcher starts with no credits, sends at
 most as many valid slots as it holds credits, and gains ``disp_credit`` credits in every
-cycle. Credits seen in cycle c may be spent from cycle c+1. After reset the slice returns the 16 initial credits, four a cycle, in cycles C4 to
-C7 (see Reset). From then on it returns one credit in the cycle after each micro-op leaves
-the buffer for a lane. Destination-only slots need no credit.
+cycle. Credits seen in cycle c may be spent from cycle c+1. After reset the slice returns
+the 16 initial credits, four a cycle, in cycles C4 to C7 (see Reset). From then on it
+returns one credit in the cycle after each micro-op leaves the buffer for a lane.
+Destination-only slots need no credit.
+
+After a core reset the dispatcher must send no slot, a destination-only slot included,
+before the cycle after it first sees a credit. The first credit is the only sign that the
+slice has left reset. A destination-only slot sent earlier can be ignored, which leaves its
+tag ready, so that a consumer sent after it would be granted before the load returns and
+read a stale register.
 
 The buffer depth follows from the credit round trip. A micro-op steered out of the buffer
 in cycle s returns its credit in s+1, the dispatcher sends a new micro-op in s+2, which is
@@ -195,6 +202,28 @@ A load's destination tag reaches the slice only through a destination-only slot,
 dispatcher must send on ``disp_uop`` before the load's announcement. No valid micro-op
 carries a load's destination tag. The two channels never announce the same tag in one
 cycle.
+
+Every destination-only slot must be followed by its load's announcement and return, also
+for a load that is squashed or faults; the data of such a return may be any value. A tag
+that is cleared and never announced stays not ready, so its consumers hold their queue
+entries and lane credits until a core reset.
+
+Squashed micro-ops and tag reuse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has no flush. Every valid micro-op that it accepts is granted once and gives one
+result word, and every announced load writes the register file once. Micro-ops on a
+mispredicted path therefore execute like any other, and the reorder buffer drops their
+words.
+
+A destination tag must not be sent again, in a valid slot or a destination-only slot,
+before its previous producer is done. A micro-op is done in the cycle in which its result
+word is on ``res_bus`` (a word with dest valid 1 and that tag). A load is done in the cycle
+after its return is sampled. A reorder-buffer index must likewise not be sent again before
+the result word that carries it. The rule holds for squashed micro-ops too, since a
+squashed producer still broadcasts its tag and would wake the consumers of a new producer
+that had been given the same tag. A micro-op that reads a tag after it has been given to a
+new producer may read either producer's value.
 
 Pipeline and timing at the ports
 --------------------------------
@@ -286,6 +315,11 @@ bit at the end of DB. In DB each valid slot's source is ready when its ready bit
 dispatcher is 1, or a broadcast of its tag happens in DB, or the table bit is 1 and no older
 slot of the same bundle has that tag as its destination. When a broadcast and a clear of
 one tag meet in one cycle, the bit ends set.
+
+A source whose tag has never had a producer since reset is therefore ready, even when the
+dispatcher sends it not ready. A micro-op that reads a register never written since boot
+(``xor r5, r5, r5``, or a save of such a register) is granted without waiting and reads an
+undefined value.
 
 Register file and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,7 +787,7 @@ Requests that meet
    * - a destination-only slot and a consumer in an older slot of the bundle
      - the consumer reads the table bit as before the clear
    * - a broadcast and a clear of the same tag in one cycle
-     - the ready bit ends set
+     - the ready bit ends set; a dispatcher that keeps the rule of tag reuse never causes this
    * - an entry granted at t and an allocation at t+1
      - the allocation never takes the granted entry before the end of t+1, so the payload
        row is not written while it is read

@@ -50,4 +50,20 @@ module ready_table (
         end
     end
 
+    // Arm the check at the first reset
+    reg reset_seen = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    // Check that a tag is given to a new producer only once the last one has broadcast
+    // A clear of a bit that is already 0 means two producers of one tag in flight.
+    always @(posedge core_clk) begin
+        if (reset_seen && rst_n && |(clear_mask & ~ready & ~set_mask)) begin
+            assert (1'b0);
+        end
+    end
+
 endmodule

@@ -30,6 +30,8 @@ class slice_uop;
   int       grant_cycle;
   bit [63:0] result;
   bit       taken;
+  bit       result_undefined;
+  bit       taken_undefined;
 endclass
 
 class slice_load;
@@ -76,9 +78,12 @@ class slice_model;
   bit         value_known[128];
 
   // Expected outputs of the current cycle
+  // Bits of expected_res_care that are 0 carry a value read from a never-written register.
   bit [327:0] expected_res_bus;
+  bit [327:0] expected_res_care;
   bit [2:0]   expected_credit;
   slice_check_mode core_check;
+  bit         undefined_reads;
 
   // Event counters
   bit [31:0]  counter[COUNTERS];
@@ -148,6 +153,7 @@ class slice_model;
     next_age = 0;
     bench_error = "";
     stall_cycles = 0;
+    undefined_reads = 0;
     axi_started = 0;
     axi_low_edges = 0;
     axi_low_edge = -100;
@@ -317,6 +323,7 @@ class slice_model;
     end
     counter_write_due = 0;
     expected_res_bus = 0;
+    expected_res_care = '1;
     expected_credit = 0;
   endfunction
 
@@ -430,6 +437,7 @@ class slice_model;
     int occupancy;
     int eligible_count;
     bit [327:0] next_res;
+    bit [327:0] next_care;
 
     n = cycle;
     edge_number = n + 1;
@@ -501,13 +509,20 @@ class slice_model;
           b = unknown2 ? 64'd0 : value[u.src2];
           execute(u.op, a, b, u.imm, u.result, u.taken);
 
-          // A never-written source is allowed only where the result cannot depend on it
+          // A never-written source is allowed only where the result cannot depend on it,
+          // unless the test reads undefined registers on purpose
+          u.result_undefined = 0;
+          u.taken_undefined = 0;
           if (unknown1 || unknown2) begin
             bit [63:0] other;
             bit other_taken;
             execute(u.op, unknown1 ? '1 : a, unknown2 ? '1 : b, u.imm, other, other_taken);
-            if (other != u.result || other_taken != u.taken)
+            if (undefined_reads) begin
+              u.result_undefined = other != u.result;
+              u.taken_undefined = other_taken != u.taken;
+            end else if (other != u.result || other_taken != u.taken) begin
               note_error($sformatf("rob %0d reads a tag before any value was written", u.rob));
+            end
           end
           done.push_back(u);
         end
@@ -515,7 +530,7 @@ class slice_model;
       foreach (done[i]) begin
         if (done[i].dest_valid) begin
           value[done[i].dest] = done[i].result;
-          value_known[done[i].dest] = 1;
+          value_known[done[i].dest] = !done[i].result_undefined;
         end
       end
     end
@@ -653,11 +668,16 @@ class slice_model;
 
     // Result words and credits of the next cycle
     next_res = 0;
+    next_care = '1;
     for (int i = in_flight.size() - 1; i >= 0; i--) begin
       slice_uop u;
       u = in_flight[i];
       if (u.grant_cycle + 4 == n) begin
         next_res[82*u.lane +: 82] = {1'b1, u.rob, u.dest_valid, u.dest, u.result, u.taken};
+        if (u.result_undefined)
+          next_care[82*u.lane + 1 +: 64] = 0;
+        if (u.taken_undefined)
+          next_care[82*u.lane] = 0;
         in_flight.delete(i);
       end
     end
@@ -715,12 +735,14 @@ class slice_model;
     // Outputs of the next cycle and their check mode
     cycle = n + 1;
     expected_res_bus = next_res;
+    expected_res_care = next_care;
     expected_credit = credit_next;
     if (!started) begin
       core_check = core_low && core_was_running ? CHECK_ZERO_OR_MODEL : CHECK_NONE;
     end else if (core_in_reset) begin
       core_check = CHECK_EXACT;
       expected_res_bus = 0;
+      expected_res_care = '1;
       expected_credit = 0;
     end else if (core_low) begin
       core_check = core_was_running ? CHECK_ZERO_OR_MODEL : CHECK_EXACT;

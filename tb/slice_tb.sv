@@ -4,8 +4,10 @@
 module slice_tb;
 
   // Clocks and resets
-  logic core_clk;
-  logic axi_clk;
+  // The clocks start at 0 in their declarations, since an X-to-0 step at time 0 would count as a
+  // falling edge in a four-state simulator and start the bench one cycle early.
+  logic core_clk = 1'b0;
+  logic axi_clk = 1'b0;
   logic core_rst_n;
   logic axi_rst_n;
 
@@ -90,6 +92,7 @@ module slice_tb;
   real   period_ns;
   int    seed;
   string test_name;
+  string violation;
   int    cycle;
   int    watchdog_cycles;
   slice_model model;
@@ -113,6 +116,7 @@ module slice_tb;
   // Micro-op and tag bookkeeping
 
   bit        rob_busy[256];
+  bit        rob_reserved[256];
   bit        rob_sent[256];
   bit        rob_done[256];
   bit        rob_reads1[256];
@@ -150,6 +154,7 @@ module slice_tb;
   function automatic void clear_bookkeeping();
     for (int r = 0; r < 256; r++) begin
       rob_busy[r] = 0;
+      rob_reserved[r] = 0;
       rob_sent[r] = 0;
       rob_done[r] = 0;
       rob_done_cycle[r] = -1;
@@ -210,7 +215,7 @@ module slice_tb;
     for (int i = 0; i < 256; i++) begin
       int r;
       r = (rob_next + i) % 256;
-      if (!rob_busy[r]) begin
+      if (!rob_busy[r] && !rob_reserved[r]) begin
         rob_busy[r] = 1;
         rob_sent[r] = 0;
         rob_done[r] = 0;
@@ -316,18 +321,28 @@ module slice_tb;
   // ------------------------------------------------------------------
   // Dispatcher
 
+  // A bundle may wait for the result word of a reorder-buffer index (gate_rob) and then
+  // gate_wait cycles more, and may take over an index reserved for it (claim_rob).
+  // A deliberate bundle breaks the dispatcher rules on purpose, which the protocol monitor allows.
   typedef struct {
     bit [287:0] bundle;
     int         earliest;
     bit         forced;
     bit         ignored;
     bit         relaxed;
+    bit         deliberate;
+    int         gate_rob;
+    int         gate_wait;
+    int         claim_rob;
   } plan_entry;
 
   plan_entry plan[$];
   int        credits;
-  int        dispatcher_start;
+  int        first_credit_cycle;
+  int        first_send_cycle;
+  int        dispatcher_delay;
   bit        dispatcher_held;
+  bit        deliberate_send;
   bit        generator_on;
   int        sent_valid_total;
   int        last_send_cycle;
@@ -358,13 +373,18 @@ module slice_tb;
   function automatic bit dispatcher_counting();
     if (!core_reset_drive)
       return 0;
-    if (model.core_low || model.core_release_edge < 0)
-      return 0;
-    return cycle >= dispatcher_start;
+    return !model.core_low && model.core_release_edge >= 0;
   endfunction
 
+  // Send from the cycle after the first credit, plus the chosen delay
   function automatic bit dispatcher_active();
-    return dispatcher_counting() && !dispatcher_held;
+    int opening;
+    if (!dispatcher_counting() || dispatcher_held || first_credit_cycle < 0)
+      return 0;
+    opening = first_credit_cycle + 1 + dispatcher_delay;
+    if (violation == "early_send")
+      opening = first_credit_cycle;
+    return cycle >= opening;
   endfunction
 
   // Random operation, all fields used
@@ -859,21 +879,28 @@ module slice_tb;
 
   function automatic void check_outputs();
     bit [327:0] expected;
+    bit [327:0] care;
+    bit [327:0] seen;
     expected = model.expected_res_bus;
+
+    // Data read from a never-written register is left out of the compare
+    care = model.expected_res_care;
+    seen = res_bus & care;
+    expected = expected & care;
     if (model.core_check == CHECK_EXACT) begin
-      if (res_bus !== expected || disp_credit !== model.expected_credit) begin
+      if (seen !== expected || disp_credit !== model.expected_credit) begin
         for (int k = 0; k < 4; k++)
-          if (res_bus[82*k +: 82] !== expected[82*k +: 82]) begin
+          if (seen[82*k +: 82] !== expected[82*k +: 82]) begin
             $display("  word %0d expected %s", k, word_text(expected[82*k +: 82]));
             $display("  word %0d got      %s", k, word_text(res_bus[82*k +: 82]));
           end
-        if (res_bus !== expected)
+        if (seen !== expected)
           fail("res_bus differs from the model");
         fail($sformatf("disp_credit is %0d, the model expects %0d", disp_credit, model.expected_credit));
       end
     end else if (model.core_check == CHECK_ZERO_OR_MODEL) begin
       for (int k = 0; k < 4; k++)
-        if (res_bus[82*k +: 82] !== 82'd0 && res_bus[82*k +: 82] !== expected[82*k +: 82])
+        if (res_bus[82*k +: 82] !== 82'd0 && seen[82*k +: 82] !== expected[82*k +: 82])
           fail($sformatf("res_bus word %0d during reset entry is neither zero nor the model's word", k));
       if (disp_credit !== 3'd0 && disp_credit !== model.expected_credit)
         fail("disp_credit during reset entry is neither zero nor the model's value");
@@ -919,23 +946,53 @@ module slice_tb;
   // ------------------------------------------------------------------
   // One core cycle
 
+  function automatic bit gate_open(plan_entry e);
+    if (e.earliest > cycle)
+      return 0;
+    if (e.gate_rob < 0)
+      return 1;
+    return rob_done[e.gate_rob] && cycle >= rob_done_cycle[e.gate_rob] + e.gate_wait;
+  endfunction
+
+  // Give a reserved index to the bundle that takes it over
+  int rob_previous_done[256];
+
+  function automatic void claim(int r);
+    rob_previous_done[r] = rob_done_cycle[r];
+    rob_reserved[r] = 0;
+    rob_busy[r] = 1;
+    rob_sent[r] = 0;
+    rob_done[r] = 0;
+    rob_done_cycle[r] = -1;
+  endfunction
+
   function automatic void drive_dispatch();
     bit [287:0] bundle;
     bundle = 0;
+    deliberate_send = 0;
+
+    // The early dispatcher takes the first credit as a sign in the same cycle
+    if (violation == "early_send" && dispatcher_counting() && first_credit_cycle < 0 && disp_credit != 0)
+      first_credit_cycle = cycle;
+
     if (plan.size() > 0 && plan[0].forced && plan[0].earliest <= cycle) begin
       plan_entry e;
       e = plan.pop_front();
       if (e.earliest < cycle)
         fail("bench missed a forced bundle");
       bundle = e.bundle;
+      deliberate_send = e.deliberate;
       if (!e.ignored)
         record_bundle(bundle, !e.relaxed);
     end else if (dispatcher_active()) begin
       if (plan.size() > 0) begin
-        if (!plan[0].forced && plan[0].earliest <= cycle && count_valid(plan[0].bundle) <= credits) begin
+        if (!plan[0].forced && gate_open(plan[0]) && count_valid(plan[0].bundle) <= credits) begin
           plan_entry e;
           e = plan.pop_front();
           bundle = e.bundle;
+          deliberate_send = e.deliberate;
+          if (e.claim_rob >= 0)
+            claim(e.claim_rob);
           record_bundle(bundle, !e.relaxed);
         end
       end else if (generator_on) begin
@@ -948,12 +1005,17 @@ module slice_tb;
       sent_valid_total += count_valid(bundle);
       if (count_valid(bundle) > 0)
         last_send_cycle = cycle;
+      if (bundle != 0 && first_send_cycle < 0)
+        first_send_cycle = cycle;
     end
     disp_uop = bundle;
 
     // Credits seen now are used from the next cycle
-    if (dispatcher_counting())
+    if (dispatcher_counting()) begin
+      if (first_credit_cycle < 0 && disp_credit != 0)
+        first_credit_cycle = cycle;
       credits += disp_credit;
+    end
   endfunction
 
   // Compare, drive and step the model at every falling edge
@@ -990,6 +1052,149 @@ module slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Protocol monitor
+
+  // The monitor reads the ports and the deliberate_send flag alone. Outputs are taken at the
+  // falling edge, where they are steady, and inputs at the rising edge that samples them.
+  bit [327:0] monitor_res_bus;
+  bit [2:0]   monitor_credit;
+  int         monitor_edge;
+  bit         monitor_open;
+  bit         monitor_tag_busy[128];
+  bit         monitor_tag_unannounced[128];
+  int         monitor_tag_sent[128];
+  int         monitor_tag_free_from[128];
+  bit         monitor_rob_busy[256];
+  int         monitor_rob_sent[256];
+
+  function automatic void monitor_clear();
+    monitor_open = 0;
+    for (int t = 0; t < 128; t++) begin
+      monitor_tag_busy[t] = 0;
+      monitor_tag_unannounced[t] = 0;
+      monitor_tag_sent[t] = -1;
+      monitor_tag_free_from[t] = -1;
+    end
+    for (int r = 0; r < 256; r++) begin
+      monitor_rob_busy[r] = 0;
+      monitor_rob_sent[r] = -1;
+    end
+  endfunction
+
+  function automatic void monitor_slots(int now, bit accepted);
+    for (int s = 0; s < 4; s++) begin
+      bit [71:0] slot;
+      slot = disp_uop[72*s +: 72];
+      if (!slot[71] && !slot[69])
+        continue;
+
+      // First slot after a core reset
+      if (!monitor_open && !deliberate_send)
+        fail({"monitor: slot sent after a core reset before the cycle after the first credit",
+              $sformatf(", slot %0d in cycle %0d", s, now)});
+      if (!accepted)
+        continue;
+
+      // Reorder-buffer index in flight
+      if (slot[71]) begin
+        int r;
+        r = slot[7:0];
+        if (monitor_rob_busy[r] && !deliberate_send)
+          fail({"monitor: reorder-buffer index sent again before its result word",
+                $sformatf(", index %0d in cycle %0d, first sent in cycle %0d", r, now, monitor_rob_sent[r])});
+        monitor_rob_busy[r] = 1;
+        monitor_rob_sent[r] = now;
+      end
+
+      // Destination tag whose producer is not done
+      if (slot[69]) begin
+        int t;
+        t = slot[68:62];
+        if (monitor_tag_busy[t] && !deliberate_send)
+          fail({"monitor: destination tag sent again before its producer is done",
+                $sformatf(", tag %0d in cycle %0d, producer sent in cycle %0d", t, now, monitor_tag_sent[t])});
+        monitor_tag_busy[t] = 1;
+        monitor_tag_unannounced[t] = !slot[71];
+        monitor_tag_sent[t] = now;
+        monitor_tag_free_from[t] = -1;
+      end
+    end
+  endfunction
+
+  // One sampling edge, for the inputs of the cycle that ends at it
+  function automatic void monitor_step();
+    int now;
+    bit accepted;
+    now = cycle - 1;
+
+    // A core reset drops every producer in flight
+    if (core_rst_n !== 1'b1) begin
+      monitor_clear();
+      monitor_edge = -1;
+      monitor_slots(now, 0);
+      return;
+    end
+    monitor_edge++;
+    accepted = monitor_edge >= 5;
+
+    // Result words of this cycle
+    for (int k = 0; k < 4; k++) begin
+      bit [81:0] word;
+      word = monitor_res_bus[82*k +: 82];
+      if (word[81] !== 1'b1)
+        continue;
+      monitor_rob_busy[word[80:73]] = 0;
+      if (word[72] === 1'b1 && monitor_tag_free_from[word[71:65]] < 0 && !monitor_tag_unannounced[word[71:65]])
+        monitor_tag_busy[word[71:65]] = 0;
+    end
+
+    // Loads are done in the cycle after their return
+    for (int t = 0; t < 128; t++)
+      if (monitor_tag_busy[t] && monitor_tag_free_from[t] >= 0 && now >= monitor_tag_free_from[t])
+        monitor_tag_busy[t] = 0;
+
+    monitor_slots(now, accepted);
+
+    // Announcements, each returned five cycles later
+    if (accepted) begin
+      for (int c = 0; c < 2; c++) begin
+        bit [7:0] wake;
+        wake = ld_wake[8*c +: 8];
+        if (wake[7] !== 1'b1)
+          continue;
+        if (!monitor_tag_busy[wake[6:0]])
+          monitor_tag_sent[wake[6:0]] = now;
+        if (monitor_tag_unannounced[wake[6:0]] || !monitor_tag_busy[wake[6:0]]) begin
+          monitor_tag_unannounced[wake[6:0]] = 0;
+          monitor_tag_busy[wake[6:0]] = 1;
+          monitor_tag_free_from[wake[6:0]] = now + 6;
+        end
+      end
+    end
+
+    if (monitor_credit != 0)
+      monitor_open = 1;
+  endfunction
+
+  // Every destination-only slot taken since the last core reset has had its announcement
+  function automatic void monitor_final();
+    for (int t = 0; t < 128; t++)
+      if (monitor_tag_unannounced[t])
+        fail($sformatf("monitor: destination-only tag never announced, tag %0d sent in cycle %0d", t,
+                       monitor_tag_sent[t]));
+  endfunction
+
+  always @(negedge core_clk) begin
+    monitor_res_bus = res_bus;
+    monitor_credit = disp_credit;
+  end
+
+  always @(posedge core_clk) begin
+    if (bench_running)
+      monitor_step();
+  end
+
+  // ------------------------------------------------------------------
   // Scenario helpers
 
   function automatic bit [17:0] op_add_imm(bit zero_a = 0);
@@ -1021,16 +1226,39 @@ module slice_tb;
     return slot;
   endfunction
 
-  function automatic void send(bit [287:0] bundle, int earliest = -1, bit relaxed = 0);
+  function automatic void send(bit [287:0] bundle, int earliest = -1, bit relaxed = 0, bit deliberate = 0);
     plan_entry e;
     e.bundle = bundle;
     e.earliest = earliest;
     e.forced = 0;
     e.ignored = 0;
     e.relaxed = relaxed;
+    e.deliberate = deliberate;
+    e.gate_rob = -1;
+    e.gate_wait = 0;
+    e.claim_rob = -1;
     plan.push_back(e);
   endfunction
 
+  // Hold a bundle until a result word, and let it take over a reserved index
+  function automatic void send_after(bit [287:0] bundle, int gate_rob, int gate_wait = 0, int claim_rob = -1,
+                                     int earliest = -1);
+    plan_entry e;
+    e.bundle = bundle;
+    e.earliest = earliest;
+    e.forced = 0;
+    e.ignored = 0;
+    e.relaxed = 1;
+    e.deliberate = 0;
+    e.gate_rob = gate_rob;
+    e.gate_wait = gate_wait;
+    e.claim_rob = claim_rob;
+    plan.push_back(e);
+  endfunction
+
+  // Forced bundles go out in their cycle whatever the credits and the reset state. They check
+  // what the slice does with slots in and right after reset, so the monitor lets them break
+  // the dispatcher rules.
   function automatic void send_forced(bit [287:0] bundle, int at_cycle, bit ignored);
     plan_entry e;
     e.bundle = bundle;
@@ -1038,6 +1266,10 @@ module slice_tb;
     e.forced = 1;
     e.ignored = ignored;
     e.relaxed = 0;
+    e.deliberate = 1;
+    e.gate_rob = -1;
+    e.gate_wait = 0;
+    e.claim_rob = -1;
     plan.push_back(e);
   endfunction
 
@@ -1149,15 +1381,17 @@ module slice_tb;
   // ------------------------------------------------------------------
   // Resets
 
-  task automatic core_reset(int low_cycles, int dispatcher_delay);
+  task automatic core_reset(int low_cycles, int delay);
     core_reset_drive = 0;
     plan.delete();
     clear_lsu();
     clear_bookkeeping();
     credits = 0;
+    first_credit_cycle = -1;
+    first_send_cycle = -1;
+    dispatcher_delay = delay;
     ticks(low_cycles);
     core_reset_drive = 1;
-    dispatcher_start = cycle + 1 + 2 + dispatcher_delay;
   endtask
 
   task automatic power_on();
@@ -1166,8 +1400,10 @@ module slice_tb;
     ticks(8);
     axi_reset_drive = 1;
     ticks(3);
+    first_credit_cycle = -1;
+    first_send_cycle = -1;
+    dispatcher_delay = 0;
     core_reset_drive = 1;
-    dispatcher_start = cycle + 1 + 2;
     ticks(8);
     $display("reset released at cycle %0d", cycle);
   endtask
@@ -1178,6 +1414,9 @@ module slice_tb;
     drain();
     if (outstanding != 0)
       fail("micro-ops left without a result");
+    monitor_final();
+    if (violation != "")
+      fail($sformatf("the run broke the %s rule and the monitor did not notice", violation));
     $display("FIGURE cycles %0d", cycle);
     $display("%0d micro-ops completed, %0d loads, %0d AXI transfers, %0d stall cycles", completed_total,
              loads_announced, axi_transfers_done, model.stall_cycles);
@@ -1856,7 +2095,10 @@ module slice_tb;
       announce_cycle = start + 2;
       send({216'd0, dest_only(110)}, start);
       announce(0, 110, first, announce_cycle);
-      send({216'd0, dest_only(110)}, announce_cycle + 1, 1);
+
+      // Only a dispatcher that renames the tag before the first load is done can make the two
+      // meet, so this bundle is sent as a deliberate break of the reuse rule.
+      send({216'd0, dest_only(110)}, announce_cycle + 1, 1, 1);
       reader = new_rob();
       robs.push_back(reader);
       send({216'd0, uop(op_add_imm(), 1, 111, 110, 0, 0, 1, 20'h1, reader)}, announce_cycle + 3, 1);
@@ -1876,9 +2118,9 @@ module slice_tb;
       drain();
     end
 
-    // Rename a load's tag again one to three cycles after its announcement and load it again, so
-    // that both loads sit in the result and history registers when consumers of the second read it
-    $display("second load of one tag one to three cycles behind the first");
+    // Rename a load's tag again as soon as the first load is done and load it again, so that
+    // consumers of the second read it from the bypass while the first is being written
+    $display("second load of one tag right after the first is done");
     second_load_of_tag();
 
     // Run random traffic with loads on both channels
@@ -1893,10 +2135,11 @@ module slice_tb;
     generator_on = 0;
   endtask
 
-  // The second destination-only slot goes out gap - 1 cycles after the first announcement and the
-  // second load is announced gap cycles after it. Consumers of the second load in one lane leave
-  // with that slot and in the two cycles after it. With gaps of one to three cycles they find the
-  // newer load in EX, R0 or H1 and the older one in R0, H1 or H2 in every combination.
+  // The first load is done six cycles after its announcement. The second destination-only slot
+  // goes out gap - 1 cycles after that and the second load is announced gap cycles after it.
+  // Consumers of the second load in one lane leave with that slot and in the two cycles after it.
+  // With a gap of one the first load is written to the register file in the cycle of the second
+  // announcement.
   task automatic second_load_of_tag();
     for (int scenario = 0; scenario < 24; scenario++) begin
       int robs[$];
@@ -1906,6 +2149,7 @@ module slice_tb;
       int lane;
       bit via_src2;
       int first_announce;
+      int second_announce;
       bit [6:0] tag;
       bit [6:0] other;
       bit [19:0] imm;
@@ -1920,12 +2164,13 @@ module slice_tb;
       first = {$urandom, $urandom};
       second = {$urandom, $urandom};
       first_announce = cycle + 3;
+      second_announce = first_announce + 6 + gap;
       send({216'd0, dest_only(tag)}, first_announce - 1);
       announce(scenario % 2, tag, first, first_announce);
-      announce((scenario + gap) % 2, tag, second, first_announce + gap, 0, 1);
+      announce((scenario + gap) % 2, tag, second, second_announce);
       for (int k = 0; k < 3; k++) begin
         bit [71:0] slot;
-        sent[k] = first_announce + gap - 1 + k;
+        sent[k] = second_announce - 1 + k;
 
         // A consumer in lane 3 cannot share a bundle with the destination-only slot
         if (k == 0 && lane == 3) begin
@@ -3023,6 +3268,36 @@ module slice_tb;
     generator_on = 0;
   endtask
 
+  // Start over from both resets, as at power-on, with a new seed
+  task automatic restart(int next_seed);
+    generator_on = 0;
+    drain();
+    wait_axi_idle();
+    lsu_random = 0;
+    clear_lsu();
+    clear_bookkeeping();
+    credits = 0;
+    while (cycle % 2 != 0)
+      tick();
+    void'($urandom(next_seed));
+    $display("seed %0d from both resets at cycle %0d", next_seed, cycle);
+    power_on();
+  endtask
+
+  // Several seeds may share one run
+  task automatic test_random();
+    int seeds;
+    if (!$value$plusargs("seeds=%d", seeds))
+      seeds = 1;
+    watchdog_cycles = 15000 * seeds;
+    power_on();
+    random_traffic();
+    for (int k = 1; k < seeds; k++) begin
+      restart(seed + k);
+      random_traffic();
+    end
+  endtask
+
   // A micro-op with prio set is still waiting in a lane
   function automatic bit prio_waiting();
     for (int l = 0; l < 4; l++) begin
@@ -3038,10 +3313,8 @@ module slice_tb;
   // ------------------------------------------------------------------
   // Random traffic with configuration changes and resets
 
-  task automatic test_random();
+  task automatic random_traffic();
     int steps;
-    watchdog_cycles = 15000;
-    power_on();
     setup_constants();
     set_tags(0, 32);
     generator_slots = 1 + $urandom % 4;
@@ -3106,6 +3379,455 @@ module slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // First bundles after a reset and registers never written
+
+  localparam bit [6:0] BOOT_LOAD_TAG = 40;
+
+  int        boot_consumer;
+  int        boot_zeroed;
+  int        boot_copied;
+  bit [19:0] boot_imm;
+  bit [63:0] boot_data;
+
+  // Send a zeroing XOR and a copy of registers never written since the reset, both not ready
+  function automatic bit [287:0] never_written_pair(bit [6:0] zero_tag, bit [6:0] copy_tag, int zeroed, int copied);
+    return {144'd0, uop(op_add_imm(), 0, 43, copy_tag, 0, $urandom, 1, 0, copied),
+            uop(op_plain(1, 18'h00400), 1, 42, zero_tag, 0, zero_tag, 0, $urandom, zeroed)};
+  endfunction
+
+  // Queue the first bundles of a reset, the destination-only slot of a load first and its consumer
+  // after it, beside micro-ops that read registers never written
+  function automatic void queue_first_bundles(bit [6:0] zero_tag, bit [6:0] copy_tag);
+    bit [287:0] pair;
+    boot_consumer = new_rob();
+    boot_zeroed = new_rob();
+    boot_copied = new_rob();
+    boot_imm = $urandom;
+    boot_data = {$urandom, $urandom};
+    send({216'd0, dest_only(BOOT_LOAD_TAG)}, -1, 1);
+    pair = never_written_pair(zero_tag, copy_tag, boot_zeroed, boot_copied);
+    send({pair[215:0], uop(op_add_imm(), 1, 41, BOOT_LOAD_TAG, 0, $urandom, 1, boot_imm, boot_consumer)}, -1, 1);
+  endfunction
+
+  // Check the words of the pair
+  function automatic void check_never_written(string when, int zeroed, int copied);
+    expect_value({"zeroing XOR ", when, ", result cycle"}, rob_done_cycle[zeroed], rob_sent_cycle[zeroed] + 9);
+    expect_data({"zeroing XOR ", when, ", data"}, rob_data[zeroed], 0);
+    expect_value({"zeroing XOR ", when, ", dest valid"}, rob_word_dest_valid[zeroed], 1);
+    expect_value({"zeroing XOR ", when, ", dest tag"}, rob_word_dest[zeroed], 42);
+    expect_value({"copy ", when, ", result cycle"}, rob_done_cycle[copied], rob_sent_cycle[copied] + 9);
+    expect_value({"copy ", when, ", dest valid"}, rob_word_dest_valid[copied], 0);
+    expect_value({"copy ", when, ", dest tag"}, rob_word_dest[copied], 43);
+    expect_value({"copy ", when, ", taken"}, rob_taken[copied], 0);
+  endfunction
+
+  task automatic check_first_bundles(string when);
+    int robs[$];
+    int announce_cycle;
+    int waited;
+    waited = 0;
+    while (first_send_cycle < 0) begin
+      tick();
+      waited++;
+      if (waited > 40)
+        fail({"no bundle sent ", when});
+    end
+    expect_value({"first credit ", when}, first_credit_cycle, model.core_release_edge + 4);
+    expect_value({"first bundle ", when}, first_send_cycle, first_credit_cycle + 1);
+    wait_sent();
+    announce_cycle = first_send_cycle + 20;
+    announce($urandom % 2, BOOT_LOAD_TAG, boot_data, announce_cycle);
+    robs = '{boot_consumer, boot_zeroed, boot_copied};
+    wait_done(robs);
+    if (rob_done_cycle[boot_consumer] < announce_cycle + 8)
+      fail($sformatf("consumer of the first load %s granted before the load's broadcast", when));
+    expect_value({"consumer of the first load ", when, ", result cycle"}, rob_done_cycle[boot_consumer],
+                 announce_cycle + 8);
+    expect_data({"consumer of the first load ", when, ", data"}, rob_data[boot_consumer],
+                boot_data + sign20(boot_imm));
+    check_never_written(when, boot_zeroed, boot_copied);
+    $display("first credit in cycle %0d, first bundle in cycle %0d, load consumer's word in cycle %0d",
+             first_credit_cycle, first_send_cycle, rob_done_cycle[boot_consumer]);
+  endtask
+
+  // Read registers never written since the reset, later on
+  task automatic read_never_written(string when, bit [6:0] zero_tag, bit [6:0] copy_tag);
+    int robs[$];
+    int zeroed;
+    int copied;
+    zeroed = new_rob();
+    copied = new_rob();
+    robs = '{zeroed, copied};
+    send(never_written_pair(zero_tag, copy_tag, zeroed, copied), -1, 1);
+    wait_sent();
+    wait_done(robs);
+    check_never_written(when, zeroed, copied);
+  endtask
+
+  task automatic test_boot();
+    int source;
+    int waiting;
+    watchdog_cycles = 3000;
+
+    // Power-on reset
+    $display("first bundles after the power-on reset");
+    model.undefined_reads = 1;
+    queue_first_bundles(5, 6);
+    power_on();
+    check_first_bundles("after power-on");
+    read_never_written("after power-on, later", 7, 7);
+    model.undefined_reads = 0;
+
+    // Traffic with loads
+    $display("traffic before the core reset");
+    setup_constants();
+    set_tags(0, 32);
+    generator_percent_load = 20;
+    generator_percent_dependent = 60;
+    generator_load_delay = 6;
+    lsu_random = 1;
+    lsu_percent = 60;
+    generator_on = 1;
+    ticks(300);
+
+    // Leave a load that is never announced and a producer waiting on it
+    $display("core reset with a load renamed and its consumer waiting");
+    generator_on = 0;
+    source = -1;
+    waiting = -1;
+    for (int waited = 0; waiting < 0; waited++) begin
+      tick();
+      if (source < 0)
+        source = take_free_tag();
+      if (source >= 0)
+        waiting = take_free_tag(128'd1 << source);
+      if (waited > 200)
+        fail("no free tags before the core reset");
+    end
+    tag_announce_after[source] = 1 << 30;
+    send({144'd0, uop(op_add_imm(), 1, waiting, source, 0, $urandom, 1, 1, new_rob()), dest_only(source)}, -1, 1);
+    generator_on = 1;
+    wait_sent();
+    ticks(6);
+    generator_on = 0;
+    lsu_random = 0;
+    core_reset(4 + $urandom % 4, 0);
+
+    // The reset leaves every tag ready and every register undefined
+    $display("first bundles after the core reset");
+    model.undefined_reads = 1;
+    queue_first_bundles(waiting, source);
+    check_first_bundles("after a core reset");
+    $display("registers written before the core reset");
+    read_never_written("of a register written before the core reset", 121, 120);
+    model.undefined_reads = 0;
+
+    // Traffic again
+    $display("traffic after the core reset");
+    queue_tags(generator_constant_first, generator_constant_count);
+    queue_tags(0, 32);
+    wait_sent();
+    drain();
+    lsu_random = 1;
+    generator_on = 1;
+    ticks(200);
+    generator_on = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Squashed micro-ops and tag reuse
+
+  localparam int REUSE_ROUNDS = 300;
+  localparam int REUSE_FIRST_TAG = 32;
+  localparam int REUSE_TAG_COUNT = 88;
+  localparam int FLOOD_UOPS = 160;
+
+  int reuses_with_word;
+  int reuses_after_return;
+
+  // Distinct tags for one round
+  function automatic void pick_round_tags(ref bit [6:0] tags[$], input int count);
+    bit [127:0] chosen;
+    chosen = 0;
+    tags.delete();
+    while (tags.size() < count) begin
+      bit [6:0] t;
+      t = REUSE_FIRST_TAG + $urandom % REUSE_TAG_COUNT;
+      if (!chosen[t]) begin
+        chosen[t] = 1;
+        tags.push_back(t);
+      end
+    end
+  endfunction
+
+  // Put slots in age order at random positions of a bundle, with fillers in some gaps
+  function automatic bit [287:0] scatter(bit [71:0] slots[$], ref int robs[$]);
+    bit [287:0] bundle;
+    int next;
+    bundle = 0;
+    next = 0;
+    for (int position = 0; position < 4; position++) begin
+      if (next < slots.size() && (4 - position == slots.size() - next || $urandom % 2)) begin
+        bundle[72*position +: 72] = slots[next];
+        next++;
+      end else if ($urandom % 3 == 0) begin
+        bundle[72*position +: 72] = filler(robs);
+      end
+    end
+    return bundle;
+  endfunction
+
+  function automatic bit [6:0] known_tag();
+    return ($urandom % 4 == 0) ? 7'(generator_constant_first + $urandom % generator_constant_count) : 7'($urandom % 32);
+  endfunction
+
+  // One misprediction. The wrong path renames a load and a micro-op that waits on it, and the load
+  // is cancelled but still announced and returned with junk. The right path gives the micro-op's
+  // tag and reorder-buffer index to a new producer once the squashed word is out, and the load's
+  // tag to a new producer once the load is done.
+  task automatic reuse_round(int round, string rule_to_break);
+    int robs[$];
+    bit [6:0] tags[$];
+    bit [71:0] slots[$];
+    bit [6:0] load_tag;
+    bit [6:0] dest;
+    int channel;
+    int announce_cycle;
+    int squashed;
+    int follower;
+    int side_load;
+    int replacement;
+    int consumer;
+    int load_reader;
+    bit load_again;
+    bit [63:0] junk;
+    bit [63:0] squashed_value;
+    bit [63:0] replacement_value;
+    bit [63:0] load_value;
+    bit [19:0] squashed_imm;
+    bit [19:0] replacement_imm;
+    bit [19:0] consumer_imm;
+    bit [19:0] writer_imm;
+    bit [19:0] reader_imm;
+    bit [6:0] source;
+    bit [71:0] replacement_slot;
+    bit [71:0] consumer_slot;
+    bit [71:0] load_slots[$];
+    bit [287:0] load_bundle;
+    int load_first;
+    int reuse_at;
+
+    pick_round_tags(tags, 7);
+    load_tag = tags[0];
+    dest = tags[1];
+    channel = $urandom % 2;
+    junk = {$urandom, $urandom};
+    squashed_imm = $urandom;
+    squashed_value = junk + sign20(squashed_imm);
+
+    // Wrong path
+    squashed = new_rob();
+    rob_reserved[squashed] = 1;
+    robs.push_back(squashed);
+    slots.delete();
+    slots.push_back(dest_only(load_tag));
+    if ($urandom % 2) begin
+      send(scatter(slots, robs), -1, 1);
+      slots.delete();
+    end
+    slots.push_back(uop(op_add_imm(), 1, dest, load_tag, 0, $urandom, 1, squashed_imm, squashed, $urandom % 2));
+    follower = -1;
+    if ($urandom % 2) begin
+      follower = new_rob();
+      robs.push_back(follower);
+      slots.push_back(uop(op_plain(0), $urandom % 2, tags[2], dest, 0, known_tag(), 1, $urandom, follower));
+    end
+    send(scatter(slots, robs), -1, 1);
+
+    // A second squashed load on the other channel, read by a wrong-path micro-op
+    side_load = -1;
+    if ($urandom % 3 == 0) begin
+      side_load = new_rob();
+      robs.push_back(side_load);
+      slots.delete();
+      slots.push_back(dest_only(tags[3]));
+      slots.push_back(uop(op_plain(0, 18'h08000), 0, $urandom, tags[3], 0, load_tag, 0, $urandom, side_load));
+      send(scatter(slots, robs), -1, 1);
+    end
+    wait_sent();
+    announce_cycle = cycle + $urandom % 6;
+    announce(channel, load_tag, junk, announce_cycle);
+    if (side_load >= 0)
+      announce(!channel, tags[3], {$urandom, $urandom}, announce_cycle + $urandom % 3);
+
+    // Right path, after the misprediction
+    source = known_tag();
+    replacement_imm = $urandom;
+    replacement_value = known[source] + sign20(replacement_imm);
+    consumer_imm = $urandom;
+    consumer = new_rob();
+    robs.push_back(consumer);
+    consumer_slot = uop(op_add_imm(), 1, tags[4], dest, 0, $urandom, 1, consumer_imm, consumer, $urandom % 2);
+    replacement_slot = uop(op_add_imm(), 1, dest, source, 1, $urandom, 1, replacement_imm, squashed, $urandom % 2);
+
+    // Give the load's tag to a new load or a new micro-op, with a reader
+    load_again = $urandom % 2;
+    load_value = {$urandom, $urandom};
+    reader_imm = $urandom;
+    load_reader = new_rob();
+    robs.push_back(load_reader);
+    load_slots.delete();
+    if (load_again) begin
+      load_slots.push_back(dest_only(load_tag));
+    end else begin
+      int writer;
+      bit [6:0] written;
+      writer = new_rob();
+      robs.push_back(writer);
+      written = known_tag();
+      writer_imm = $urandom;
+      load_value = known[written] + sign20(writer_imm);
+      load_slots.push_back(uop(op_add_imm(), 1, load_tag, written, 1, $urandom, 1, writer_imm, writer));
+    end
+    load_slots.push_back(uop(op_add_imm(), 1, tags[5], load_tag, 0, $urandom, 1, reader_imm, load_reader));
+    load_bundle = scatter(load_slots, robs);
+    reuse_at = announce_cycle + 6 + (($urandom % 3 == 0) ? $urandom % 3 : 0);
+    load_first = $urandom % 2;
+
+    // Break a rule on purpose in the first round
+    if (rule_to_break == "tag_reuse") begin
+      replacement = new_rob();
+      robs.push_back(replacement);
+      replacement_slot[7:0] = replacement;
+      send({216'd0, replacement_slot}, announce_cycle + 1, 1);
+    end else if (rule_to_break == "rob_reuse") begin
+      replacement_slot[68:62] = tags[6];
+      consumer_slot[60:54] = tags[6];
+      send_after({216'd0, replacement_slot}, -1, 0, squashed, announce_cycle + 1);
+    end
+
+    if (load_first)
+      send(load_bundle, reuse_at, 1);
+    if (rule_to_break == "tag_reuse" || rule_to_break == "rob_reuse") begin
+      send({216'd0, consumer_slot}, -1, 1);
+    end else if ($urandom % 2) begin
+      slots.delete();
+      slots.push_back(replacement_slot);
+      slots.push_back(consumer_slot);
+      send_after(scatter(slots, robs), squashed, ($urandom % 4 == 0) ? $urandom % 4 : 0, squashed);
+    end else begin
+      send_after({216'd0, replacement_slot}, squashed, ($urandom % 4 == 0) ? $urandom % 4 : 0, squashed);
+      slots.delete();
+      slots.push_back(consumer_slot);
+      send(scatter(slots, robs), -1, 1);
+    end
+    if (!load_first)
+      send(load_bundle, reuse_at, 1);
+    wait_sent();
+    if (load_again)
+      announce($urandom % 2, load_tag, load_value, cycle + $urandom % 4);
+
+    // The squashed words come out and the reader of the reused tag sees the new producer
+    wait_done(robs);
+    if (rob_sent_cycle[squashed] == rob_previous_done[squashed])
+      reuses_with_word++;
+    if (rob_sent_cycle[load_reader] == announce_cycle + 6)
+      reuses_after_return++;
+    if (rob_data[consumer] == squashed_value + sign20(consumer_imm))
+      fail($sformatf("round %0d: consumer of reused tag %0d got the squashed producer's value", round, dest));
+    expect_data($sformatf("round %0d: consumer of reused tag %0d", round, dest), rob_data[consumer],
+                replacement_value + sign20(consumer_imm));
+    expect_data($sformatf("round %0d: reader of reused load tag %0d", round, load_tag), rob_data[load_reader],
+                load_value + sign20(reader_imm));
+  endtask
+
+  // Send more micro-ops than the queues and the buffer hold, all behind one load, and count
+  // those taken before the dispatcher runs out of credits
+  task automatic flood();
+    int robs[$];
+    int start_total;
+    int last_total;
+    int steady;
+    int waited;
+    bit [6:0] tag;
+    drain();
+    expect_value("dispatch credits held before the flood", credits, slice_model::BUFFER_ENTRIES);
+    tag = REUSE_FIRST_TAG + $urandom % REUSE_TAG_COUNT;
+    send({216'd0, dest_only(tag)}, -1, 1);
+    wait_sent();
+    start_total = sent_valid_total;
+    for (int i = 0; i < FLOOD_UOPS / 4; i++) begin
+      bit [287:0] bundle;
+      bundle = 0;
+      for (int s = 0; s < 4; s++) begin
+        bit [17:0] op;
+        int r;
+        r = new_rob();
+        robs.push_back(r);
+        op = random_op();
+        op[13] = 1;
+        op[11] = 0;
+        if (op[17:16] == 1)
+          op[10:9] = 0;
+        bundle[72*s +: 72] = uop(op, 0, $urandom, tag, 0, 0, 1, $urandom, r, $urandom % 2);
+      end
+      send(bundle, -1, 1);
+    end
+    last_total = start_total;
+    steady = 0;
+    waited = 0;
+    while (steady < 30) begin
+      tick();
+      steady = (sent_valid_total == last_total && plan.size() > 0) ? steady + 1 : 0;
+      last_total = sent_valid_total;
+      waited++;
+      if (waited > 1000)
+        fail("flood never filled the slice");
+    end
+    $display("flood: %0d micro-ops taken before the credits ran out", sent_valid_total - start_total);
+    expect_value("micro-ops taken while the load is out", sent_valid_total - start_total,
+                 4 * slice_model::QUEUE_ENTRIES + slice_model::BUFFER_ENTRIES);
+    announce($urandom % 2, tag, {$urandom, $urandom});
+    wait_sent();
+    wait_done(robs, 2000);
+    drain();
+    expect_value("dispatch credits held after the flood", credits, slice_model::BUFFER_ENTRIES);
+  endtask
+
+  task automatic test_reuse();
+    watchdog_cycles = 30000;
+    power_on();
+    setup_constants();
+    set_tags(0, 32);
+    reuses_with_word = 0;
+    reuses_after_return = 0;
+    for (int round = 0; round < REUSE_ROUNDS; round++) begin
+      if (round % 50 == 0)
+        $display("misprediction round %0d of %0d", round, REUSE_ROUNDS);
+      reuse_round(round, (round == 0) ? violation : "");
+    end
+
+    // The rounds must reach the earliest reuse that the rules allow
+    $display("%0d rounds renamed the squashed tag in the cycle of its word", reuses_with_word);
+    $display("%0d rounds renamed the load's tag in the cycle after its return", reuses_after_return);
+    if (reuses_with_word < REUSE_ROUNDS / 10 || reuses_after_return < REUSE_ROUNDS / 20)
+      fail("too few rounds reuse a tag at the earliest cycle");
+    $display("flood of %0d micro-ops behind one load", FLOOD_UOPS);
+    flood();
+
+    // A cancelled load that the load-store unit drops. The bench forgets it too, so that only the
+    // monitor can notice.
+    if (violation == "unannounced") begin
+      bit [6:0] tag;
+      tag = REUSE_FIRST_TAG + $urandom % REUSE_TAG_COUNT;
+      send({216'd0, dest_only(tag)}, -1, 1);
+      wait_sent();
+      load_pending_tags.delete();
+      tag_state[tag] = TAG_FREE;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   task automatic run_test();
@@ -3119,6 +3841,8 @@ module slice_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "random": test_random();
+      "boot": test_boot();
+      "reuse": test_reuse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -3197,7 +3921,10 @@ module slice_tb;
     completed_total = 0;
     plan.delete();
     credits = 0;
-    dispatcher_start = 1 << 30;
+    first_credit_cycle = -1;
+    first_send_cycle = -1;
+    dispatcher_delay = 0;
+    deliberate_send = 0;
     dispatcher_held = 0;
     generator_on = 0;
     sent_valid_total = 0;
@@ -3231,8 +3958,19 @@ module slice_tb;
       seed = 1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // Broken rules that the monitor must catch
+    if (!$value$plusargs("violate=%s", violation))
+      violation = "";
+    if (violation != "" && violation != "early_send" && violation != "tag_reuse" && violation != "rob_reuse" &&
+        violation != "unannounced")
+      fail($sformatf("unknown rule to break: %s", violation));
+    monitor_clear();
+    monitor_edge = -1;
     void'($urandom(seed));
     $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
+    if (violation != "")
+      $display("the stimulus breaks the %s rule on purpose", violation);
     bench_running = 1;
 
     run_test();

@@ -35,6 +35,14 @@ expect_failure clock_report "registers get no clock" \
     clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 expect_failure flat_timing "could not finish: missing parasitics of issue_lane at slow" \
     flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
+expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
+    bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
+expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
+    bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
+expect_failure bench_rob_reuse "monitor: reorder-buffer index sent again before its result word" \
+    bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=rob_reuse"
+expect_failure bench_unannounced "monitor: destination-only tag never announced" \
+    bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=unannounced"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
