@@ -146,6 +146,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$output_buffer ne ""} {
+    mend_port_buffers $output_buffer
+}
 detailed_placement
 check_placement -verbose
 

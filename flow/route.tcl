@@ -32,6 +32,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$output_buffer ne ""} {
+    mend_port_buffers $output_buffer
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

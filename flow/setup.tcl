@@ -119,3 +119,32 @@ proc write_stage {name} {
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
 }
+
+# Give each input port a buffer of its own again
+# Timing repair can hang logic on a port's net beside the port's buffer, and sign-off wants a buffer alone there.
+proc mend_port_buffers {buffer_cell} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set mended 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        if {[llength [$net getITerms]] < 2} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects [get_ports [$bterm getName]]] -filter "direction == input"]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $loads -buffer_name port_buffer
+        incr mended
+    }
+    puts "Port buffers: $mended inputs given their own buffer again"
+}
+
