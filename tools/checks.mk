@@ -120,19 +120,21 @@ $(CHECK_DIR)/parasitics/%.place.spef: FORCE
 	fi
 
 # Flat timing of the top with the partitions
-# The final netlists are used once every level has one, and then each level's SPEF at each corner must be given
-# as SPEF_LEVEL_CORNER or stand as build/LEVEL/LEVEL.CORNER.spef. Placed netlists take estimated parasitics.
-FLAT_STAGE ?= $(if $(and $(wildcard build/issue_lane/6_final.v),$(wildcard build/exec_unit/6_final.v),$(wildcard build/issue_slice/6_final.v)),6_final,3_place)
-FLAT_RUNS ?= func:1250 func:1200 shift:10000
-FLAT_INPUTS := $(CHECK_DIR)/flat_timing/inputs.tcl
-flat_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 3_place,$(FLAT_STAGE)),$(CHECK_DIR)/parasitics/$(1).place.spef,build/$(1)/$(1).$(2).spef))
+# The final netlists are used once every level has one, each with its final SPEF at both corners (the kit has
+# one set of extraction rules) unless SPEF_LEVEL_CORNER names another. Placed netlists take estimated
+# parasitics. REVISION=_833 times revision B's netlists at its own period.
+REVISION ?=
+FLAT_STAGE ?= $(if $(and $(wildcard build/issue_lane$(REVISION)/6_final.v),$(wildcard build/exec_unit$(REVISION)/6_final.v),$(wildcard build/issue_slice$(REVISION)/6_final.v)),6_final,3_place)
+FLAT_RUNS ?= $(if $(REVISION),func:1200 shift:10000,func:1250 func:1200 shift:10000)
+FLAT_INPUTS := $(CHECK_DIR)/flat_timing$(REVISION)/inputs.tcl
+flat_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 3_place,$(FLAT_STAGE)),$(CHECK_DIR)/parasitics/$(1).place.spef,build/$(1)$(REVISION)/6_final.spef))
 flat_estimates = $(if $(filter 3_place,$(FLAT_STAGE)),$(foreach level,$(LEVELS),$(CHECK_DIR)/parasitics/$(level).place.spef))
 
 $(FLAT_INPUTS): $(flat_estimates) FORCE
 	@mkdir -p $(@D)
 	@{ echo "# Flat timing inputs at $(FLAT_STAGE)"; \
 	   echo "set clocks $(if $(filter 3_place,$(FLAT_STAGE)),ideal,propagated)"; \
-	   echo "set netlists {$(foreach level,$(LEVELS),$(level) build/$(level)/$(FLAT_STAGE).v)}"; \
+	   echo "set netlists {$(foreach level,$(LEVELS),$(level) build/$(level)$(REVISION)/$(FLAT_STAGE).v)}"; \
 	   echo "set spef {"; \
 	   $(foreach level,$(LEVELS),echo "    $(level) {$(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_spef,$(level),$(corner)))}";) \
 	   echo "}"; } > $@
@@ -144,11 +146,11 @@ flat-timing: $(FLAT_INPUTS)
 	    mode=$${run%:*}; period=$${run#*:}; \
 	    echo "flat-timing: $$mode at $$period ps"; \
 	    FLAT_INPUTS=$(or $(FLAT_CASE),$(FLAT_INPUTS)) FLAT_MODE=$$mode FLAT_PERIOD=$$period \
-	    FLAT_REPORT=$(CHECK_DIR)/flat_timing/$${mode}_$$period.rpt \
+	    FLAT_REPORT=$(CHECK_DIR)/flat_timing$(REVISION)/$${mode}_$$period.rpt \
 	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl \
-	        > $(CHECK_DIR)/flat_timing/$${mode}_$$period.log 2>&1; \
-	    grep '^flat_timing' $(CHECK_DIR)/flat_timing/$${mode}_$$period.log || tail -5 $(CHECK_DIR)/flat_timing/$${mode}_$$period.log; \
-	    grep -q '^flat_timing: PASS' $(CHECK_DIR)/flat_timing/$${mode}_$$period.log || failed=$$((failed + 1)); \
+	        > $(CHECK_DIR)/flat_timing$(REVISION)/$${mode}_$$period.log 2>&1; \
+	    grep '^flat_timing' $(CHECK_DIR)/flat_timing$(REVISION)/$${mode}_$$period.log || tail -5 $(CHECK_DIR)/flat_timing$(REVISION)/$${mode}_$$period.log; \
+	    grep -q '^flat_timing: PASS' $(CHECK_DIR)/flat_timing$(REVISION)/$${mode}_$$period.log || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, $$failed of $(words $(FLAT_RUNS)) runs failed"; exit 1; fi; \
 	echo "flat-timing: PASS, $(words $(FLAT_RUNS)) runs"

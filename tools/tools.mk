@@ -83,6 +83,37 @@ $(foreach partition,$(PARTITIONS),\
     $(eval $(call partition_view,$(partition),lef,abstract))\
     $(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(partition),$(corner).lib,$(corner)))))
 
+# Timing ECO of revision B
+# A round runs flow/eco.tcl on the level's revision A routed database and writes build/LEVEL_833, the top's with
+# the partitions' revision B views. Each partition's views are then written from its round as from its final stage.
+build/%_$(ECO)/eco.inputs: build/%/6_final.odb build/%/6_final.spef build/%_$(ECO)/synth.sdc flow/eco.tcl \
+    $$(call eco_partition_views,$$*) $$(call level_flow,$$*) $$(call level_constraints,$$*) $(PNR_HOOKS) FORCE
+	$(call write_stamp,$(PNR_VERSION) threads=$(THREADS))
+
+build/%_$(ECO)/6_final.odb: build/%_$(ECO)/eco.inputs
+	@echo "eco: $*"
+	LEVEL=$* BUILD_DIR=build/$*_$(ECO) START_DIR=build/$* PARTITION_SUFFIX=_$(ECO) THREADS=$(THREADS) \
+	    PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_splash -exit flow/eco.tcl 2>&1 \
+	    | tee build/$*_$(ECO)/6_eco.log
+	@echo "eco: $* done"
+
+build/%_$(ECO)/views.inputs: build/%_$(ECO)/6_final.odb build/%_$(ECO)/6_final.spef flow/views.tcl \
+    $$(call level_flow,$$*) $(PNR_HOOKS) FORCE
+	$(call write_stamp,$(PNR_VERSION))
+
+define eco_partition_view
+build/$(1)_$(ECO)/$(1).$(2): build/$(1)_$(ECO)/views.inputs
+	@echo "views: $(1) revision B $(3)"
+	@rm -f $$@
+	LEVEL=$(1) BUILD_DIR=build/$(1)_$(ECO) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) PARTITION_VIEW=$(3) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee build/$(1)_$(ECO)/4_views_$(3).log
+	@test -f $$@ || { echo "views: $(1) revision B wrote no $$@"; exit 1; }
+endef
+
+$(foreach partition,$(PARTITIONS),\
+    $(eval $(call eco_partition_view,$(partition),lef,abstract))\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_partition_view,$(partition),$(corner).lib,$(corner)))))
+
 # Loop report of the top
 build/%/reports/loops.rpt: build/%/3_place.odb flow/report_loops.tcl $$(call partition_views,$$*)
 	@echo "loops: $*"
