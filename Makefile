@@ -10,7 +10,7 @@ SHELL := /bin/bash
 # Levels
 LEVELS := issue_lane exec_unit issue_slice
 LEVEL ?= $(LEVELS)
-THREADS ?= 4
+THREADS ?= 8
 
 # Clocks and black boxes of each level
 CLOCKS_issue_lane := core_clk
@@ -22,7 +22,7 @@ BLACKBOXES_issue_slice := issue_lane exec_unit
 # A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
 # scripts that run on their own.
 LAYOUT_STAGES := floorplan pdn place cts route final
-SEPARATE_SCRIPTS := views report_loops picture check_floorplan
+SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS))) flow/gds_merge.py
 # The top's own scripts, flow/top_*, count for the top alone, so that they leave the partitions' stamps alone.
 TOP_FLOW := $(sort $(wildcard flow/top_*))
@@ -104,10 +104,10 @@ FORCE:
 
 # Hand-off views
 # Each level's GDS, netlist, parasitics and constraints by mode, and each partition's abstract and timing views,
-# gathered in one folder for chip integration.
+# gathered in one folder for chip integration, for revision A and for revision B in LEVEL_833.
 HANDOFF := build/handoff
 
-handoff: $(addprefix handoff-,$(routed))
+handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed))
 
 handoff-%: build/%/6_final.gds build/%/6_final.odb $$(call level_views,$$*) FORCE
 	@mkdir -p $(HANDOFF)/$*
@@ -117,18 +117,70 @@ handoff-%: build/%/6_final.gds build/%/6_final.odb $$(call level_views,$$*) FORC
 	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(call level_views,$*) $(HANDOFF)/$*/
 	@echo "handoff: $* in $(HANDOFF)/$*"
 
-# Sign-off of every level
+handoff-eco-%: build/%_$$(ECO)/6_final.gds build/%_$$(ECO)/6_final.odb $$(call eco_views,$$*) FORCE
+	@mkdir -p $(HANDOFF)/$*_$(ECO)
+	cp build/$*_$(ECO)/6_final.gds $(HANDOFF)/$*_$(ECO)/$*.gds
+	cp build/$*_$(ECO)/6_final.v $(HANDOFF)/$*_$(ECO)/$*.v
+	cp build/$*_$(ECO)/6_final.spef $(HANDOFF)/$*_$(ECO)/$*.spef
+	cp eco/constraints/$*.func.sdc constraints/$*.shift.sdc $(call eco_views,$*) $(HANDOFF)/$*_$(ECO)/
+	@echo "handoff: $* revision B in $(HANDOFF)/$*_$(ECO)"
+
+# Sign-off of every level, both revisions
 # The partitions run first, since the top's check of its levels reads their reports, and the own checks follow.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _833,$(PARTITIONS) $(TOP))
 
-signoff: final
-	@for level in $(PARTITIONS) $(TOP); do \
-	    echo "signoff: $$level"; \
-	    signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || exit 1; \
+signoff: final eco
+	@for config in $(SIGNOFF_CONFIGS); do \
+	    echo "signoff: $$config"; \
+	    signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || exit 1; \
 	done
-	$(MAKE) scan-shift xprop slvt clock-report flat-timing
+	$(MAKE) scan-shift xprop slvt clock-report flat-timing macro-pin-markers
+	$(MAKE) flat-timing macro-pin-markers REVISION=_833
 
 .PHONY: handoff signoff
+
+# Markers on the register-file macros' supply pins
+# The top's DRC reads the macros inside the lanes as empty cells, so the grid's via arrays on their M4 supply pins
+# break M4.W.3 there. This check places every marker of that rule on such a pin; give REVISION=_833 for revision B.
+REVISION ?=
+MARKER_RULE ?= M4.W.3
+MARKER_REPORT ?= $(SIGNOFF_OUT)/$(TOP)$(REVISION)/drc/violations.txt
+
+macro-pin-markers:
+	python3 scripts/macro_pin_markers.py --violations $(MARKER_REPORT) --rule $(MARKER_RULE) \
+	    --top-def build/$(TOP)$(REVISION)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)$(REVISION)/6_final.def)
+
+.PHONY: macro-pin-markers
+
+# Revision B
+# Each level's timing ECO at 833 MHz is a round on its revision A routed database, written to build/LEVEL_833
+# with the constraints in eco/constraints. The top's round reads the partitions' revision B views, and its GDS
+# takes their revision B layouts.
+ECO := 833
+eco_views = $(if $(filter $(1),$(PARTITIONS)),\
+    $(addprefix build/$(1)_$(ECO)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib)))
+eco_partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call eco_views,$(partition)))
+
+eco: $(foreach level,$(routed),build/$(level)_$(ECO)/6_final.gds $(call eco_views,$(level)))
+
+build/%_$(ECO)/synth.sdc: eco/constraints/%.func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+PARTITION_GDS_ECO := $(foreach partition,$(PARTITIONS),build/$(partition)_$(ECO)/6_final.gds)
+
+build/$(TOP)_$(ECO)/6_final.gds: build/$(TOP)_$(ECO)/6_final.def flow/top_gds_merge.py $(PARTITION_GDS_ECO) \
+    $(call eco_partition_views,$(TOP))
+	@echo "gds: $(TOP) revision B with $(PARTITIONS)"
+	@rm -f $@
+	$(KLAYOUT_PYTHON) flow/top_gds_merge.py --def $< --platform $(PLATFORM_DIR) \
+	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)_$(ECO)/$(partition).lef,build/$(partition)_$(ECO)/6_final.gds) \
+	    --out $@ 2>&1 | tee build/$(TOP)_$(ECO)/6_gds.log
+	@test -f $@ || { echo "gds: $(TOP) revision B wrote no $@"; exit 1; }
+
+.PHONY: eco
 
 # Final GDS
 # KLayout streams the final DEF with the platform's layer map and merges in the cells' own layout. The macros have

@@ -35,6 +35,8 @@ expect_failure clock_report "registers get no clock" \
     clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 expect_failure flat_timing "could not finish: missing parasitics of issue_lane at slow" \
     flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
+expect_failure macro_pin_markers "1 of 4 markers of M4.W.3 lie off the macros' supply pins" \
+    macro-pin-markers MARKER_REPORT=tests/cases/macro_markers_bad/violations.txt
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \

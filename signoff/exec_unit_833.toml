@@ -1,0 +1,34 @@
+# Execution partition, revision B at 833 MHz
+include = ["signoff/exec_unit.limits.toml", "signoff/exec_unit.common.toml"]
+
+[files]
+synth = "build/exec_unit/synth.v"
+def = "build/exec_unit_833/6_final.def"
+gds = "build/exec_unit_833/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/exec_unit.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/exec_unit.shift.sdc"]
+
+# Only the timing ECO may differ from revision A
+[frozen]
+start = "build/exec_unit/6_final.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# The workload at the revision's period, for power
+[power]
+workload = "test=workload +seed=1 +period_ns=1.2"
+
+[[goal]]
+figure = "period_ns"
+max = 1.2
+
+# At most 5% of the cells touched by the ECO
+[[goal]]
+figure = "eco_touched_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 0.05
