@@ -99,46 +99,6 @@ for name, (_, gds) in partitions.items():
         count += 1
     print(f"top_gds: {name} from {gds}, {count} instances of {len(copied)} cells")
 
-# Draw the macros' pins
-# The register-file macros have no layout. A partition's own check takes their LEF pins in their place, but inside
-# the top they would be left empty, and the partition grid's via arrays on those pins would stand alone as short
-# M4 ends. Each macro therefore gets its LEF pins as metal, as a macro's layout has them.
-macro_names = sorted(layout.cell(index).name for index in top.called_cells()
-                     if layout.cell(index).name.startswith("fakeregfile_") and layout.cell(index).is_empty())
-if macro_names:
-    pin_options = technology.load_layout_options
-    pin_options.lefdef_config.lef_files = sorted(glob.glob(os.path.join(lef_dir, "asap7_tech_1x_*.lef"))) + \
-        [os.path.join(lef_dir, f"{name}.lef") for name in macro_names]
-    pin_options.lefdef_config.read_lef_with_def = False
-    pin_options.lefdef_config.macro_resolution_mode = 1
-    placement = os.path.join(os.path.dirname(os.path.abspath(args.out)), "macro_pins.def")
-    units = round(1 / layout.dbu)
-    with open(placement, "w") as stream:
-        stream.write(f"VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN macro_pins ;\n")
-        stream.write(f"UNITS DISTANCE MICRONS {units} ;\nDIEAREA ( 0 0 ) ( {units * 100} {units * 100} ) ;\n")
-        stream.write(f"COMPONENTS {len(macro_names)} ;\n")
-        for index, name in enumerate(macro_names):
-            stream.write(f"- macro{index} {name} + PLACED ( 0 0 ) N ;\n")
-        stream.write("END COMPONENTS\nEND DESIGN\n")
-    pins = db.Layout()
-    pins.read(placement, pin_options)
-    for name in macro_names:
-        source = pins.cell(name)
-        target = layout.cell(name)
-        count = 0
-        for layer_index in pins.layer_indexes():
-            info = pins.get_info(layer_index)
-            if not info.name.endswith(".PIN") and info.datatype != 251:
-                continue
-            shapes = source.shapes(layer_index)
-            metal = db.LayerInfo(info.layer, 0)
-            target.shapes(layout.layer(metal)).insert(shapes)
-            target.shapes(layout.layer(db.LayerInfo(info.layer, info.datatype))).insert(shapes)
-            count += shapes.size()
-        if count == 0:
-            sys.exit(f"top_gds: no pin shapes found for {name}")
-        print(f"top_gds: {name} drawn with {count} pin shapes")
-
 # Report cells left as abstracts
 abstracts = sorted({layout.cell(index).name for index in top.called_cells()
                     if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell()})
