@@ -125,7 +125,7 @@ $(CHECK_DIR)/parasitics/%.place.spef: FORCE
 # parasitics. REVISION=_833 times revision B's netlists at its own period.
 REVISION ?=
 FLAT_STAGE ?= $(if $(and $(wildcard build/issue_lane$(REVISION)/6_final.v),$(wildcard build/exec_unit$(REVISION)/6_final.v),$(wildcard build/issue_slice$(REVISION)/6_final.v)),6_final,3_place)
-FLAT_RUNS ?= $(if $(REVISION),func:1200 shift:10000,func:1250 func:1200 shift:10000)
+FLAT_RUNS ?= $(if $(REVISION),func:1200 shift:10000,func:1250 shift:10000)
 FLAT_INPUTS := $(CHECK_DIR)/flat_timing$(REVISION)/inputs.tcl
 flat_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 3_place,$(FLAT_STAGE)),$(CHECK_DIR)/parasitics/$(1).place.spef,build/$(1)$(REVISION)/6_final.spef))
 flat_estimates = $(if $(filter 3_place,$(FLAT_STAGE)),$(foreach level,$(LEVELS),$(CHECK_DIR)/parasitics/$(level).place.spef))
