@@ -193,16 +193,14 @@ if {[catch {
     }
     report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
 
-    # Judge hold once a mode, at the revision A period, since hold does not move with the period
-    if {$mode eq "shift" || $period == 1250} {
-        foreach corner $corners {
-            set hold [worst_slack -min -corner $corner]
-            note [format "%s %s hold_%s_ps %.1f" $top $mode $corner $hold]
-            if {$hold < 0} {
-                fail [format "hold misses by %.1f ps at the %s corner" [expr {-$hold}] $corner]
-            }
-            report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1
+    # Judge hold at both corners
+    foreach corner $corners {
+        set hold [worst_slack -min -corner $corner]
+        note [format "%s %s hold_%s_ps %.1f" $top $mode $corner $hold]
+        if {$hold < 0} {
+            fail [format "hold misses by %.1f ps at the %s corner" [expr {-$hold}] $corner]
         }
+        report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1
     }
 
     # Time the wakeup loops and the load return

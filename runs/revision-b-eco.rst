@@ -1,0 +1,62 @@
+Revision B, ECO round 1
+=======================
+
+Revision B runs ``core_clk`` at 1.20 ns (833 MHz) and ``axi_clk`` at 2.40 ns on revision
+A's RTL, outlines, pins, macros, power grid, clock trees and scan chains. Each level takes
+one round of ``flow/eco.tcl`` on its routed revision A database (run S6): it is timed at
+1.20 ns on its own extracted wires, setup is repaired by sizing, threshold swaps, buffers
+and cell moves with a margin of 5 ps, hold where it misses by the last 2 ps, and the nets
+of every new, resized or moved cell are routed again. The round stops when more than 5% of
+the cells were touched. The top's round reads the partitions' revision B timing views.
+
+A first round held hold to revision A's margins (8 ps in the partitions, 15 ps in the top).
+The top then got 1,082 hold buffers and 438 resized cells on paths that already met hold,
+7.17% of its cells, and the round stopped. Hold is now mended only where it misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 10 10 10 12
+
+   * - level
+     - setup before
+     - setup after
+     - hold at FF after
+     - added
+     - resized
+     - moved
+     - touched
+   * - lane
+     - +6.6 ps
+     - +6.6 ps
+     - +8.5 ps
+     - 22
+     - 3
+     - 0
+     - 0.20%
+   * - exec
+     - -3.6 ps
+     - +5.4 ps
+     - +9.1 ps
+     - 136
+     - 41
+     - 2
+     - 0.83%
+   * - top
+     - +18.6 ps
+     - +18.6 ps
+     - +13.0 ps
+     - 31
+     - 5
+     - 0
+     - 0.17%
+
+Setup is the worst slack at SS and 1.20 ns by the flow's own report on extracted wires
+(``build/LEVEL_833/reports/eco.slack.rpt``), TNS was 0 after the round at every level, and
+the touched counts come from ``eco.touched.rpt``. The lane's setup paths at 1.20 ns are its
+port budgets, which shrink with the period, so it needed no setup repair. The exec's worst
+path before the round ran from an operand-select register to R0.
+
+Flat timing of revision B (``make flat-timing REVISION=_833``) passes at 1.20 ns: setup
++5.4 ps at SS, hold +8.5 ps at FF, the wakeup loops lane 1 to lane 2 +29.7 ps and lane 0 to lane 3 +32.9 ps,
+the load return to R0 +87.4 ps, and no ``axi_clk`` path into a partition. Revision A's
+netlists timed flat at 1.20 ns missed by 3.6 ps in the exec.
