@@ -362,3 +362,18 @@ Every flip-flop is a scan flip-flop, with synchronous resets throughout. Chains 
 by location within each partition and within the top, one clock domain to a chain, and
 brought out through the top's ``scan_`` ports (seven chains). No chain ends on the first
 stage of a synchronizer.
+
+Revision B
+----------
+
+Revision B runs ``core_clk`` at 1.20 ns and ``axi_clk`` at 2.40 ns. It keeps revision A's
+RTL, outlines, pins, macros, power grid, clock-tree topology and scan chains, and reaches the
+period by a timing ECO on each level's routed revision A database (``flow/eco.tcl``, run
+by ``make eco``). A round may size cells, swap thresholds, add buffers and move cells, and
+may touch at most 5% of a level's cells. It rebuilds no logic, copies no register and
+leaves the clock trees alone. The partitions go first, and the top's round reads their
+revision B views. The port budgets above are percentages of the period, so they shrink
+with it, and the constraints for 1.20 ns are in ``eco/constraints``. Each revision B level
+has a sign-off configuration of its own (``signoff/LEVEL_833.toml``), with revision A's
+limits, a frozen comparison against revision A's layout and goals on the period and the
+share of cells touched.

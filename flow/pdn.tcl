@@ -57,7 +57,8 @@ pdngen
 # A partition's pins are the pieces of its M6 straps that lie under the top's M7 straps. The top's drop analysis
 # takes a partition's current in equal shares at the middle of each pin shape, so whole straps as pins would draw
 # it through the one via nearest each strap's middle. The rest of each strap stays wire under the abstract's
-# obstruction, and short pieces that the macro grids leave between macro rows are no pins.
+# obstruction. The short straps that the macro grids leave between the macro rows are cut alike, since they are
+# the payload macro's nearest feed: without pins on them it dropped 1.13% on VSS (lane run 7).
 if {[info exists supply_pin_pitch]} {
     set core [$block getCoreArea]
     set pitch [to_dbu $supply_pin_pitch]
@@ -67,7 +68,7 @@ if {[info exists supply_pin_pitch]} {
         set straps {}
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq $grid_pin_layer && [$box getDX] > [$core dx] / 2} {
+                if {[[$box getTechLayer] getName] eq $grid_pin_layer && [$box getDX] > [$box getDY]} {
                     lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 }
             }

@@ -36,7 +36,7 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 # The workload at the revision's period, for power
 [power]
-workload = "test=workload +seed=1 +period_ns=1.2"
+workload = "+test=workload +seed=1 +period_ns=1.2"
 
 [[goal]]
 figure = "period_ns"
