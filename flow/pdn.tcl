@@ -57,8 +57,9 @@ pdngen
 # A partition's pins are the pieces of its M6 straps that lie under the top's M7 straps. The top's drop analysis
 # takes a partition's current in equal shares at the middle of each pin shape, so whole straps as pins would draw
 # it through the one via nearest each strap's middle. The rest of each strap stays wire under the abstract's
-# obstruction. The short straps that the macro grids leave between the macro rows are cut alike, since they are
-# the payload macro's nearest feed: without pins on them it dropped 1.13% on VSS (lane run 7).
+# obstruction. The short straps that the macro grids leave between the macro rows stay whole pins, since they
+# are the payload macro's nearest feed: without pins on them it dropped 1.13% on VSS (lane run 7), and cut into
+# pieces 1.17% (lane revision B run 1).
 if {[info exists supply_pin_pitch]} {
     set core [$block getCoreArea]
     set pitch [to_dbu $supply_pin_pitch]
@@ -66,13 +67,22 @@ if {[info exists supply_pin_pitch]} {
     foreach net_name {VDD VSS} first [list $supply_pin_first [expr {$supply_pin_first + $supply_pin_pitch / 2.0}]] {
         set bterm [lindex [[$block findNet $net_name] getBTerms] 0]
         set straps {}
+        set shorts {}
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] eq $grid_pin_layer && [$box getDX] > [$box getDY]} {
-                    lappend straps [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[[$box getTechLayer] getName] eq $grid_pin_layer && [$box getDX] > [$core dx] / 2} {
+                    lappend straps $shape
+                } else {
+                    lappend shorts $shape
                 }
             }
             odb::dbBPin_destroy $bpin
+        }
+        foreach shape $shorts {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin {*}$shape
+            $bpin setPlacementStatus FIRM
         }
         set pieces 0
         foreach strap $straps {
@@ -88,7 +98,8 @@ if {[info exists supply_pin_pitch]} {
                 incr pieces
             }
         }
-        puts [format "Supply pins: %s %d pieces on %d straps of %s" $net_name $pieces [llength $straps] $grid_pin_layer]
+        puts [format "Supply pins: %s %d pieces on %d straps of %s, and %d short straps whole" $net_name $pieces \
+            [llength $straps] $grid_pin_layer [llength $shorts]]
         if {$pieces == 0} {
             error "$net_name has no supply pin pieces on $grid_pin_layer"
         }
