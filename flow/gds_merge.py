@@ -56,5 +56,8 @@ unexpected = [name for name in abstracts if not name.startswith("fakeregfile_") 
 if unexpected:
     sys.exit(f"gds: cells without layout {unexpected[:10]}")
 
-layout.write(args.out)
+# Write without time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"gds: wrote {args.out}")

@@ -104,5 +104,8 @@ abstracts = sorted({layout.cell(index).name for index in top.called_cells()
                     if layout.cell(index).is_empty() or layout.cell(index).is_ghost_cell()})
 print(f"top_gds: cells without layout {abstracts[:10]}")
 
-layout.write(args.out)
+# Write without time stamps, so that the same layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"top_gds: wrote {args.out}")
