@@ -17,6 +17,7 @@ check_db = build/$(1)/$(call check_stage,$(1)).odb
 # make scan-shift LEVEL=issue_lane SCAN_EDITS=tests/cases/scan_shift_bad/issue_lane.edits
 # make xprop-rtl XPROP_CASE=tests/cases/xprop_bad/core_reset_off.f
 # make slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
+# make slvt REVISION=_833 counts revision B's netlists
 # make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 # make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
@@ -82,7 +83,7 @@ bench-run: $(CELL_MODELS) FORCE
 slvt: $(addprefix slvt-,$(LEVEL))
 
 slvt-%: FORCE
-	python3 scripts/slvt_share.py --level $* --netlist $(call check_netlist,$*) --limit-pct $(SLVT_LIMIT_PCT) \
+	python3 scripts/slvt_share.py --level $* --netlist $(call check_netlist,$*$(REVISION)) --limit-pct $(SLVT_LIMIT_PCT) \
 	    $(if $(SLVT_EDITS),--edits $(SLVT_EDITS))
 
 # Utilization, skew and insertion delay
