@@ -10,14 +10,14 @@ CHECK_CORNERS := slow fast
 # A level's checks read its final layout once it exists, else its placed one. CHECK_STAGE names a stage for all.
 CHECK_STAGE ?=
 check_stage = $(or $(CHECK_STAGE),$(if $(wildcard build/$(1)/6_final.odb),6_final,3_place))
-check_netlist = build/$(1)/$(call check_stage,$(1)).v
+check_netlist = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).v
 check_db = build/$(1)/$(call check_stage,$(1)).odb
 
 # Fault cases, each meant to make its check fail
 # make scan-shift LEVEL=issue_lane SCAN_EDITS=tests/cases/scan_shift_bad/issue_lane.edits
 # make xprop-rtl XPROP_CASE=tests/cases/xprop_bad/core_reset_off.f
 # make slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
-# make slvt REVISION=_833 counts revision B's netlists
+# make scan-shift xprop-netlist slvt REVISION=_833 checks revision B's netlists
 # make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 # make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
@@ -83,7 +83,7 @@ bench-run: $(CELL_MODELS) FORCE
 slvt: $(addprefix slvt-,$(LEVEL))
 
 slvt-%: FORCE
-	python3 scripts/slvt_share.py --level $* --netlist $(call check_netlist,$*$(REVISION)) --limit-pct $(SLVT_LIMIT_PCT) \
+	python3 scripts/slvt_share.py --level $* --netlist $(call check_netlist,$*) --limit-pct $(SLVT_LIMIT_PCT) \
 	    $(if $(SLVT_EDITS),--edits $(SLVT_EDITS))
 
 # Utilization, skew and insertion delay
