@@ -136,7 +136,7 @@ signoff: final eco
 	    signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || exit 1; \
 	done
 	$(MAKE) scan-shift xprop slvt clock-report flat-timing macro-pin-markers
-	$(MAKE) flat-timing macro-pin-markers REVISION=_833
+	$(MAKE) scan-shift xprop-netlist flat-timing slvt macro-pin-markers REVISION=_833
 
 .PHONY: handoff signoff
 
