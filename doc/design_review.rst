@@ -6,7 +6,8 @@ had no part in the plan and worked concrete cases through it: areas and pin coun
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each fault below was shown with a failing case, and the plan was
 fixed. The last column names the test or run that covers the fix. DR-10 to DR-12 came from a
-second reading of the plan against the requirements, after the first layouts.
+second reading of the plan against the requirements, after the first layouts, and DR-13
+from the gate-level runs of the test that covers DR-11.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +130,14 @@ second reading of the plan against the requirements, after the first layouts.
        exec at 9.83 mW, 237.7 mW in all) and ``levels``. The partitions' power includes the
        SRAM views' clock energy on top of the assumed 1.2 mW and 0.5 mW per macro, so the
        top's analysis draws more current than the requirement assumes.
+   * - DR-13
+     - Each read port has register-file copies of its own, so the two sources of
+       ``xor r5, r5, r5`` read two copies, which hold different values until r5 is written.
+       Boot code that zeroes a register this way gets a value that is not 0.
+     - medium
+     - The specification states that the sources of a never-written register may differ,
+       and that the renamer resolves zero idioms. The slice clears no register at reset.
+     - Gate-level runs of ``test=boot`` from random start states (sign-off gatesim), which
+       failed while the testbench expected 0; the reference model now gives the two
+       sources different unknown values.
+

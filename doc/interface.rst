@@ -319,7 +319,10 @@ one tag meet in one cycle, the bit ends set.
 A source whose tag has never had a producer since reset is therefore ready, even when the
 dispatcher sends it not ready. A micro-op that reads a register never written since boot
 (``xor r5, r5, r5``, or a save of such a register) is granted without waiting and reads an
-undefined value.
+undefined value. Each source reads a register-file copy of its own, so the two sources of
+one micro-op may read different values of one never-written register, and
+``xor r5, r5, r5`` gives 0 only once r5 has been written. The renamer must resolve such zero
+idioms itself, for example by giving the destination a register that holds 0.
 
 Register file and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~

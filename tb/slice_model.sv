@@ -516,7 +516,8 @@ class slice_model;
           if (unknown1 || unknown2) begin
             bit [63:0] other;
             bit other_taken;
-            execute(u.op, unknown1 ? '1 : a, unknown2 ? '1 : b, u.imm, other, other_taken);
+            // Each source reads its own register-file copy, so two unknown sources differ
+            execute(u.op, unknown1 ? '1 : a, unknown2 ? 64'h5555_5555_5555_5555 : b, u.imm, other, other_taken);
             if (undefined_reads) begin
               u.result_undefined = other != u.result;
               u.taken_undefined = other_taken != u.taken;

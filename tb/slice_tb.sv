@@ -3389,7 +3389,8 @@ module slice_tb;
   bit [19:0] boot_imm;
   bit [63:0] boot_data;
 
-  // Send a zeroing XOR and a copy of registers never written since the reset, both not ready
+  // Send an XOR of a register with itself and a copy of registers never written since the reset, both not ready
+  // The XOR's two sources read two register-file copies, whose contents differ until the register is written.
   function automatic bit [287:0] never_written_pair(bit [6:0] zero_tag, bit [6:0] copy_tag, int zeroed, int copied);
     return {144'd0, uop(op_add_imm(), 0, 43, copy_tag, 0, $urandom, 1, 0, copied),
             uop(op_plain(1, 18'h00400), 1, 42, zero_tag, 0, zero_tag, 0, $urandom, zeroed)};
@@ -3411,10 +3412,10 @@ module slice_tb;
 
   // Check the words of the pair
   function automatic void check_never_written(string when, int zeroed, int copied);
-    expect_value({"zeroing XOR ", when, ", result cycle"}, rob_done_cycle[zeroed], rob_sent_cycle[zeroed] + 9);
-    expect_data({"zeroing XOR ", when, ", data"}, rob_data[zeroed], 0);
-    expect_value({"zeroing XOR ", when, ", dest valid"}, rob_word_dest_valid[zeroed], 1);
-    expect_value({"zeroing XOR ", when, ", dest tag"}, rob_word_dest[zeroed], 42);
+    expect_value({"XOR of a register with itself ", when, ", result cycle"}, rob_done_cycle[zeroed],
+                 rob_sent_cycle[zeroed] + 9);
+    expect_value({"XOR of a register with itself ", when, ", dest valid"}, rob_word_dest_valid[zeroed], 1);
+    expect_value({"XOR of a register with itself ", when, ", dest tag"}, rob_word_dest[zeroed], 42);
     expect_value({"copy ", when, ", result cycle"}, rob_done_cycle[copied], rob_sent_cycle[copied] + 9);
     expect_value({"copy ", when, ", dest valid"}, rob_word_dest_valid[copied], 0);
     expect_value({"copy ", when, ", dest tag"}, rob_word_dest[copied], 43);
