@@ -3479,6 +3479,9 @@ module slice_tb;
     read_never_written("after power-on, later", 7, 7);
     model.undefined_reads = 0;
 
+    // Give the pair's destinations known values again, since the XOR's result is undefined
+    set_tags(42, 2);
+
     // Traffic with loads
     $display("traffic before the core reset");
     setup_constants();
@@ -3522,6 +3525,7 @@ module slice_tb;
     $display("registers written before the core reset");
     read_never_written("of a register written before the core reset", 121, 120);
     model.undefined_reads = 0;
+    set_tags(42, 2);
 
     // Traffic again
     $display("traffic after the core reset");
