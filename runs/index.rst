@@ -145,3 +145,103 @@ reports that the figures come from.
      - 0
      - 11,019
      - 77.6%, drop 8.94%
+   * - top S4, S5 (``top-power-grid.rst``)
+     - top
+     - GDS
+     - +76.2 ps
+     - 0
+     - +7.5 ps
+     - 0
+     - 0
+     - 78.0%, drop 0.80% (estimate)
+   * - top S6, physical checks
+     - top
+     - GDS, sign-off without function, drop and levels
+     - +69.8 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 299.16 x 159.03 um, 78.0%
+   * - lane sign-off 7
+     - lane
+     - GDS, SIGNOFF FAIL
+     - +32.1 ps
+     - 0
+     - +3.1 ps
+     - 0
+     - 0
+     - 60.0%, drop 1.13% VSS
+   * - exec sign-off 5
+     - exec
+     - GDS, SIGNOFF PASS
+     - +40.3 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 61.2%, drop 0.87%
+   * - revision B ECO round 1 (``revision-b-eco.rst``)
+     - lane, exec, top
+     - GDS at 1.20 ns
+     - +6.6, +5.4, +18.6 ps
+     - 0
+     - +8.5, +9.1, +13.0 ps
+     - 0
+     - 0
+     - 0.20%, 0.83%, 0.17% of cells touched
+   * - lane sign-off 8 (S11 layout)
+     - lane
+     - GDS, SIGNOFF FAIL
+     - +32.1 ps
+     - 0
+     - +3.1 ps
+     - 0
+     - 0
+     - 60.0%, drop 1.13% VSS
+   * - exec sign-off 6 (S11 layout)
+     - exec
+     - GDS, SIGNOFF PASS
+     - +40.3 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 61.2%, drop 0.87%
+   * - lane revision B sign-off 2
+     - lane, 1.20 ns
+     - GDS, SIGNOFF FAIL
+     - +12.1 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 60.0%, drop 1.17% VSS, 0.20% touched
+   * - exec revision B sign-off 2
+     - exec, 1.20 ns
+     - GDS, SIGNOFF PASS
+     - +17.8 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 61.5%, drop 0.91%, 0.83% touched
+   * - top sign-off S11
+     - top
+     - GDS, SIGNOFF FAIL
+     - +69.8 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 78.0%, drop 0.77% VSS
+   * - top revision B sign-off S11
+     - top, 1.20 ns
+     - GDS, SIGNOFF FAIL
+     - +19.8 ps
+     - 0
+     - +12.7 ps
+     - 0
+     - 0
+     - 78.1%, drop 0.80% VSS, 0.17% touched
+

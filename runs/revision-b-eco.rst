@@ -60,3 +60,11 @@ Flat timing of revision B (``make flat-timing REVISION=_833``) passes at 1.20 ns
 +5.4 ps at SS, hold +8.5 ps at FF, the wakeup loops lane 1 to lane 2 +29.7 ps and lane 0 to lane 3 +32.9 ps,
 the load return to R0 +87.4 ps, and no ``axi_clk`` path into a partition. Revision A's
 netlists timed flat at 1.20 ns missed by 3.6 ps in the exec.
+
+Sign-off of revision B on the S11 layout: the exec passes whole (setup +17.8 ps at 1.20 ns,
+hold +8.6 ps, drop 0.91%, 0.83% of cells touched, frozen items unchanged). The lane passes
+all but its VSS drop (1.17% against 1%, as in revision A), with setup +12.1 ps and hold
++8.0 ps. The top passes timing (setup +19.8 ps, hold +12.7 ps), drop (0.80%), LVS,
+routing, the frozen comparison and its goals (period 1.20 ns, 0.17% of cells touched), and
+is held open by the lane's run and the DRC item of revision A.
+

@@ -223,7 +223,7 @@ the lanes' pins too. Record fails since the top has no row in ``runs/signoff.csv
 S3 was still running when this was written. Its finished checks match S2's, with structure
 now passing, lvs open on 180 shorts under its pending row and no open net left, so the
 parasitics row came off the pending list. The excerpts in ``signoff/reports/issue_slice``
-are S2's, with the flow and flat timing figures of R5.
+were S2's then, and now hold those of the S11 runs (``top-power-grid.rst``).
 
 Not run or not checked: a route with the lanes' pins moved, the flow's own reports after
 detailed routing, and the tree builder's useful-skew options.

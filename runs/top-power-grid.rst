@@ -75,3 +75,31 @@ The lanes, the exec and the top were laid out again from their floorplans at 8 t
 The top routed with no router markers, setup +76.2 ps and hold +7.5 ps at FF by the flow's
 own reports. The drop analysis of S2 repeated on the S4 database, with S2's instance
 powers, gave 0.42% on VDD and 0.80% on VSS, at lane 0 and lane 2.
+
+Runs S5 to S11
+--------------
+
+S5 rebuilt every level after repair had left the exec's ``rd_src2_tag[6]`` without a port
+buffer of its own, and S6 repeated S5 at 8 threads with the same figures. Lane run 7 on S6
+then dropped 1.13% on VSS at the payload macro against the lane's 1%, with the short straps
+between the macro rows no longer pins. S7 cut those straps into pieces too, and lane
+revision B run 1 on it still dropped 1.17%. S8 tried pieces of 4.32 um on every strap and
+was stopped at 114 router markers in the lane, and S9 at a fault of the pin script. S10 and
+S11 keep the short straps whole and the long ones in 1.08 um pieces, and S11 writes GDS
+without time stamps. The layouts of S6 to S11 have the same timing by the flow's reports
+(lane +26.6 ps, exec +33.4 ps, top +68.6 ps at SS; hold +4.4, +7.6 and +2.6 ps at FF).
+
+On S11 the lane still drops 1.13% on VSS (lane run 8) and 1.17% in revision B. The drop
+analysis repeated on that run's database gives 1.13% whatever the long straps' pins are,
+whole or pieces of 1.08 to 3.24 um, so the loss sits in the payload macro's own feed, from
+its M4 pins through the macro grid's M5 straps to the M6 strap above it, and not in the
+pins. The V4 and V5 arrays there carry up to 1.7 mA each. The lane's power grid, rebuilt
+from commit ``7438af3``, has the same via arrays as now, and lane run 6 dropped 0.70%
+on it, so the cause of the difference is not yet found. The top's drop repeated on S7 was 0.34% on VDD and 0.76% on VSS.
+
+The top's own sign-off runs on S11 (both revisions) pass routing with no marker, LVS, every
+timing check and the drop: 0.40% on VDD and 0.77% on VSS in revision A, 0.42% and 0.80% in
+revision B, at 237 mW. Their DRC breaks only M4.W.3, 2,859 times in 96 of 480 windows,
+all on the register-file macros' supply pins inside the lanes (``make macro-pin-markers``),
+which the pending list holds as a fault of the sign-off command.
+
