@@ -88,8 +88,9 @@ feed VDD and VSS on M9 at the points that the sign-off configuration lists. The 
 drop allowed inside the slice is 3% in all, 2% in the top and 1% inside each partition.
 
 If you place a partition on its own, note that its supply pins are 1.08 um pieces of its
-M6 straps, every 5.4 um, and that your M7 straps must stand over them (see the power
-section of the plan). Its M4 and M6 pins lie on tracks laid 12 nm from its edge, so it
+long M6 straps, every 5.4 um, and that your M7 straps must stand over them (see the power
+section of the plan). The lane also has three short M6 straps of each supply between its
+macro rows as whole pins. Its M4 and M6 pins lie on tracks laid 12 nm from its edge, so it
 belongs on a multiple of 192 nm in y when your tracks start 12 nm from your die's edge.
 
 Scan

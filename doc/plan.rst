@@ -352,8 +352,9 @@ strap's share through the one via nearest its middle. Each supply has an M7 stra
 every 5.4 um, so that no M7 run to M8 is longer than 2.7 um. The lanes stand 199.8 um (37
 pitches) apart and place their pieces symmetrically about their middle, so the pieces meet
 the straps in every orientation. With whole straps as pins and M7 and M8 every 10.8 um, the
-lanes dropped 8.9% (run S2); with pieces and the grid above, the top's estimate is 0.42% on
-VDD and 0.80% on VSS (``runs/top-power-grid.rst``).
+lanes dropped 8.9% (run S2); with pieces and the grid above, the top's sign-off gives 0.40%
+on VDD and 0.77% on VSS (run S11, ``runs/top-power-grid.rst``). The lane's short M6 straps
+between its macro rows stay whole pins, since they feed the payload macro.
 
 Scan
 ----
