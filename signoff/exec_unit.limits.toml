@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 83.16 x 56.43 um, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4700

@@ -28,3 +28,8 @@ uncertainty_ns = [0.010, 0.035]
 # Macro power assumed for the drop analysis
 [power]
 macro_mw = { fakeregfile_128x64 = 1.2, fakeregfile_32x46 = 0.5 }
+
+# Outline fixed at RTL freeze: 97.20 x 74.52 um, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7250

@@ -61,3 +61,8 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_uops_per_kcycle"
 min = 3900
+
+# Outline fixed at RTL freeze: 299.16 x 159.03 um, from the partitions' outlines and channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 47600
