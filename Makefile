@@ -207,18 +207,25 @@ build/$(TOP)/6_final.gds: build/$(TOP)/6_final.def flow/top_gds_merge.py $(PARTI
 	    --out $@ 2>&1 | tee build/$(TOP)/6_gds.log
 	@test -f $@ || { echo "gds: $(TOP) wrote no $@"; exit 1; }
 
-# Layout picture of the top
-# openroad draws the final DEF without the power grid, and a copy 800 pixels wide goes into the documents.
-PICTURE := build/$(TOP)/reports/6_final.png
-
-picture: doc/layout.png
+# Layout pictures
+# openroad draws each final DEF, and a copy 800 pixels wide goes into the documents. The top is drawn without its
+# power grid, so that the partitions and the top's cells show, and each partition with it, so that the straps over
+# its macros show.
+picture: doc/layout.png $(foreach partition,$(PARTITIONS),doc/layout_$(partition).png)
 
 doc/layout.png: build/$(TOP)/6_final.def flow/picture.tcl
 	@echo "picture: $(TOP)"
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP) STAGE=6_final \
 	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)/6_picture.log
-	@test -f $(PICTURE) || { echo "picture: $(TOP) drew no $(PICTURE)"; exit 1; }
-	convert $(PICTURE) -resize 800x $@
+	@test -f build/$(TOP)/reports/6_final.png || { echo "picture: $(TOP) drew no picture"; exit 1; }
+	convert build/$(TOP)/reports/6_final.png -resize 800x $@
+
+doc/layout_%.png: build/%/6_final.def flow/picture.tcl
+	@echo "picture: $*"
+	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* STAGE=6_final SHOW_POWER=1 \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$*/6_picture.log
+	@test -f build/$*/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
+	convert build/$*/reports/6_final.png -resize 800x $@
 
 .PHONY: picture
 

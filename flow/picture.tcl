@@ -22,12 +22,15 @@ foreach partition {issue_lane exec_unit} {
 }
 read_def $build_dir/$stage.def
 
-# Hide the power grid
-if {![info exists ::env(SHOW_POWER)] || $::env(SHOW_POWER) ne "1"} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            $net destroySWires
-        }
+# Hide the power grid, or else the signal wires
+# A partition is drawn with its grid, whose straps the signal wires would cover.
+set show_power [expr {[info exists ::env(SHOW_POWER)] && $::env(SHOW_POWER) eq "1"}]
+foreach net [[ord::get_db_block] getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    if {$supply && !$show_power} {
+        $net destroySWires
+    } elseif {!$supply && $show_power && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 save_image -resolution 0.05 $build_dir/reports/$stage.png
