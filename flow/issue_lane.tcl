@@ -56,21 +56,24 @@ set sync_first_stage {stage1}
 set scan_strip_height 5.4
 
 # Power grid
-# Straps every 5.4 um on M5 and every 10.8 um on M6, whose rows the pins keep off. With M5 at 10.8 um the rows along
-# the top edge and in the channels between macros dropped 11 mV, 1.6% of the supply at TT.
+# Straps every 5.4 um on M5 and M6, whose rows the pins keep off. With M5 at 10.8 um the rows along the top edge and
+# in the channels between macros dropped 11 mV, 1.6% of the supply at TT.
+# M6 at 5.4 um puts at least two straps of each supply over every macro's grid wherever the macro stands. At 10.8 um
+# the payload had one VSS strap, which carried all its 7.1 mA through five via stacks and 2.7 um of M6 to the
+# nearest pin pieces, and it dropped 7.9 mV (1.13%).
 # M3 stays free for pin access, since the rails reach the M5 straps directly.
 set grid_pin_layer M6
 set grid_straps {
     M5 {width 0.216 spacing 2.484 pitch 5.4 offset 2.7}
-    M6 {width 0.288 spacing 5.112 pitch 10.8 offset 2.7}
+    M6 {width 0.288 spacing 2.412 pitch 5.4 offset 2.7}
 }
 set grid_connects {
     {M1 M2} {}
     {M2 M5} {}
     {M5 M6} {}
 }
-# Straps of 0.216 um every 1.08 um on M5 cross each macro, so that five of each supply reach the one M6 strap of
-# that supply over the payload. Two of 0.12 um every 2.16 um left the payload 17 mV down on VSS.
+# Straps of 0.216 um every 1.08 um on M5 cross each macro, so that five of each supply reach every M6 strap of that
+# supply over it. Two of 0.12 um every 2.16 um left the payload 17 mV down on VSS.
 set macro_grid_straps {
     M5 {width 0.216 spacing 0.324 pitch 1.08 offset 0.27}
 }
