@@ -22,7 +22,7 @@ BLACKBOXES_issue_slice := issue_lane exec_unit
 # A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
 # scripts that run on their own.
 LAYOUT_STAGES := floorplan pdn place cts route final
-SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco
+SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS))) flow/gds_merge.py
 # The top's own scripts, flow/top_*, count for the top alone, so that they leave the partitions' stamps alone.
 TOP_FLOW := $(sort $(wildcard flow/top_*))
@@ -103,27 +103,37 @@ FORCE:
 .PHONY: all synth floorplan pdn place cts route final views equiv clean FORCE
 
 # Hand-off views
-# Each level's GDS, netlist, parasitics and constraints by mode, and each partition's abstract and timing views,
-# gathered in one folder for chip integration, for revision A and for revision B in LEVEL_833.
+# Each level's database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode, gathered in
+# one folder for chip integration, for revision A and for revision B in LEVEL_833. The constraints are those that
+# the committed ones give on the level's own database, written out with every port budget as a number.
 HANDOFF := build/handoff
+MODES := func shift
+LAYOUT_FILES := odb def gds v spef
+
+# Committed constraints of a level, revision and mode
+# Revision B's functional mode has its own in eco/constraints, and its shift mode is revision A's.
+committed_sdc = $(if $(and $(2),$(filter func,$(3))),eco/constraints/$(1).func.sdc,constraints/$(1).$(3).sdc)
+
+# Views of a level in one build folder
+handoff_views = $(addprefix build/$(1)/$(2),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) \
+    $(foreach mode,$(MODES),.$(mode).sdc))
+handoff_files = $(foreach suffix,$(LAYOUT_FILES),build/$(1)/6_final.$(suffix)) $(call handoff_views,$(1),$(2))
 
 handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed))
 
-handoff-%: build/%/6_final.gds build/%/6_final.odb $$(call level_views,$$*) FORCE
+handoff-%: $$(call handoff_files,$$*,$$*) FORCE
+	@rm -rf $(HANDOFF)/$*
 	@mkdir -p $(HANDOFF)/$*
-	cp build/$*/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp build/$*/6_final.v $(HANDOFF)/$*/$*.v
-	cp build/$*/6_final.spef $(HANDOFF)/$*/$*.spef
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(call level_views,$*) $(HANDOFF)/$*/
-	@echo "handoff: $* in $(HANDOFF)/$*"
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*/6_final.$(suffix) $(HANDOFF)/$*/$*.$(suffix);)
+	cp $(call handoff_views,$*,$*) $(HANDOFF)/$*/
+	@echo "handoff: $* in $(HANDOFF)/$*, $$(ls $(HANDOFF)/$* | wc -l) files"
 
-handoff-eco-%: build/%_$$(ECO)/6_final.gds build/%_$$(ECO)/6_final.odb $$(call eco_views,$$*) FORCE
+handoff-eco-%: $$(call handoff_files,$$*_$$(ECO),$$*) FORCE
+	@rm -rf $(HANDOFF)/$*_$(ECO)
 	@mkdir -p $(HANDOFF)/$*_$(ECO)
-	cp build/$*_$(ECO)/6_final.gds $(HANDOFF)/$*_$(ECO)/$*.gds
-	cp build/$*_$(ECO)/6_final.v $(HANDOFF)/$*_$(ECO)/$*.v
-	cp build/$*_$(ECO)/6_final.spef $(HANDOFF)/$*_$(ECO)/$*.spef
-	cp eco/constraints/$*.func.sdc constraints/$*.shift.sdc $(call eco_views,$*) $(HANDOFF)/$*_$(ECO)/
-	@echo "handoff: $* revision B in $(HANDOFF)/$*_$(ECO)"
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(ECO)/6_final.$(suffix) $(HANDOFF)/$*_$(ECO)/$*.$(suffix);)
+	cp $(call handoff_views,$*_$(ECO),$*) $(HANDOFF)/$*_$(ECO)/
+	@echo "handoff: $* revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
 
 # Sign-off of every level, both revisions
 # The partitions run first, since the top's check of its levels reads their reports, and the own checks follow.

@@ -1,7 +1,14 @@
-# Partition views
+# Level views
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 set view $::env(PARTITION_VIEW)
+
+# Read the partitions' views of the same revision
+if {[info exists ::env(PARTITION_SUFFIX)] && $::env(PARTITION_SUFFIX) ne ""} {
+    proc partition_dir {name} {
+        return [file join [file dirname $::build_dir] $name$::env(PARTITION_SUFFIX)]
+    }
+}
 
 # Write the abstract
 if {$view eq "abstract"} {
