@@ -64,13 +64,14 @@ build/%/3_place.v: build/%/3_place.odb
 build/%/6_final.v build/%/6_final.def build/%/6_final.spef: build/%/6_final.odb
 	@test -f $@ || { echo "final: $* wrote no $@"; exit 1; }
 
-# Partition views
+# Level views
 # Each view is written from the routed database and its extracted wires in a session of its own, since with several
-# corners loaded the fast view takes slow delays.
-build/%/views.inputs: build/%/6_final.odb build/%/6_final.spef flow/views.tcl $$(call level_flow,$$*) $$(call level_constraints,$$*) $(PNR_HOOKS) FORCE
+# corners loaded the fast view takes slow delays. The top's views read the partitions' and serve the hand-off alone.
+build/%/views.inputs: build/%/6_final.odb build/%/6_final.spef flow/views.tcl $$(call level_flow,$$*) $$(call level_constraints,$$*) \
+    $$(call partition_views,$$*) $(PNR_HOOKS) FORCE
 	$(call write_stamp,$(PNR_VERSION))
 
-define partition_view
+define level_view
 build/$(1)/$(1).$(2): build/$(1)/views.inputs
 	@echo "views: $(1) $(3)"
 	@rm -f $$@
@@ -79,13 +80,13 @@ build/$(1)/$(1).$(2): build/$(1)/views.inputs
 	@test -f $$@ || { echo "views: $(1) wrote no $$@"; exit 1; }
 endef
 
-$(foreach partition,$(PARTITIONS),\
-    $(eval $(call partition_view,$(partition),lef,abstract))\
-    $(foreach corner,$(VIEW_CORNERS),$(eval $(call partition_view,$(partition),$(corner).lib,$(corner)))))
+$(foreach level,$(PARTITIONS) $(TOP),\
+    $(eval $(call level_view,$(level),lef,abstract))\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call level_view,$(level),$(corner).lib,$(corner)))))
 
 # Timing ECO of revision B
 # A round runs flow/eco.tcl on the level's revision A routed database and writes build/LEVEL_833, the top's with
-# the partitions' revision B views. Each partition's views are then written from its round as from its final stage.
+# the partitions' revision B views. Each level's views are then written from its round as from its final stage.
 build/%_$(ECO)/eco.inputs: build/%/6_final.odb build/%/6_final.spef build/%_$(ECO)/synth.sdc flow/eco.tcl \
     $$(call eco_partition_views,$$*) $$(call level_flow,$$*) $$(call level_constraints,$$*) $(PNR_HOOKS) FORCE
 	$(call write_stamp,$(PNR_VERSION) threads=$(THREADS))
@@ -98,21 +99,41 @@ build/%_$(ECO)/6_final.odb: build/%_$(ECO)/eco.inputs
 	@echo "eco: $* done"
 
 build/%_$(ECO)/views.inputs: build/%_$(ECO)/6_final.odb build/%_$(ECO)/6_final.spef flow/views.tcl \
-    $$(call level_flow,$$*) $(PNR_HOOKS) FORCE
+    $$(call level_flow,$$*) $$(call eco_partition_views,$$*) $(PNR_HOOKS) FORCE
 	$(call write_stamp,$(PNR_VERSION))
 
-define eco_partition_view
+define eco_level_view
 build/$(1)_$(ECO)/$(1).$(2): build/$(1)_$(ECO)/views.inputs
 	@echo "views: $(1) revision B $(3)"
 	@rm -f $$@
-	LEVEL=$(1) BUILD_DIR=build/$(1)_$(ECO) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) PARTITION_VIEW=$(3) \
-	    $(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl 2>&1 | tee build/$(1)_$(ECO)/4_views_$(3).log
+	LEVEL=$(1) BUILD_DIR=build/$(1)_$(ECO) PARTITION_SUFFIX=_$(ECO) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	PARTITION_VIEW=$(3) $(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl 2>&1 \
+	    | tee build/$(1)_$(ECO)/4_views_$(3).log
 	@test -f $$@ || { echo "views: $(1) revision B wrote no $$@"; exit 1; }
 endef
 
-$(foreach partition,$(PARTITIONS),\
-    $(eval $(call eco_partition_view,$(partition),lef,abstract))\
-    $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_partition_view,$(partition),$(corner).lib,$(corner)))))
+$(foreach level,$(PARTITIONS) $(TOP),\
+    $(eval $(call eco_level_view,$(level),lef,abstract))\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_level_view,$(level),$(corner).lib,$(corner)))))
+
+# Hand-off constraints
+# Each mode's committed constraints are read on the level's routed database and extracted wires, with the slow and
+# fast corners loaded, and written out as the session resolved them. The top's session reads its partitions' views
+# of the same revision.
+define handoff_sdc
+build/$(1)$(2)/$(1).$(3).sdc: build/$(1)$(2)/6_final.odb build/$(1)$(2)/6_final.spef flow/handoff_sdc.tcl \
+    $(call committed_sdc,$(1),$(2),$(3)) $(call level_constraints,$(1)) $(call level_flow,$(1)) $(PNR_HOOKS) $(4)
+	@echo "handoff sdc: $(1)$(2) $(3) from $(call committed_sdc,$(1),$(2),$(3))"
+	@rm -f $$@
+	LEVEL=$(1) BUILD_DIR=build/$(1)$(2) PARTITION_SUFFIX=$(2) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	HANDOFF_SDC=$(call committed_sdc,$(1),$(2),$(3)) HANDOFF_CORNERS="slow fast" HANDOFF_SDC_OUT=$$@ \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl 2>&1 | tee build/$(1)$(2)/7_sdc_$(3).log
+	@test -f $$@ || { echo "handoff sdc: $(1)$(2) wrote no $$@"; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
+    $(eval $(call handoff_sdc,$(level),,$(mode),$(call partition_views,$(level))))\
+    $(eval $(call handoff_sdc,$(level),_$(ECO),$(mode),$(call eco_partition_views,$(level))))))
 
 # Loop report of the top
 build/%/reports/loops.rpt: build/%/3_place.odb flow/report_loops.tcl $$(call partition_views,$$*)
