@@ -37,6 +37,8 @@ expect_failure flat_timing "could not finish: missing parasitics of issue_lane a
     flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 expect_failure macro_pin_markers "1 of 4 markers of M4.W.3 lie off the macros' supply pins" \
     macro-pin-markers MARKER_REPORT=tests/cases/macro_markers_bad/violations.txt
+expect_failure sdc_slack "figures differ, 0 sessions missing" \
+    sdc-slack LEVEL=issue_lane SDC_EDIT=tests/cases/sdc_slack_bad/lane_port_delay.sed
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
