@@ -145,8 +145,8 @@ signoff: final eco
 	    echo "signoff: $$config"; \
 	    signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || exit 1; \
 	done
-	$(MAKE) scan-shift xprop slvt clock-report flat-timing macro-pin-markers
-	$(MAKE) scan-shift xprop-netlist flat-timing slvt macro-pin-markers REVISION=_833
+	$(MAKE) scan-shift xprop slvt clock-report flat-timing macro-pin-markers sdc-slack
+	$(MAKE) scan-shift xprop-netlist flat-timing slvt macro-pin-markers sdc-slack REVISION=_833
 
 .PHONY: handoff signoff
 
