@@ -244,4 +244,12 @@ reports that the figures come from.
      - 0
      - 0
      - 78.1%, drop 0.80% VSS, 0.17% touched
-
+   * - hand-off constraints H1 (``handoff-sdc.rst``)
+     - lane, exec, top
+     - hand-off, both revisions
+     - +28.9, +35.7, +68.6 ps
+     -
+     - +2.0, +8.5, +2.6 ps
+     -
+     -
+     - written and committed constraints equal in 96 of 96 figures

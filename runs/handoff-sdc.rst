@@ -1,0 +1,211 @@
+Hand-off constraints and views, run H1
+======================================
+
+Run H1 built every level of both revisions from the committed layout scripts (``make final
+eco THREADS=8``), gathered the hand-off with ``make handoff`` and compared the hand-off
+constraints with the committed ones by ``make sdc-slack`` and ``make sdc-slack
+REVISION=_833``. The lane's power grid is being changed at the same time, so the figures
+below are those of this build, and the targets are meant to be run again on the final
+databases.
+
+Cause
+-----
+
+The hand-off used to copy ``constraints/LEVEL.MODE.sdc``, which do not stand alone. They
+source ``constraints/common.sdc`` and the level's ports file by paths from the project's
+root, and the ports file sources the sign-off command's SDC helper, which places each port
+budget against the register nearest the mean clock arrival of the layout at hand. The top
+also had no abstract and no timing views, and no level handed off its database or DEF.
+
+Fix
+---
+
+``flow/handoff_sdc.tcl`` reads a level's final database and extracted wires with the slow
+and fast corners loaded, reads the committed constraints of one mode and writes them out
+again. Every budget then stands as a number in ps, and every port delay names the register
+clock pin that the helper chose. The top's abstract and its slow, typical and fast timing
+views are written by ``flow/views.tcl`` as the partitions' are, one corner a session and
+without port drivers, and the top's sessions read the partitions' views of the same
+revision.
+
+Two hazards showed on the way:
+
+- Read before the wires, the helper chose another register on the lane (``al_uop[37]`` in
+  place of ``u_queue.g_entry[3].entry_dest_tag[1]``), and the lane's setup slack at SS moved
+  from +28.9 to +26.6 ps. The script reads the wires first, and once more after the
+  constraints, since a load set after the wires is timed wrongly until they are read again.
+- The port drivers came out with the slow library's name. A trial session with only the
+  fast corner loaded then stopped at the first of them, since no library of that name was
+  read. The script drops the library name from every ``set_driving_cell``, and the cell
+  is then found in whichever corner is loaded (405 drivers in the lane's constraints, 936
+  in the exec's and 523 in the top's).
+
+Comparison
+----------
+
+For each level, revision and mode, ``make sdc-slack`` times the committed and the written
+constraints on the same database with both corners loaded, as the written ones were made,
+and the written ones again with one corner a session. All 96 figures agreed to the
+femtosecond in both revisions::
+
+    sdc_slack: PASS issue_lane: 16 of 16 figures the same
+    sdc_slack: PASS exec_unit: 16 of 16 figures the same
+    sdc_slack: PASS issue_slice: 16 of 16 figures the same
+    sdc_slack: PASS issue_lane_833: 16 of 16 figures the same
+    sdc_slack: PASS exec_unit_833: 16 of 16 figures the same
+    sdc_slack: PASS issue_slice_833: 16 of 16 figures the same
+
+The worst slack in ps, the same from the committed and the written constraints, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - level
+     - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - lane
+     - func
+     - +28.929
+     - +7.497
+     - +133.141
+     - +2.015
+   * - lane
+     - shift
+     - +1800.223
+     - +7.497
+     - +1883.142
+     - +2.015
+   * - exec
+     - func
+     - +35.733
+     - +26.600
+     - +141.596
+     - +8.503
+   * - exec
+     - shift
+     - +2223.233
+     - +26.600
+     - +2329.095
+     - +8.503
+   * - top
+     - func
+     - +68.561
+     - +9.263
+     - +315.401
+     - +2.551
+   * - top
+     - shift
+     - +4058.124
+     - +9.263
+     - +4252.901
+     - +2.551
+   * - lane, revision B
+     - func
+     - +8.916
+     - +16.194
+     - +123.148
+     - +7.030
+   * - lane, revision B
+     - shift
+     - +1800.169
+     - +16.194
+     - +1883.147
+     - +7.030
+   * - exec, revision B
+     - func
+     - +5.366
+     - +26.668
+     - +129.188
+     - +9.068
+   * - exec, revision B
+     - shift
+     - +2214.009
+     - +26.668
+     - +2329.188
+     - +9.068
+   * - top, revision B
+     - func
+     - +18.560
+     - +37.195
+     - +292.905
+     - +12.997
+   * - top, revision B
+     - shift
+     - +4058.175
+     - +37.195
+     - +4252.904
+     - +12.997
+
+These figures rest on the flow's own extraction in ``6_final.spef``, while sign-off extracts
+afresh, so they are not the sign-off figures (lane sign-off 8 gives +32.1 ps of setup and
++3.1 ps of hold). The lane's and the top's rest on the register files' typical-only Liberty
+with its 10% derate, and are estimates at every corner.
+
+One corner a session
+--------------------
+
+Sign-off reads the committed constraints with one corner loaded, and the helper then
+chooses the register nearest that corner's mean. A written file names one register for
+both corners, so it can differ from sign-off's reading. The check shows that difference
+and does not judge it. It was at most 0.13 ps everywhere but in revision A's exec, where
+the register nearest the mean at both corners is clocked 9.1 ps later at SS than the one
+nearest the slow corner's own mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - level, mode, figure
+     - corner
+     - committed, one corner
+     - written
+   * - exec, func, setup
+     - slow
+     - +26.590
+     - +35.733
+   * - exec, shift, setup
+     - slow
+     - +2214.090
+     - +2223.233
+   * - exec, func, setup
+     - fast
+     - +141.723
+     - +141.596
+   * - lane, func, hold
+     - fast
+     - +1.981
+     - +2.015
+
+Timed at SS one corner a session, as sign-off times it, revision A's exec therefore has
+9.1 ps less setup slack than its hand-off constraints give, on its worst path, an output
+to ``wb_data``. Output budgets gain and input budgets lose that much in the written file.
+Revision B's exec differs by 0.09 ps.
+
+Fault case
+----------
+
+``tests/cases/sdc_slack_bad/lane_port_delay.sed`` raises the lane's ``rst_n`` input budget
+from 750 to 1187.5 ps in the written functional constraints. ``tests/check_cases.sh`` ran
+all 11 fault cases, and each failed with its own message, this one with::
+
+    sdc_slack: differs: func slow setup 28.929 against -296.351 ps (written against committed, both corners loaded)
+    sdc_slack: differs: func fast setup 133.141 against -152.760 ps (written against committed, both corners loaded)
+    sdc_slack: FAIL issue_lane: 2 of 16 figures differ, 0 sessions missing
+
+Not checked
+-----------
+
+- The typical corner was not compared, and the sign-off command did not read the written
+  constraints.
+- The written constraints keep no comments, so the reasons above the top's reset
+  exceptions are gone. Sign-off's ``exceptions`` check asks for one above each exception,
+  and would fail on the written file.
+- The top's abstract and timing views were written and read back by nothing but the
+  written constraints' sessions, which read the partitions' views only. No run has yet
+  timed the top from its own views.
+- The one-corner difference in revision A's exec stays open. Writing the constraints one
+  corner a session would remove it, at the cost of a file for each mode and corner.
