@@ -1,103 +1,392 @@
 Integration notes
 =================
 
-These notes are for the team that places ``issue_slice`` in the core. What the ports and
-registers do is specified in the interface document; the plan explains how the slice is
-built.
+Staysail-IQ is the integer issue and register-read slice of the big core. It takes four
+renamed micro-ops a cycle from the dispatcher and returns four result words a cycle to the
+reorder buffer. These notes are for the core team that connects it and for the chip team
+that places it. The interface document (``doc/interface.rst``) specifies every port and
+register, and the plan (``doc/plan.rst``) explains how the slice is built.
+
+Figures below name the run that gave them. Runs are recorded in ``runs/``, and the sign-off
+figures of the last runs stand in ``runs/signoff.csv`` and ``signoff/reports/``. The
+design is not yet signed off, and ``signoff/pending`` lists what is still open.
+
+Instantiation
+-------------
+
+The slice is the module ``issue_slice``, with no parameters, placed once in each big core.
+It is delivered as a hardened block. The top's netlist instantiates the lane partition
+``issue_lane`` four times (``u_lane0`` to ``u_lane3``) and the execution partition
+``exec_unit`` once (``u_exec``), and each lane's netlist holds eight
+``fakeregfile_128x64`` register-file macros and one ``fakeregfile_32x46`` payload macro.
+A flat netlist of the slice is therefore the three netlists of one revision together, with
+the macros as black boxes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - outline
+     - 299.16 x 159.03 um, ``CLASS BLOCK``, the same in both revisions
+   * - signal layers
+     - M1 to M7 inside the slice
+   * - supply layers
+     - a mesh on M8 and M9, with the supply pins on M9
+   * - routing over the slice
+     - none, since the abstract blocks M1 to M9 over the whole outline
+   * - ``core_clk`` period
+     - 1.25 ns in revision A, 1.20 ns in revision B
+   * - supply
+     - one ``VDD`` and one ``VSS``, timed at 0.63 V (SS) and 0.77 V (FF)
+
+The slice's tracks start at fixed offsets from its lower left corner, as its DEF states.
+Place it so that they fall on your tracks of the same layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - layer
+     - direction
+     - first track
+     - pitch
+   * - M4
+     - horizontal
+     - 12 nm
+     - 48 nm
+   * - M5
+     - vertical
+     - 12 nm
+     - 48 nm
+   * - M6
+     - horizontal
+     - 76 nm
+     - 64 nm
+   * - M7
+     - vertical
+     - 16 nm
+     - 64 nm
+
+Pins
+----
+
+Pins lie on three edges, as the top's floorplan script places them. The spans below are
+read from the abstract of run H1 (``runs/handoff-sdc.rst``), in um from the slice's lower
+left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 14 20
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span
+   * - west
+     - ``s_axi_*``, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 125
+     - M4, M6
+     - y 75.7 to 83.3
+   * - north
+     - ``disp_uop``, ``disp_credit``
+     - 291
+     - M5, M7
+     - x 119.8 to 168.9
+   * - south
+     - ``res_bus``, ``ld_wake``, ``ld_data``
+     - 486
+     - M5, M7
+     - x 111.3 to 190.4
+
+The west pins sit in the channel between lanes 0 and 1, and ``core_clk`` is on M6 at y
+83.02 um and ``axi_clk`` on M4 at y 80.89 um. The north and south pins face the top's own
+logic above and below the execution partition, so the dispatcher belongs to the north and
+the reorder buffer and load-store unit to the south.
 
 Clocks
 ------
 
-``core_clk`` must run at 1.25 ns (revision A) or 1.20 ns (revision B). ``axi_clk`` must be
-derived from the same source at half the rate, with each rising edge aligned to every
-second rising edge of ``core_clk``. The two clocks are timed together as synchronous
-clocks; there is no synchronizer between them, so a free-running ``axi_clk`` from another
-source is not allowed. Both clock pins are on the west edge.
+``core_clk`` runs at 1.25 ns in revision A and 1.20 ns in revision B. ``axi_clk`` runs at
+half that rate from the same source, and each of its rising edges comes with every second
+rising edge of ``core_clk``. The two clocks are timed as synchronous, rising together at
+the pins, and the slice has no synchronizer between them. Deliver both from one source with
+matched delay to the pins, since any skew between the pins comes out of the crossing
+paths' margin. A free-running ``axi_clk`` from another source is not allowed. In the shift
+mode both clocks run at 10 ns.
 
-Resets
-------
+Resets and start-up
+-------------------
 
-``core_rst_n`` and ``axi_rst_n`` may be asserted and released at any time relative to their
-clocks. Hold each low for at least 4 cycles of its own clock with the clock running. Either
-can be applied alone: the interface document states what each does to the other domain and
-to every port.
+``core_rst_n`` and ``axi_rst_n`` may be asserted and released at any time and in any order.
+Each is sampled by a two-flop synchronizer in its own clock domain, so hold each low for at
+least 4 cycles of its own clock with the clock running. Either can be given alone, and the
+interface document states what each does to the other domain.
 
-After ``core_rst_n`` rises, the slice returns its first credits in C4 and accepts
-``disp_uop`` and ``ld_wake`` from C4 (cycles counted from the first ``core_clk`` edge that
-samples the pin high). The dispatcher and the load-store unit must therefore be out of
-reset, counting credits and able to send, by C4. A neighbour whose own two-flop
-synchronizer releases up to two cycles after the slice's meets this.
+Let edge 0 be the first ``core_clk`` edge that samples ``core_rst_n`` high, and cycle Ck the
+cycle that begins at edge k. The slice ignores ``disp_uop`` and ``ld_wake`` up to C3,
+returns its 16 initial credits four a cycle in C4 to C7, and accepts both ports from C4. The
+dispatcher must send no slot, a destination-only slot included, before the cycle after it
+first sees a credit (DR-11). The first credit is the only sign that the slice has left
+reset, and a destination-only slot sent earlier is ignored, which leaves its tag ready and
+lets a consumer read a stale register. A dispatcher or load-store unit whose own reset
+synchronizer releases up to two cycles after the slice's still meets C4.
 
-Neighbours
-----------
+Renamer and dispatcher
+----------------------
+
+The slice has no flush and trusts the renamer's tags. Every valid micro-op that it accepts
+is granted once and gives one result word, squashed ones included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
+
+   * - rule
+     - what the renamer and dispatcher must do
+   * - tag reuse
+     - send a destination tag again, in a valid or a destination-only slot, only after its
+       previous producer is done, which a micro-op is when its result word is on ``res_bus``
+       and a load in the cycle after its return is sampled
+   * - reorder-buffer reuse
+     - send a reorder-buffer index again only after the result word that carries it
+   * - loads
+     - give a load's destination tag in a destination-only slot sent before the load's
+       announcement, and follow every such slot with its announcement and return, also for
+       a load that is squashed or faults
+   * - never-written registers
+     - expect an undefined value from a register that has not been written since reset.
+       Its tag is ready at once, and the two sources of one micro-op may read different
+       values of it, since each read port has register-file copies of its own (DR-13).
+   * - zero idioms
+     - resolve ``xor r5, r5, r5`` and the like in the renamer, for example by giving the
+       destination a register that already holds 0, since the slice clears no register at
+       reset
+   * - credits
+     - send at most as many valid slots as credits held, and unused sources as ready. Four
+       micro-ops a cycle need a dispatcher that sends in the cycle after it sees a credit.
+
+The testbench's port monitor fails a run on a slot sent before the first credit, on a tag
+or reorder-buffer index reused too early and on a destination-only tag never announced.
+``tests/check_cases.sh`` shows each of these failing on purpose.
+
+Other neighbours
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
 
    * - neighbour
      - what it must do
-   * - dispatcher
-     - send at most as many valid slots as it holds credits; send each load's
-       destination-only slot before the load's announcement; send unused sources as ready.
-       The slice sustains four micro-ops a cycle only if the dispatcher sends in the cycle
-       after it sees a credit.
    * - load-store unit
      - announce a load on ``ld_wake`` channel c exactly five cycles before its data on
-       ``ld_data`` channel c, with the same tag; never announce one tag on both channels
-       in one cycle; report loads itself, since their result-bus words are not valid.
+       ``ld_data`` channel c, with the same tag, and never announce one tag on both
+       channels in one cycle. It reports loads itself, since their result-bus words are
+       not valid.
    * - reorder buffer
-     - take the result bus in every cycle; it has no back-pressure.
+     - take the result bus in every cycle, since it has no back-pressure
    * - configuration master
-     - use AXI4-Lite on ``axi_clk``; counters answer SLVERR around a core reset.
+     - use AXI4-Lite on ``axi_clk``, and expect SLVERR from the event counters around a
+       core reset
 
 Port timing
 -----------
 
 The slice's port budgets are the specification's, in percent of the period of the port's
-clock, counted from the mean clock arrival at the slice's port registers.
+clock, counted from the mean clock arrival at the slice's registers. The hand-off
+constraints state them as numbers against a named register clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 22 44
 
    * - ports
-     - budget
-     - meaning
+     - outside share
+     - at 1.25 ns (revision A)
    * - ``disp_uop`` in, ``disp_credit`` out
      - 45%
-     - the outside takes up to 45% of 1.25 ns
+     - 562.5 ps
    * - ``res_bus`` out
      - 50%
-     - registered in the slice
+     - 625 ps
    * - ``ld_wake``, ``ld_data`` in
      - 55%
-     - the load-store unit lies across the core
+     - 687.5 ps
    * - ``s_axi_*``
      - 40% of ``axi_clk``
+     - 1,000 ps
+   * - ``scan_in``, ``scan_out``
+     - 20%
+     - 250 ps, 500 ps on chain 6
+
+Every input is timed behind a ``BUFx4_ASAP7_75t_L`` and every output into 3 fF. Both
+resets are bounded to one period of their own clock from pin to synchronizer and have no
+hold check.
+
+Power
+-----
+
+Feed ``VDD`` and ``VSS`` on M9 at the points that the top's sign-off configuration lists
+(``signoff/issue_slice.common.toml``). Each supply has 98 points, seven on each of its 14 M9
+straps, at y = 11.88 um + 21.6 um x j for j = 0 to 6. The ``VDD`` straps are centred at x =
+17.28 um + 21.6 um x k and the ``VSS`` straps at x = 6.48 um + 21.6 um x k, for k = 0 to 13,
+each 1.6 um wide.
+
+The current per supply below is the sign-off power at the typical corner, 0.70 V, divided
+by that voltage. ``VDD`` draws it and ``VSS`` returns it. The top's figure includes four
+lanes and the execution partition at their own runs' power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 14 34
+
+   * - level
+     - run
+     - power
+     - current
+     - note
+   * - lane
+     - lane sign-off 8
+     - 55.0 mW
+     - 78.6 mA
+     - each of four instances
+   * - exec
+     - exec sign-off 6
+     - 9.75 mW
+     - 13.9 mA
      -
+   * - slice
+     - top sign-off S11
+     - 237 mW
+     - 339 mA
+     - 3.5 mA a feed point on average
+   * - lane, revision B
+     - lane revision B sign-off 2
+     - 56.9 mW
+     - 81.2 mA
+     - each of four instances
+   * - exec, revision B
+     - exec revision B sign-off 2
+     - 10.2 mW
+     - 14.6 mA
+     -
+   * - slice, revision B
+     - top revision B sign-off S11
+     - 246 mW
+     - 351 mA
+     - 3.6 mA a feed point on average
 
-Pins lie as the floorplan places them: dispatch and credits on the north edge, result bus
-and load ports on the south edge, AXI4-Lite, clocks, resets and scan on the west edge.
+The static drop allowed for each rail inside the slice is 3%, shared as 1% inside each
+partition and 2% in the top's grid, since the drops of the levels add. The drop analysis
+feeds the slice at these points, so the drop from your bumps to them is not part of the 3%.
 
-Power and layers
-----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
 
-The slice uses M1 to M7 for signals, and carries its power mesh on M8 and M9. The core must
-feed VDD and VSS on M9 at the points that the sign-off configuration lists. The static
-drop allowed inside the slice is 3% in all, 2% in the top and 1% inside each partition.
+   * - level
+     - share
+     - revision A
+     - revision B
+   * - lane
+     - 1%
+     - 1.13% on ``VSS``, over (lane sign-off 8)
+     - 1.17% on ``VSS``, over (lane revision B sign-off 2)
+   * - exec
+     - 1%
+     - 0.87% (exec sign-off 6)
+     - 0.91% (exec revision B sign-off 2)
+   * - top
+     - 2%
+     - 0.77% on ``VSS`` (top sign-off S11)
+     - 0.80% on ``VSS`` (top revision B sign-off S11)
 
-If you place a partition on its own, note that its supply pins are 1.08 um pieces of its
-long M6 straps, every 5.4 um, and that your M7 straps must stand over them (see the power
-section of the plan). The lane also has three short M6 straps of each supply between its
-macro rows as whole pins. Its M4 and M6 pins lie on tracks laid 12 nm from its edge, so it
-belongs on a multiple of 192 nm in y when your tracks start 12 nm from your die's edge.
+The lane's drop is over its share at its payload macro, and ``signoff/pending`` holds it
+open. Added to the top's, it still stays under the 3% of the rail, at 1.90% in revision A
+and 1.97% in revision B.
 
 Scan
 ----
 
 The slice has seven scan chains (``scan_in[6:0]``, ``scan_out[6:0]``, shift enable
-``scan_en``), one clock domain to a chain. Chain 6 is clocked by ``axi_clk`` and the others
-by ``core_clk``. Shift runs at 10 ns with every clock running. The chains invert, since
-the library's scan flip-flop has only an inverted output; the scan shift test gives each
+``scan_en``), one clock domain to a chain. Chains 0 to 3 run through the lanes, chain 4
+through the execution partition, chain 5 through the top's ``core_clk`` domain and chain
+6 through its ``axi_clk`` domain. Hold ``scan_en`` at 0 in functional operation. Shift runs
+at 10 ns with every clock running. The chains invert, since the library's scan flip-flop
+has only an inverted output, and the scan shift test (``make scan-shift``) gives each
 chain's length.
+
+Hand-off
+--------
+
+``make handoff`` gathers the views of every level in ``build/handoff``, one folder for each
+level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for revision A, and
+the same names with ``_833`` for revision B. Each folder holds the same 11 files, named
+after the level, from that revision's final database. Revision B differs from revision A
+only by its timing ECO, and in run H1 its abstracts were identical to revision A's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - file
+     - content
+     - what it leaves out
+   * - ``LEVEL.odb``
+     - the final database, with technology, cells and placed, routed and filled layout
+     - the partitions' insides at the top, which holds them as abstracts
+   * - ``LEVEL.def``
+     - the final layout as DEF, fill included
+     - cell and macro layouts, which come from the kit's LEF and GDS
+   * - ``LEVEL.gds``
+     - the layout with the kit's cells merged in, and at the top the partitions' routed
+       layouts
+     - the register-file and payload macros, which are empty cells in the lane's and the
+       top's GDS, since the kit ships no layout for them
+   * - ``LEVEL.v``
+     - the final netlist, scan chains and clock trees included
+     - fill and supply connections, the partitions at the top, whose modules are in their
+       own files, and the macros in the lane, which stay black boxes
+   * - ``LEVEL.spef``
+     - the flow's extraction of the level's own nets, the same rules at every corner
+     - the partitions' nets at the top, which are in their own SPEF
+   * - ``LEVEL.lef``
+     - the abstract with outline, signal pins, supply pins (M6 pieces in the partitions,
+       M9 straps at the top) and a blockage over the outline on every layer used
+     - every wire inside, so nothing may be routed over the block
+   * - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
+     - timing models at SS, TT and FF, each written with one corner loaded and without port
+       drivers
+     - power, and shift-mode timing, since they are written from the functional
+       constraints with ``scan_en`` at 0
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the committed constraints of each mode as read on this database, every budget a
+       number in ps against a named register clock pin, and revision B's functional file
+       at 1.20 ns
+     - the comments of the committed files, among them the reasons for the top's reset
+       exceptions, and any shared file
+
+The register files and the payload SRAM have a typical Liberty view only, which every
+corner uses with a 10% derate. Every view that rests on it is an estimate: the lane's and
+the top's timing models at all three corners, and any timing of the lane or the top from
+its netlist, SPEF and constraints. The execution partition holds no macro, and its views
+rest on the kit's corners alone.
+
+The written constraints give the same worst setup and hold slack as the committed ones on
+the same database when both corners are loaded, as ``make sdc-slack`` checks. Read one
+corner a session, as sign-off reads them, the committed constraints pick the register
+nearest that corner's mean clock arrival, while the written file names one register for
+both corners. Run H1 found up to 0.13 ps between the two, except in revision A's execution
+partition, whose written constraints give 9.1 ps more setup slack at SS than a one-corner
+reading of the committed ones.
+
+If you place a partition on its own, note that its supply pins are 1.08 um pieces of its M6
+straps, every 5.4 um, and that your M7 straps must stand over them (see the power section of
+the plan). The lane also has three short M6 straps of each supply between its macro rows as
+whole pins. The partitions' M4 and M6 pins lie on tracks laid 12 nm from their edges, so a
+partition belongs on a multiple of 192 nm in y when your tracks start 12 nm from your die's
+edge.
