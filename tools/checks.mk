@@ -159,26 +159,23 @@ flat-timing: $(FLAT_INPUTS)
 	echo "flat-timing: PASS, $(words $(FLAT_RUNS)) runs"
 
 # Written hand-off constraints against the committed ones
-# Both are timed by flow/handoff_sdc.tcl on the level's database with the slow and fast corners loaded, as the
-# written ones were made, and must give the same worst setup and hold slack; the written ones must give it again
-# with one corner a session. The committed ones are also timed one corner a session, as sign-off reads them, and
-# that slack is shown beside the rest, not judged. REVISION=_833 checks revision B, and SDC_EDIT names a sed script
-# that alters the written constraints first.
+# Each corner's written constraints and the committed ones are timed by flow/handoff_sdc.tcl on the level's
+# database with that corner alone loaded, as sign-off reads them, and must give the same worst setup and hold
+# slack. REVISION=_833 checks revision B, and SDC_EDIT names a sed script that alters the written constraints first.
 SDC_CHECK_DIR = $(CHECK_DIR)/sdc_slack$(REVISION)
-SDC_SESSIONS := committed:both written:both written:slow written:fast committed:slow committed:fast
-written_sdcs = $(foreach mode,$(MODES),build/$(1)$(REVISION)/$(1).$(mode).sdc)
-sdc_session_file = $(SDC_CHECK_DIR)/$(1)$(REVISION).$(2).$(subst :,.,$(3))
-sdc_session_sdc = $(if $(filter committed:%,$(3)),$(call committed_sdc,$(1),$(REVISION),$(2)),$(SDC_CHECK_DIR)/$(1)$(REVISION).$(2).sdc)
-sdc_session_corners = $(if $(filter %:both,$(1)),slow fast,$(lastword $(subst :, ,$(1))))
+SDC_SOURCES := committed written
+written_sdcs = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),build/$(1)$(REVISION)/$(1).$(mode).$(corner).sdc))
+sdc_session_file = $(SDC_CHECK_DIR)/$(1)$(REVISION).$(2).$(3).$(4)
+sdc_session_sdc = $(if $(filter committed,$(3)),$(call committed_sdc,$(1),$(REVISION),$(2)),$(SDC_CHECK_DIR)/$(1)$(REVISION).$(2).$(4).sdc)
 
 define sdc_session
-	@echo "sdc-slack: $(1)$(REVISION) $(2), $(firstword $(subst :, ,$(3))) at $(call sdc_session_corners,$(3))"
+	@echo "sdc-slack: $(1)$(REVISION) $(2), $(3) constraints at $(4)"
 	@LEVEL=$(1) BUILD_DIR=build/$(1)$(REVISION) PARTITION_SUFFIX=$(REVISION) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
-	HANDOFF_SDC=$(call sdc_session_sdc,$(1),$(2),$(3)) HANDOFF_CORNERS="$(call sdc_session_corners,$(3))" \
-	HANDOFF_SLACK_OUT=$(call sdc_session_file,$(1),$(2),$(3)).txt \
-	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl > $(call sdc_session_file,$(1),$(2),$(3)).log 2>&1 \
-	    || { echo "sdc-slack: session failed, see $(call sdc_session_file,$(1),$(2),$(3)).log"; \
-	         tail -3 $(call sdc_session_file,$(1),$(2),$(3)).log; }
+	HANDOFF_SDC=$(call sdc_session_sdc,$(1),$(2),$(3),$(4)) HANDOFF_CORNERS=$(4) \
+	HANDOFF_SLACK_OUT=$(call sdc_session_file,$(1),$(2),$(3),$(4)).txt \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl > $(call sdc_session_file,$(1),$(2),$(3),$(4)).log 2>&1 \
+	    || { echo "sdc-slack: session failed, see $(call sdc_session_file,$(1),$(2),$(3),$(4)).log"; \
+	         tail -3 $(call sdc_session_file,$(1),$(2),$(3),$(4)).log; }
 
 endef
 
@@ -188,19 +185,20 @@ sdc-slack-%: $$(call written_sdcs,$$*) FORCE
 	@mkdir -p $(SDC_CHECK_DIR)
 	@rm -f $(SDC_CHECK_DIR)/$*$(REVISION).*
 	@changed=0; \
-	for mode in $(MODES); do \
-	    written=build/$*$(REVISION)/$*.$$mode.sdc; \
-	    copy=$(SDC_CHECK_DIR)/$*$(REVISION).$$mode.sdc; \
+	for written in $(call written_sdcs,$*); do \
+	    copy=$(SDC_CHECK_DIR)/$$(basename $$written | sed 's/^$*/$*$(REVISION)/'); \
 	    if [ -z "$(SDC_EDIT)" ]; then cp $$written $$copy; continue; fi; \
 	    sed -f $(SDC_EDIT) $$written > $$copy || exit 1; \
 	    if ! cmp -s $$written $$copy; then \
 	        changed=$$((changed + 1)); \
-	        echo "sdc-slack: $(SDC_EDIT) alters $$mode:"; diff $$written $$copy | grep '^>' | cut -c1-160; \
+	        echo "sdc-slack: $(SDC_EDIT) alters $$(basename $$written):"; diff $$written $$copy | grep '^>' | cut -c1-160; \
 	    fi; \
 	done; \
 	if [ -n "$(SDC_EDIT)" ] && [ $$changed -eq 0 ]; then echo "sdc_slack: FAIL $*, $(SDC_EDIT) alters nothing"; exit 1; fi
-	$(foreach mode,$(MODES),$(foreach session,$(SDC_SESSIONS),$(call sdc_session,$*,$(mode),$(session))))
-	python3 scripts/sdc_slack.py --level $*$(REVISION) --modes "$(MODES)" --results $(SDC_CHECK_DIR)
+	$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach source,$(SDC_SOURCES),\
+	    $(call sdc_session,$*,$(mode),$(source),$(corner)))))
+	python3 scripts/sdc_slack.py --level $*$(REVISION) --modes "$(MODES)" --corners "$(VIEW_CORNERS)" \
+	    --results $(SDC_CHECK_DIR)
 
 # Every fault case
 check-cases:

@@ -117,23 +117,24 @@ $(foreach level,$(PARTITIONS) $(TOP),\
     $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_level_view,$(level),$(corner).lib,$(corner)))))
 
 # Hand-off constraints
-# Each mode's committed constraints are read on the level's routed database and extracted wires, with the slow and
-# fast corners loaded, and written out as the session resolved them. The top's session reads its partitions' views
-# of the same revision.
+# Each mode's committed constraints are read on the level's routed database and extracted wires with one corner
+# loaded, as sign-off reads them, and written out as that session resolved them. The port budgets count from a
+# register that each corner picks for itself, so a file serves one corner. The top's session reads its partitions'
+# views of the same revision.
 define handoff_sdc
-build/$(1)$(2)/$(1).$(3).sdc: build/$(1)$(2)/6_final.odb build/$(1)$(2)/6_final.spef flow/handoff_sdc.tcl \
-    $(call committed_sdc,$(1),$(2),$(3)) $(call level_constraints,$(1)) $(call level_flow,$(1)) $(PNR_HOOKS) $(4)
-	@echo "handoff sdc: $(1)$(2) $(3) from $(call committed_sdc,$(1),$(2),$(3))"
+build/$(1)$(2)/$(1).$(3).$(4).sdc: build/$(1)$(2)/6_final.odb build/$(1)$(2)/6_final.spef flow/handoff_sdc.tcl \
+    $(call committed_sdc,$(1),$(2),$(3)) $(call level_constraints,$(1)) $(call level_flow,$(1)) $(PNR_HOOKS) $(5)
+	@echo "handoff sdc: $(1)$(2) $(3) at $(4) from $(call committed_sdc,$(1),$(2),$(3))"
 	@rm -f $$@
 	LEVEL=$(1) BUILD_DIR=build/$(1)$(2) PARTITION_SUFFIX=$(2) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
-	HANDOFF_SDC=$(call committed_sdc,$(1),$(2),$(3)) HANDOFF_CORNERS="slow fast" HANDOFF_SDC_OUT=$$@ \
-	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl 2>&1 | tee build/$(1)$(2)/7_sdc_$(3).log
+	HANDOFF_SDC=$(call committed_sdc,$(1),$(2),$(3)) HANDOFF_CORNERS=$(4) HANDOFF_SDC_OUT=$$@ \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl 2>&1 | tee build/$(1)$(2)/7_sdc_$(3)_$(4).log
 	@test -f $$@ || { echo "handoff sdc: $(1)$(2) wrote no $$@"; exit 1; }
 endef
 
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
-    $(eval $(call handoff_sdc,$(level),,$(mode),$(call partition_views,$(level))))\
-    $(eval $(call handoff_sdc,$(level),_$(ECO),$(mode),$(call eco_partition_views,$(level))))))
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),,$(mode),$(corner),$(call partition_views,$(level))))\
+    $(eval $(call handoff_sdc,$(level),_$(ECO),$(mode),$(corner),$(call eco_partition_views,$(level)))))))
 
 # Loop report of the top
 build/%/reports/loops.rpt: build/%/3_place.odb flow/report_loops.tcl $$(call partition_views,$$*)
