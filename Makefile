@@ -116,7 +116,7 @@ committed_sdc = $(if $(and $(2),$(filter func,$(3))),eco/constraints/$(1).func.s
 
 # Views of a level in one build folder
 handoff_views = $(addprefix build/$(1)/$(2),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) \
-    $(foreach mode,$(MODES),.$(mode).sdc))
+    $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),.$(mode).$(corner).sdc)))
 handoff_files = $(foreach suffix,$(LAYOUT_FILES),build/$(1)/6_final.$(suffix)) $(call handoff_views,$(1),$(2))
 
 handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed))
@@ -136,19 +136,27 @@ handoff-eco-%: $$(call handoff_files,$$*_$$(ECO),$$*) FORCE
 	@echo "handoff: $* revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
 
 # Sign-off of every level, both revisions
-# The partitions run first, since the top's check of its levels reads their reports, and the own checks follow.
+# Each configuration runs as a target of its own, so that make -j runs the partitions side by side. A top runs
+# after its partitions, since its check of its levels reads their reports. The own checks need only the
+# databases. SIGNOFF_FLAGS passes options to every run, such as --record.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _833,$(PARTITIONS) $(TOP))
+SIGNOFF_FLAGS ?=
 
-signoff: final eco
-	@for config in $(SIGNOFF_CONFIGS); do \
-	    echo "signoff: $$config"; \
-	    signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || exit 1; \
-	done
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks
+
+signoff-%: final eco FORCE
+	@echo "signoff: $*"
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+
+signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
+signoff-$(TOP)_833: $(addprefix signoff-,$(addsuffix _833,$(PARTITIONS)))
+
+own-checks: final eco
 	$(MAKE) scan-shift xprop slvt clock-report flat-timing macro-pin-markers sdc-slack
 	$(MAKE) scan-shift xprop-netlist flat-timing slvt macro-pin-markers sdc-slack REVISION=_833
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff own-checks
 
 # Markers on the register-file macros' supply pins
 # The top's DRC reads the macros inside the lanes as empty cells, so the grid's via arrays on their M4 supply pins

@@ -363,10 +363,11 @@ only by its timing ECO, and in run H1 its abstracts were identical to revision A
        drivers
      - power, and shift-mode timing, since they are written from the functional
        constraints with ``scan_en`` at 0
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the committed constraints of each mode as read on this database, every budget a
-       number in ps against a named register clock pin, and revision B's functional file
-       at 1.20 ns
+   * - ``LEVEL.MODE.CORNER.sdc`` (``func`` and ``shift``, at ``slow``, ``typical`` and
+       ``fast``)
+     - the committed constraints of each mode as read on this database with one corner
+       loaded, every budget a number in ps against a named register clock pin, and
+       revision B's functional files at 1.20 ns
      - the comments of the committed files, among them the reasons for the top's reset
        exceptions, and any shared file
 
@@ -376,13 +377,10 @@ the top's timing models at all three corners, and any timing of the lane or the 
 its netlist, SPEF and constraints. The execution partition holds no macro, and its views
 rest on the kit's corners alone.
 
-The written constraints give the same worst setup and hold slack as the committed ones on
-the same database when both corners are loaded, as ``make sdc-slack`` checks. Read one
-corner a session, as sign-off reads them, the committed constraints pick the register
-nearest that corner's mean clock arrival, while the written file names one register for
-both corners. Run H1 found up to 0.13 ps between the two, except in revision A's execution
-partition, whose written constraints give 9.1 ps more setup slack at SS than a one-corner
-reading of the committed ones.
+The port budgets count from the register nearest the mean clock arrival, which each corner
+picks for itself, so every corner has its own file. Read on the same database with the same
+corner, the written constraints give exactly the worst setup and hold slack of the committed
+ones, as ``make sdc-slack`` checks for every level, mode and corner of both revisions.
 
 If you place a partition on its own, note that its supply pins are 1.08 um pieces of its M6
 straps, every 5.4 um, and that your M7 straps must stand over them (see the power section of
