@@ -149,6 +149,12 @@ signoff-%: final eco FORCE
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
+# A top reads its partitions' layouts flat and needs most of the memory, so the two tops take turns.
+signoff-$(TOP) signoff-$(TOP)_833: signoff-%: final eco FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: $*, once no other top runs"
+	flock $(SIGNOFF_OUT)/top.lock signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+
 signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
 signoff-$(TOP)_833: $(addprefix signoff-,$(addsuffix _833,$(PARTITIONS)))
 
