@@ -143,7 +143,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _833,$(PARTITIONS) $(TOP))
 SIGNOFF_FLAGS ?=
 
-signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks own-checks-eco marker-checks
 
 signoff-%: final eco FORCE
 	@echo "signoff: $*"
@@ -158,11 +158,19 @@ signoff-$(TOP) signoff-$(TOP)_833: signoff-%: final eco FORCE
 signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
 signoff-$(TOP)_833: $(addprefix signoff-,$(addsuffix _833,$(PARTITIONS)))
 
+# Each revision's own checks run on their own, so that a failure in one leaves the other to run. The marker
+# check reads the tops' DRC reports and waits for their runs.
 own-checks: final eco
-	$(MAKE) scan-shift xprop slvt clock-report flat-timing macro-pin-markers sdc-slack
-	$(MAKE) scan-shift xprop-netlist flat-timing slvt macro-pin-markers sdc-slack REVISION=_833
+	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack
 
-.PHONY: handoff signoff own-checks
+own-checks-eco: final eco
+	$(MAKE) -k scan-shift xprop-netlist flat-timing slvt sdc-slack REVISION=_833
+
+marker-checks: signoff-$(TOP) signoff-$(TOP)_833
+	$(MAKE) -k macro-pin-markers
+	$(MAKE) -k macro-pin-markers REVISION=_833
+
+.PHONY: handoff signoff own-checks own-checks-eco marker-checks
 
 # Markers on the register-file macros' supply pins
 # The top's DRC reads the macros inside the lanes as empty cells, so the grid's via arrays on their M4 supply pins
