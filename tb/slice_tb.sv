@@ -1737,16 +1737,19 @@ module slice_tb;
     end
   endfunction
 
-  // Readers trail their producers by this many bundles, so that each is granted five cycles after
-  // its producer and reads the register-file macros
+  // Readers trail their producers by a number of bundles. Five bundles put each grant five cycles
+  // after its producer's, the first to read the register-file macros. Twelve leave the live value
+  // table entry standing for several cycles, while the copy of write port 0 still holds an older
+  // value of the tag whenever its last write came through another port.
   localparam int SWEEP_LAG = 5;
+  localparam int SWEEP_LATE_LAG = 12;
   localparam int SWEEP_STEPS = 256;
 
   // One bundle of the sweep. Step s of round s / 32 writes the tags of group s % 32 and lane w
   // writes through write port w. The rotation changes with the round, so that four rounds take
-  // every tag through every port. Each lane reads two tags of the group written five steps before,
+  // every tag through every port. Each lane reads two tags of the group written lag steps before,
   // and the last four rounds read the other two, so every lane reads every tag after every port.
-  function automatic bit [287:0] port_sweep_step(int step);
+  function automatic bit [287:0] port_sweep_step(int step, int lag);
     bit [287:0] bundle;
     bit [63:0] values[4];
     bit [6:0] dests[4];
@@ -1757,13 +1760,13 @@ module slice_tb;
       bit [6:0] a;
       bit [6:0] b;
       int r;
-      if (step < SWEEP_LAG) begin
+      if (step < lag) begin
         a = 120 + lane;
         b = 124 + lane;
       end else begin
         int earlier;
         int half;
-        earlier = step - SWEEP_LAG;
+        earlier = step - lag;
         half = earlier / (SWEEP_STEPS / 2);
         a = 4 * (earlier % 32) + (lane + 2 * half) % 4;
         b = 4 * (earlier % 32) + (lane + 2 * half + 1) % 4;
@@ -1783,24 +1786,29 @@ module slice_tb;
   endfunction
 
   task automatic port_sweep();
+    int lags[2];
     int waited;
-    drain();
-    for (int step = 0; step < SWEEP_STEPS + SWEEP_LAG; step++) begin
-      if (step % 32 == 0 && step < SWEEP_STEPS)
-        $display("tag sweep round %0d of 8", step / 32);
-      check_values();
-      send(port_sweep_step(step));
-      wait_sent();
+    lags = '{SWEEP_LAG, SWEEP_LATE_LAG};
+    foreach (lags[i]) begin
+      drain();
+      for (int step = 0; step < SWEEP_STEPS + lags[i]; step++) begin
+        if (step % 32 == 0 && step < SWEEP_STEPS)
+          $display("tag sweep round %0d of 8, readers %0d bundles behind", step / 32, lags[i]);
+        check_values();
+        send(port_sweep_step(step, lags[i]));
+        wait_sent();
+      end
+      waited = 0;
+      while (value_checks.size() > 0) begin
+        tick();
+        check_values();
+        waited++;
+        if (waited > 100)
+          fail("tag sweep results missing");
+      end
+      $display("tag sweep done: every tag written through every port and read in every lane %0d bundles later",
+               lags[i]);
     end
-    waited = 0;
-    while (value_checks.size() > 0) begin
-      tick();
-      check_values();
-      waited++;
-      if (waited > 100)
-        fail("tag sweep results missing");
-    end
-    $display("tag sweep done: every tag written through every port and read in every lane");
   endtask
 
   // Corner values and every operation field
