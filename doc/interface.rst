@@ -399,7 +399,8 @@ Reset
 Each reset pin is sampled by a two-flop synchronizer in its own clock domain, for both
 assertion and release, because the scan flip-flops of the library have no asynchronous
 clear. An assertion must last at least 4 cycles of its own clock with the clock running; a
-shorter pulse may be missed.
+shorter pulse may be missed. A shorter pulse on ``core_rst_n`` that is not missed resets the
+core domain in full, as described below, and never in part.
 
 Let edge 0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
 and cycle Ck the cycle that begins at edge k.
