@@ -61,6 +61,11 @@ class slice_model;
   bit  core_in_reset;
   bit  core_was_running;
 
+  // A core reset pulse shorter than four cycles may be missed, so a test that sends one on purpose
+  // leaves the core outputs unchecked until the next core reset clears the model
+  bit  short_reset_allowed;
+  bit  core_unsure;
+
   // Dispatch and issue state
   bit [287:0] db_bundle;
   bit         db_present;
@@ -150,6 +155,8 @@ class slice_model;
     core_in_reset = 0;
     core_was_running = 0;
     core_check = CHECK_NONE;
+    short_reset_allowed = 0;
+    core_unsure = 0;
     next_age = 0;
     bench_error = "";
     stall_cycles = 0;
@@ -719,10 +726,13 @@ class slice_model;
     if (core_low && edge_number == core_low_edge + 3) begin
       clear_core();
       core_in_reset = 1;
+      core_unsure = 0;
       started = 1;
     end
     if (core_rst_n && core_low) begin
-      if (core_low_edges < 4)
+      if (core_low_edges < 4 && short_reset_allowed)
+        core_unsure = 1;
+      else if (core_low_edges < 4)
         note_error($sformatf("core reset shorter than four cycles at edge %0d", edge_number));
       core_low = 0;
       core_release_edge = edge_number;
@@ -750,6 +760,8 @@ class slice_model;
     end else begin
       core_check = CHECK_EXACT;
     end
+    if (core_unsure)
+      core_check = CHECK_NONE;
   endfunction
 
   // One AXI edge

@@ -3125,6 +3125,69 @@ module slice_tb;
     lsu_random = 1;
   endtask
 
+  // A core reset pulse shorter than four cycles may be missed. Either outcome passes, but not a mix
+  // of the two: every micro-op in flight completes, or the 16 initial credits come back and none
+  // does. The pulse goes out with a bundle that gives every lane a micro-op, which is on its way
+  // from steering to the lane's queue in the one cycle in which the synchronized reset is low.
+  task automatic short_core_reset();
+    int robs[4];
+    bit [287:0] bundle;
+    int credit_sum;
+    int words;
+    int pulse_cycle;
+    bit saved_lsu;
+    drain();
+    saved_lsu = lsu_random;
+    lsu_random = 0;
+    wait_axi_idle();
+    for (int lane = 0; lane < 4; lane++) begin
+      robs[lane] = new_rob();
+      bundle[72*lane +: 72] = uop(op_add_imm(1), 0, 0, 0, 1, 0, 1, 20'(lane + 1), robs[lane]);
+    end
+
+    // Drive the pin low for one cycle, with the bundle
+    model.short_reset_allowed = 1;
+    pulse_cycle = cycle;
+    send_forced(bundle, pulse_cycle, 1);
+    core_reset_drive = 0;
+    tick();
+    core_reset_drive = 1;
+    $display("core reset pulse of one cycle at cycle %0d", pulse_cycle);
+
+    // Count the credits and result words that follow
+    credit_sum = 0;
+    words = 0;
+    for (int i = 0; i < 30; i++) begin
+      tick();
+      credit_sum += disp_credit;
+      for (int k = 0; k < 4; k++) begin
+        bit [81:0] word;
+        word = res_bus[82*k +: 82];
+        if (word[81] !== 1'b1)
+          continue;
+        words++;
+        if (word[80:73] != robs[k] || word[64:1] != 64'(k + 1))
+          fail($sformatf("after a one-cycle core reset, word %0d: %s", k, word_text(word)));
+      end
+    end
+    if (credit_sum == 16 && words == 0)
+      $display("one-cycle core reset taken: 16 initial credits and no result word");
+    else if (credit_sum == 4 && words == 4)
+      $display("one-cycle core reset missed: every micro-op completed");
+    else
+      fail($sformatf("one-cycle core reset neither missed nor taken whole: %0d credits and %0d of 4 result words",
+                     credit_sum, words));
+
+    // Reset again at full width, which the model follows
+    core_reset(4, 0);
+    model.short_reset_allowed = 0;
+    queue_tags(generator_constant_first, generator_constant_count);
+    queue_tags(0, 20);
+    wait_sent();
+    drain();
+    lsu_random = saved_lsu;
+  endtask
+
   task automatic test_core_reset();
     watchdog_cycles = 8000;
     power_on();
@@ -3194,6 +3257,12 @@ module slice_tb;
     drain();
     generator_on = 1;
     ticks(150);
+    generator_on = 0;
+
+    // Pulse shorter than the minimum width
+    short_core_reset();
+    generator_on = 1;
+    ticks(100);
     generator_on = 0;
   endtask
 
