@@ -799,9 +799,11 @@ Requests that meet
      - both are taken: channel 0 reserves lane 2, channel 1 lane 3
    * - a load reservation and a ready micro-op in lane 2 or 3
      - the reservation wins; the micro-op waits at least one cycle
-   * - a lane disable or a policy change and steering in the same cycle
-     - the steering or select of that cycle uses the old value (see Registers for the
-       cycle from which the new value applies)
+   * - a write to ``LANE_DISABLE`` or ``SELECT_POLICY`` that takes effect at edge X, and
+       steering or select around it
+     - steering uses the old lane disable in the cycle that begins at X and the new one
+       from X+1; the lanes' select uses the old policy in the cycles that begin at X and X+1
+       and the new one from X+2 (see Registers)
    * - an AXI read and write of one register at one edge
      - the read returns the old value, the write takes effect
    * - a counter write and an increment at one core edge
