@@ -2799,6 +2799,95 @@ module slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Select policy change in mid-traffic
+
+  // Every lane holds the same rows of micro-ops behind one load, the older half without prio and
+  // the younger half with it. Released together, each lane grants one row a cycle, and the two
+  // policies pick different rows for as long as both halves wait.
+  localparam int SWITCH_ROWS = 12;
+
+  // Land a SELECT_POLICY write at edge X one or two cycles after the first grant, and check every
+  // grant against the policy that the lanes use in its cycle: the old one up to the cycle that
+  // begins at X+1 and the new one from X+2
+  task automatic policy_switch(bit from_policy, int edge_offset);
+    int robs[$];
+    int row_robs[SWITCH_ROWS][4];
+    bit row_prio[SWITCH_ROWS];
+    int rows_left[$];
+    int tag;
+    int announce_cycle;
+    int first_grant;
+    int switch_edge;
+    bit saved_lsu;
+    axi_transfer w;
+
+    // Start from the old policy with empty lanes, and keep the load for the bench alone
+    write_register(ADDR_SELECT_POLICY, from_policy);
+    drain();
+    wait_axi_idle();
+    saved_lsu = lsu_random;
+    lsu_random = 0;
+
+    // Queue the rows behind a load, one micro-op of each row in every lane
+    tag = take_free_tag();
+    if (tag < 0)
+      fail("no free tag for the policy change");
+    send({216'd0, dest_only(tag)});
+    for (int row = 0; row < SWITCH_ROWS; row++) begin
+      bit [287:0] bundle;
+      row_prio[row] = row >= SWITCH_ROWS / 2;
+      for (int lane = 0; lane < 4; lane++) begin
+        row_robs[row][lane] = new_rob();
+        robs.push_back(row_robs[row][lane]);
+        bundle[72*lane +: 72] = uop(op_add_imm(), 0, 0, tag, 0, 0, 1, 20'(16 * row + lane), row_robs[row][lane],
+                                    row_prio[row]);
+      end
+      send(bundle);
+    end
+    wait_sent();
+    ticks(6);
+
+    // Release the rows so that the write's edge, an AXI edge, falls the chosen cycles into the grants
+    announce_cycle = cycle + 2;
+    if ((announce_cycle + 3 + edge_offset) % 2 != 0)
+      announce_cycle++;
+    first_grant = announce_cycle + 3;
+    switch_edge = first_grant + edge_offset;
+    announce(0, tag, {$urandom, $urandom}, announce_cycle);
+    w = axi_write_at(ADDR_SELECT_POLICY, !from_policy, switch_edge);
+    wait_done(robs);
+    wait_axi(w);
+    expect_handshake(w, switch_edge, 0);
+
+    // Replay the grants with the policy of each cycle
+    for (int row = 0; row < SWITCH_ROWS; row++)
+      rows_left.push_back(row);
+    for (int grant_cycle = first_grant; rows_left.size() > 0; grant_cycle++) begin
+      bit policy;
+      int choice;
+      int row;
+      policy = (grant_cycle >= switch_edge + 2) ? !from_policy : from_policy;
+      choice = 0;
+      if (policy)
+        for (int i = rows_left.size() - 1; i >= 0; i--)
+          if (row_prio[rows_left[i]])
+            choice = i;
+      row = rows_left[choice];
+      rows_left.delete(choice);
+      if (grant_cycle == switch_edge + 1 || grant_cycle == switch_edge + 2)
+        $display("policy %0d to %0d at edge %0d: cycle %0d must grant row %0d (prio %0d)", from_policy,
+                 !from_policy, switch_edge, grant_cycle, row, row_prio[row]);
+      for (int lane = 0; lane < 4; lane++) begin
+        expect_value($sformatf("lane of row %0d", row), rob_lane[row_robs[row][lane]], lane);
+        expect_value($sformatf("result cycle of row %0d in lane %0d, policy %0d to %0d at edge %0d", row, lane,
+                               from_policy, !from_policy, switch_edge),
+                     rob_done_cycle[row_robs[row][lane]], grant_cycle + 5);
+      end
+    end
+    lsu_random = saved_lsu;
+  endtask
+
+  // ------------------------------------------------------------------
   // AXI4-Lite registers
 
   task automatic test_axi();
@@ -2991,7 +3080,14 @@ module slice_tb;
     if (data > 32'h100)
       fail($sformatf("CYCLE_COUNT did not wrap, reads %h", data));
     read_counters();
+
+    $display("select policy change in mid-traffic");
     generator_on = 0;
+    for (int from_policy = 0; from_policy < 2; from_policy++)
+      for (int offset = 1; offset <= 2; offset++)
+        policy_switch(from_policy, offset);
+    write_register(ADDR_SELECT_POLICY, 0);
+    drain();
   endtask
 
   // ------------------------------------------------------------------
