@@ -4006,6 +4006,18 @@ module slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Mutants that no port can tell apart
+
+  // A register-file copy whose read enable is stuck at 1 (regfile_copy, pin ren_in) also reads in
+  // cycles without a grant, so its read data changes while rd_valid is 0. In the RA cycle of every
+  // grant the enable is 1 either way, so the copy reads the same row at the same edge and gives the
+  // same RD data, collisions included. The execution partition loads that data only through its
+  // operand clock gate, which rd_valid enables. With scan_en at 1 the gate opens in idle cycles
+  // too, but such an operand reaches only an R0 slot with valid and write valid at 0, which the
+  // result bus masks and which neither the write ports nor the bypass take. No test is written
+  // for it.
+
+  // ------------------------------------------------------------------
   // Run selection
 
   task automatic run_test();
