@@ -399,7 +399,8 @@ Reset
 Each reset pin is sampled by a two-flop synchronizer in its own clock domain, for both
 assertion and release, because the scan flip-flops of the library have no asynchronous
 clear. An assertion must last at least 4 cycles of its own clock with the clock running; a
-shorter pulse may be missed.
+shorter pulse may be missed. A shorter pulse on ``core_rst_n`` that is not missed resets the
+core domain in full, as described below, and never in part.
 
 Let edge 0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
 and cycle Ck the cycle that begins at edge k.
@@ -798,9 +799,11 @@ Requests that meet
      - both are taken: channel 0 reserves lane 2, channel 1 lane 3
    * - a load reservation and a ready micro-op in lane 2 or 3
      - the reservation wins; the micro-op waits at least one cycle
-   * - a lane disable or a policy change and steering in the same cycle
-     - the steering or select of that cycle uses the old value (see Registers for the
-       cycle from which the new value applies)
+   * - a write to ``LANE_DISABLE`` or ``SELECT_POLICY`` that takes effect at edge X, and
+       steering or select around it
+     - steering uses the old lane disable in the cycle that begins at X and the new one
+       from X+1; the lanes' select uses the old policy in the cycles that begin at X and X+1
+       and the new one from X+2 (see Registers)
    * - an AXI read and write of one register at one edge
      - the read returns the old value, the write takes effect
    * - a counter write and an increment at one core edge

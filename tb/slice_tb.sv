@@ -1737,16 +1737,19 @@ module slice_tb;
     end
   endfunction
 
-  // Readers trail their producers by this many bundles, so that each is granted five cycles after
-  // its producer and reads the register-file macros
+  // Readers trail their producers by a number of bundles. Five bundles put each grant five cycles
+  // after its producer's, the first to read the register-file macros. Twelve leave the live value
+  // table entry standing for several cycles, while the copy of write port 0 still holds an older
+  // value of the tag whenever its last write came through another port.
   localparam int SWEEP_LAG = 5;
+  localparam int SWEEP_LATE_LAG = 12;
   localparam int SWEEP_STEPS = 256;
 
   // One bundle of the sweep. Step s of round s / 32 writes the tags of group s % 32 and lane w
   // writes through write port w. The rotation changes with the round, so that four rounds take
-  // every tag through every port. Each lane reads two tags of the group written five steps before,
+  // every tag through every port. Each lane reads two tags of the group written lag steps before,
   // and the last four rounds read the other two, so every lane reads every tag after every port.
-  function automatic bit [287:0] port_sweep_step(int step);
+  function automatic bit [287:0] port_sweep_step(int step, int lag);
     bit [287:0] bundle;
     bit [63:0] values[4];
     bit [6:0] dests[4];
@@ -1757,13 +1760,13 @@ module slice_tb;
       bit [6:0] a;
       bit [6:0] b;
       int r;
-      if (step < SWEEP_LAG) begin
+      if (step < lag) begin
         a = 120 + lane;
         b = 124 + lane;
       end else begin
         int earlier;
         int half;
-        earlier = step - SWEEP_LAG;
+        earlier = step - lag;
         half = earlier / (SWEEP_STEPS / 2);
         a = 4 * (earlier % 32) + (lane + 2 * half) % 4;
         b = 4 * (earlier % 32) + (lane + 2 * half + 1) % 4;
@@ -1783,24 +1786,29 @@ module slice_tb;
   endfunction
 
   task automatic port_sweep();
+    int lags[2];
     int waited;
-    drain();
-    for (int step = 0; step < SWEEP_STEPS + SWEEP_LAG; step++) begin
-      if (step % 32 == 0 && step < SWEEP_STEPS)
-        $display("tag sweep round %0d of 8", step / 32);
-      check_values();
-      send(port_sweep_step(step));
-      wait_sent();
+    lags = '{SWEEP_LAG, SWEEP_LATE_LAG};
+    foreach (lags[i]) begin
+      drain();
+      for (int step = 0; step < SWEEP_STEPS + lags[i]; step++) begin
+        if (step % 32 == 0 && step < SWEEP_STEPS)
+          $display("tag sweep round %0d of 8, readers %0d bundles behind", step / 32, lags[i]);
+        check_values();
+        send(port_sweep_step(step, lags[i]));
+        wait_sent();
+      end
+      waited = 0;
+      while (value_checks.size() > 0) begin
+        tick();
+        check_values();
+        waited++;
+        if (waited > 100)
+          fail("tag sweep results missing");
+      end
+      $display("tag sweep done: every tag written through every port and read in every lane %0d bundles later",
+               lags[i]);
     end
-    waited = 0;
-    while (value_checks.size() > 0) begin
-      tick();
-      check_values();
-      waited++;
-      if (waited > 100)
-        fail("tag sweep results missing");
-    end
-    $display("tag sweep done: every tag written through every port and read in every lane");
   endtask
 
   // Corner values and every operation field
@@ -2791,6 +2799,95 @@ module slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Select policy change in mid-traffic
+
+  // Every lane holds the same rows of micro-ops behind one load, the older half without prio and
+  // the younger half with it. Released together, each lane grants one row a cycle, and the two
+  // policies pick different rows for as long as both halves wait.
+  localparam int SWITCH_ROWS = 12;
+
+  // Land a SELECT_POLICY write at edge X one or two cycles after the first grant, and check every
+  // grant against the policy that the lanes use in its cycle: the old one up to the cycle that
+  // begins at X+1 and the new one from X+2
+  task automatic policy_switch(bit from_policy, int edge_offset);
+    int robs[$];
+    int row_robs[SWITCH_ROWS][4];
+    bit row_prio[SWITCH_ROWS];
+    int rows_left[$];
+    int tag;
+    int announce_cycle;
+    int first_grant;
+    int switch_edge;
+    bit saved_lsu;
+    axi_transfer w;
+
+    // Start from the old policy with empty lanes, and keep the load for the bench alone
+    write_register(ADDR_SELECT_POLICY, from_policy);
+    drain();
+    wait_axi_idle();
+    saved_lsu = lsu_random;
+    lsu_random = 0;
+
+    // Queue the rows behind a load, one micro-op of each row in every lane
+    tag = take_free_tag();
+    if (tag < 0)
+      fail("no free tag for the policy change");
+    send({216'd0, dest_only(tag)});
+    for (int row = 0; row < SWITCH_ROWS; row++) begin
+      bit [287:0] bundle;
+      row_prio[row] = row >= SWITCH_ROWS / 2;
+      for (int lane = 0; lane < 4; lane++) begin
+        row_robs[row][lane] = new_rob();
+        robs.push_back(row_robs[row][lane]);
+        bundle[72*lane +: 72] = uop(op_add_imm(), 0, 0, tag, 0, 0, 1, 20'(16 * row + lane), row_robs[row][lane],
+                                    row_prio[row]);
+      end
+      send(bundle);
+    end
+    wait_sent();
+    ticks(6);
+
+    // Release the rows so that the write's edge, an AXI edge, falls the chosen cycles into the grants
+    announce_cycle = cycle + 2;
+    if ((announce_cycle + 3 + edge_offset) % 2 != 0)
+      announce_cycle++;
+    first_grant = announce_cycle + 3;
+    switch_edge = first_grant + edge_offset;
+    announce(0, tag, {$urandom, $urandom}, announce_cycle);
+    w = axi_write_at(ADDR_SELECT_POLICY, !from_policy, switch_edge);
+    wait_done(robs);
+    wait_axi(w);
+    expect_handshake(w, switch_edge, 0);
+
+    // Replay the grants with the policy of each cycle
+    for (int row = 0; row < SWITCH_ROWS; row++)
+      rows_left.push_back(row);
+    for (int grant_cycle = first_grant; rows_left.size() > 0; grant_cycle++) begin
+      bit policy;
+      int choice;
+      int row;
+      policy = (grant_cycle >= switch_edge + 2) ? !from_policy : from_policy;
+      choice = 0;
+      if (policy)
+        for (int i = rows_left.size() - 1; i >= 0; i--)
+          if (row_prio[rows_left[i]])
+            choice = i;
+      row = rows_left[choice];
+      rows_left.delete(choice);
+      if (grant_cycle == switch_edge + 1 || grant_cycle == switch_edge + 2)
+        $display("policy %0d to %0d at edge %0d: cycle %0d must grant row %0d (prio %0d)", from_policy,
+                 !from_policy, switch_edge, grant_cycle, row, row_prio[row]);
+      for (int lane = 0; lane < 4; lane++) begin
+        expect_value($sformatf("lane of row %0d", row), rob_lane[row_robs[row][lane]], lane);
+        expect_value($sformatf("result cycle of row %0d in lane %0d, policy %0d to %0d at edge %0d", row, lane,
+                               from_policy, !from_policy, switch_edge),
+                     rob_done_cycle[row_robs[row][lane]], grant_cycle + 5);
+      end
+    end
+    lsu_random = saved_lsu;
+  endtask
+
+  // ------------------------------------------------------------------
   // AXI4-Lite registers
 
   task automatic test_axi();
@@ -2983,7 +3080,14 @@ module slice_tb;
     if (data > 32'h100)
       fail($sformatf("CYCLE_COUNT did not wrap, reads %h", data));
     read_counters();
+
+    $display("select policy change in mid-traffic");
     generator_on = 0;
+    for (int from_policy = 0; from_policy < 2; from_policy++)
+      for (int offset = 1; offset <= 2; offset++)
+        policy_switch(from_policy, offset);
+    write_register(ADDR_SELECT_POLICY, 0);
+    drain();
   endtask
 
   // ------------------------------------------------------------------
@@ -3117,6 +3221,69 @@ module slice_tb;
     lsu_random = 1;
   endtask
 
+  // A core reset pulse shorter than four cycles may be missed. Either outcome passes, but not a mix
+  // of the two: every micro-op in flight completes, or the 16 initial credits come back and none
+  // does. The pulse goes out with a bundle that gives every lane a micro-op, which is on its way
+  // from steering to the lane's queue in the one cycle in which the synchronized reset is low.
+  task automatic short_core_reset();
+    int robs[4];
+    bit [287:0] bundle;
+    int credit_sum;
+    int words;
+    int pulse_cycle;
+    bit saved_lsu;
+    drain();
+    saved_lsu = lsu_random;
+    lsu_random = 0;
+    wait_axi_idle();
+    for (int lane = 0; lane < 4; lane++) begin
+      robs[lane] = new_rob();
+      bundle[72*lane +: 72] = uop(op_add_imm(1), 0, 0, 0, 1, 0, 1, 20'(lane + 1), robs[lane]);
+    end
+
+    // Drive the pin low for one cycle, with the bundle
+    model.short_reset_allowed = 1;
+    pulse_cycle = cycle;
+    send_forced(bundle, pulse_cycle, 1);
+    core_reset_drive = 0;
+    tick();
+    core_reset_drive = 1;
+    $display("core reset pulse of one cycle at cycle %0d", pulse_cycle);
+
+    // Count the credits and result words that follow
+    credit_sum = 0;
+    words = 0;
+    for (int i = 0; i < 30; i++) begin
+      tick();
+      credit_sum += disp_credit;
+      for (int k = 0; k < 4; k++) begin
+        bit [81:0] word;
+        word = res_bus[82*k +: 82];
+        if (word[81] !== 1'b1)
+          continue;
+        words++;
+        if (word[80:73] != robs[k] || word[64:1] != 64'(k + 1))
+          fail($sformatf("after a one-cycle core reset, word %0d: %s", k, word_text(word)));
+      end
+    end
+    if (credit_sum == 16 && words == 0)
+      $display("one-cycle core reset taken: 16 initial credits and no result word");
+    else if (credit_sum == 4 && words == 4)
+      $display("one-cycle core reset missed: every micro-op completed");
+    else
+      fail($sformatf("one-cycle core reset neither missed nor taken whole: %0d credits and %0d of 4 result words",
+                     credit_sum, words));
+
+    // Reset again at full width, which the model follows
+    core_reset(4, 0);
+    model.short_reset_allowed = 0;
+    queue_tags(generator_constant_first, generator_constant_count);
+    queue_tags(0, 20);
+    wait_sent();
+    drain();
+    lsu_random = saved_lsu;
+  endtask
+
   task automatic test_core_reset();
     watchdog_cycles = 8000;
     power_on();
@@ -3186,6 +3353,12 @@ module slice_tb;
     drain();
     generator_on = 1;
     ticks(150);
+    generator_on = 0;
+
+    // Pulse shorter than the minimum width
+    short_core_reset();
+    generator_on = 1;
+    ticks(100);
     generator_on = 0;
   endtask
 
@@ -3831,6 +4004,18 @@ module slice_tb;
       tag_state[tag] = TAG_FREE;
     end
   endtask
+
+  // ------------------------------------------------------------------
+  // Mutants that no port can tell apart
+
+  // A register-file copy whose read enable is stuck at 1 (regfile_copy, pin ren_in) also reads in
+  // cycles without a grant, so its read data changes while rd_valid is 0. In the RA cycle of every
+  // grant the enable is 1 either way, so the copy reads the same row at the same edge and gives the
+  // same RD data, collisions included. The execution partition loads that data only through its
+  // operand clock gate, which rd_valid enables. With scan_en at 1 the gate opens in idle cycles
+  // too, but such an operand reaches only an R0 slot with valid and write valid at 0, which the
+  // result bus masks and which neither the write ports nor the bypass take. No test is written
+  // for it.
 
   // ------------------------------------------------------------------
   // Run selection
