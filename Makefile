@@ -180,11 +180,19 @@ MARKER_RULE ?= M4.W.3
 MARKER_REPORT ?= $(SIGNOFF_OUT)/$(TOP)$(REVISION)/drc/violations.txt
 
 macro-pin-markers:
+	@mkdir -p build/checks
 	python3 scripts/macro_pin_markers.py --violations $(MARKER_REPORT) --rule $(MARKER_RULE) \
 	    --top-def build/$(TOP)$(REVISION)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
-	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)$(REVISION)/6_final.def)
+	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)$(REVISION)/6_final.def) \
+	    | tee build/checks/macro_pin_markers$(REVISION).txt
 
-.PHONY: macro-pin-markers
+# Report excerpts
+# Short excerpts of every sign-off run and of the top's own checks are copied into signoff/reports for reviewers.
+excerpts:
+	python3 scripts/report_excerpts.py --signoff $(SIGNOFF_OUT) --build build --out signoff/reports --top $(TOP) \
+	    $(SIGNOFF_CONFIGS)
+
+.PHONY: macro-pin-markers excerpts
 
 # Revision B
 # Each level's timing ECO at 833 MHz is a round on its revision A routed database, written to build/LEVEL_833
