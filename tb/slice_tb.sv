@@ -4017,6 +4017,16 @@ module slice_tb;
   // result bus masks and which neither the write ports nor the bypass take. No test is written
   // for it.
 
+  // An H2 bypass that ignores R0 and H1 (operand_select, '~r0_any & ~h1_any' stuck at 1 in
+  // h2_take) differs only when one tag is in H2 and in R0 or H1 in the same cycle, that is when
+  // two producers of the tag finish within two cycles of each other. A micro-op granted at t is
+  // in R0 at t+4, H1 at t+5 and H2 at t+6, and a load returned at A+5 is in H2 at A+8. The tag
+  // may be sent again only after its producer is done (t+5, or A+6 for a load), and a new
+  // producer must then be dispatched, steered and granted, or announced five cycles ahead of
+  // its data, so it reaches R0 only after the old one has left H2. Every legal stimulus gives
+  // the same operands, and the port monitor fails any run that reuses a tag earlier. No test
+  // is written for it.
+
   // ------------------------------------------------------------------
   // Run selection
 
