@@ -11,7 +11,7 @@ CHECK_CORNERS := slow fast
 CHECK_STAGE ?=
 check_stage = $(or $(CHECK_STAGE),$(if $(wildcard build/$(1)/6_final.odb),6_final,3_place))
 check_netlist = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).v
-check_db = build/$(1)/$(call check_stage,$(1)).odb
+check_db = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).odb
 
 # Fault cases, each meant to make its check fail
 # make scan-shift LEVEL=issue_lane SCAN_EDITS=tests/cases/scan_shift_bad/issue_lane.edits
@@ -96,16 +96,17 @@ clock-report-%: FORCE
 	@mkdir -p $(CHECK_DIR)/clock_report
 	@failed=0; \
 	$(foreach corner,$(CHECK_CORNERS),\
-	    echo "clock-report: $* at $(corner) on $(call check_db,$*)"; \
+	    echo "clock-report: $*$(REVISION) at $(corner) on $(call check_db,$*)"; \
 	    CHECK_LEVEL=$* CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) CHECK_EDIT=$(CLOCK_EDIT) \
-	    CHECK_SPEF=$(SPEF_$*_$(corner)) CHECK_REPORT=$(CHECK_DIR)/clock_report/$*.$(corner).rpt \
+	    CHECK_SUFFIX=$(REVISION) CHECK_SDC=$(call committed_sdc,$*,$(REVISION),func) \
+	    CHECK_SPEF=$(SPEF_$*_$(corner)) CHECK_REPORT=$(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).rpt \
 	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl \
-	        > $(CHECK_DIR)/clock_report/$*.$(corner).log 2>&1; \
-	    grep '^clock_report' $(CHECK_DIR)/clock_report/$*.$(corner).log \
-	        || tail -5 $(CHECK_DIR)/clock_report/$*.$(corner).log; \
-	    grep -q '^clock_report: PASS' $(CHECK_DIR)/clock_report/$*.$(corner).log || failed=$$((failed + 1));) \
-	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL $*, $$failed of $(words $(CHECK_CORNERS)) corners failed"; exit 1; fi; \
-	echo "clock-report: PASS $*"
+	        > $(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).log 2>&1; \
+	    grep '^clock_report' $(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).log \
+	        || tail -5 $(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).log; \
+	    grep -q '^clock_report: PASS' $(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).log || failed=$$((failed + 1));) \
+	if [ $$failed -ne 0 ]; then echo "clock-report: FAIL $*$(REVISION), $$failed of $(words $(CHECK_CORNERS)) corners failed"; exit 1; fi; \
+	echo "clock-report: PASS $*$(REVISION)"
 
 # Estimated parasitics of a placed level
 # The database is read, never named as a prerequisite, so that no check starts the layout stages of a level.
