@@ -164,7 +164,7 @@ own-checks: final eco
 	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack
 
 own-checks-eco: final eco
-	$(MAKE) -k scan-shift xprop-netlist flat-timing slvt sdc-slack REVISION=_833
+	$(MAKE) -k scan-shift xprop-netlist flat-timing slvt clock-report sdc-slack REVISION=_833
 
 marker-checks: signoff-$(TOP) signoff-$(TOP)_833
 	$(MAKE) -k macro-pin-markers

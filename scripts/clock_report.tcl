@@ -6,6 +6,8 @@ set report_file $::env(CHECK_REPORT)
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set edit [expr {[info exists ::env(CHECK_EDIT)] ? $::env(CHECK_EDIT) : ""}]
 set corner $::env(CHECK_CORNER)
+set suffix [expr {[info exists ::env(CHECK_SUFFIX)] ? $::env(CHECK_SUFFIX) : ""}]
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$level.func.sdc"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set failures {}
 set lines {}
@@ -68,7 +70,7 @@ proc read_corner_libraries {corner} {
         read_liberty -corner $corner $lib_dir/$master.lib
     }
     foreach partition [setting partitions] {
-        set lib build/$partition/$partition.$corner.lib
+        set lib build/$partition$::suffix/$partition.$corner.lib
         if {![file exists $lib]} {
             error "missing timing view $lib"
         }
@@ -151,7 +153,7 @@ if {[catch {
         say "applying $edit"
         source $edit
     }
-    read_sdc constraints/$level.func.sdc
+    read_sdc $sdc_file
 
     # Measure utilization as the layout stages do, leaving fillers out
     set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -215,7 +217,7 @@ if {[catch {
     # Time the tree on the given or estimated wires
     if {$built} {
         set ::clock_tree_built 1
-        read_sdc constraints/$level.func.sdc
+        read_sdc $sdc_file
         set_propagated_clock [all_clocks]
     }
     source $platform_dir/setRC.tcl
