@@ -41,7 +41,9 @@ def summary(report):
         items = check["items"]
         passed = sum(1 for item in items if item["status"] == "pass")
         if status == "n/a":
-            lines.append(f"N/A   {name:12} {'; '.join(check['notes'])}")
+            # Keep the lock check's note out, since it names a folder outside the project.
+            notes = "the locked limits were not compared in this checkout" if name == "lock" else "; ".join(check["notes"])
+            lines.append(f"N/A   {name:12} {notes}")
             continue
         lines.append(f"{status.upper():5} {name:12} {passed} of {len(items)} items passed, {check['seconds']:.0f} s")
         for item in items:
