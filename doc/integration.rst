@@ -8,8 +8,10 @@ that places it. The interface document (``doc/interface.rst``) specifies every p
 register, and the plan (``doc/plan.rst``) explains how the slice is built.
 
 Figures below name the run that gave them. Runs are recorded in ``runs/``, and the sign-off
-figures of the last runs stand in ``runs/signoff.csv`` and ``signoff/reports/``. The
-design is not yet signed off, and ``signoff/pending`` lists what is still open.
+figures of the release run (``runs/release-1.0.rst``, commit ``367e48e``) stand in
+``runs/signoff.csv`` and ``signoff/reports/``. Both partitions are signed off in both
+revisions. The top is not, since its DRC stays open on a fault of the sign-off command, and
+``signoff/pending`` lists it.
 
 Instantiation
 -------------
@@ -73,8 +75,7 @@ Pins
 ----
 
 Pins lie on three edges, as the top's floorplan script places them. The spans below are
-read from the abstract of run H1 (``runs/handoff-sdc.rst``), in um from the slice's lower
-left corner.
+read from the top's abstract in the release run, in um from the slice's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -95,15 +96,15 @@ left corner.
      - ``disp_uop``, ``disp_credit``
      - 291
      - M5, M7
-     - x 119.8 to 168.9
+     - x 120.1 to 168.8
    * - south
      - ``res_bus``, ``ld_wake``, ``ld_data``
      - 486
      - M5, M7
-     - x 111.3 to 190.4
+     - x 111.4 to 190.4
 
 The west pins sit in the channel between lanes 0 and 1, and ``core_clk`` is on M6 at y
-83.02 um and ``axi_clk`` on M4 at y 80.89 um. The north and south pins face the top's own
+83.02 um and ``axi_clk`` on M6 at y 80.84 um. The north and south pins face the top's own
 logic above and below the execution partition, so the dispatcher belongs to the north and
 the reorder buffer and load-store unit to the south.
 
@@ -250,33 +251,33 @@ lanes and the execution partition at their own runs' power.
      - current
      - note
    * - lane
-     - lane sign-off 8
-     - 55.0 mW
-     - 78.6 mA
+     - release, lane A
+     - 55.1 mW
+     - 78.7 mA
      - each of four instances
    * - exec
-     - exec sign-off 6
-     - 9.75 mW
-     - 13.9 mA
+     - release, exec A
+     - 9.77 mW
+     - 14.0 mA
      -
    * - slice
-     - top sign-off S11
-     - 237 mW
-     - 339 mA
+     - release, top A
+     - 237.7 mW
+     - 340 mA
      - 3.5 mA a feed point on average
    * - lane, revision B
-     - lane revision B sign-off 2
+     - release, lane B
      - 56.9 mW
-     - 81.2 mA
+     - 81.3 mA
      - each of four instances
    * - exec, revision B
-     - exec revision B sign-off 2
+     - release, exec B
      - 10.2 mW
-     - 14.6 mA
+     - 14.5 mA
      -
    * - slice, revision B
-     - top revision B sign-off S11
-     - 246 mW
+     - release, top B
+     - 245.7 mW
      - 351 mA
      - 3.6 mA a feed point on average
 
@@ -294,20 +295,19 @@ feeds the slice at these points, so the drop from your bumps to them is not part
      - revision B
    * - lane
      - 1%
-     - 1.13% on ``VSS``, over (lane sign-off 8)
-     - 1.17% on ``VSS``, over (lane revision B sign-off 2)
+     - 0.70% on ``VSS`` (release, lane A)
+     - 0.73% on ``VSS`` (release, lane B)
    * - exec
      - 1%
-     - 0.87% (exec sign-off 6)
-     - 0.91% (exec revision B sign-off 2)
+     - 0.64% on ``VDD`` (release, exec A)
+     - 0.66% on ``VDD`` (release, exec B)
    * - top
      - 2%
-     - 0.77% on ``VSS`` (top sign-off S11)
-     - 0.80% on ``VSS`` (top revision B sign-off S11)
+     - 0.62% on ``VSS`` (release, top A)
+     - 0.64% on ``VSS`` (release, top B)
 
-The lane's drop is over its share at its payload macro, and ``signoff/pending`` holds it
-open. Added to the top's, it still stays under the 3% of the rail, at 1.90% in revision A
-and 1.97% in revision B.
+Added to the top's, the worst partition's drop stays at 1.32% of the rail in revision A and
+1.37% in revision B, under the 3%.
 
 Scan
 ----
@@ -325,9 +325,9 @@ Hand-off
 
 ``make handoff`` gathers the views of every level in ``build/handoff``, one folder for each
 level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for revision A, and
-the same names with ``_833`` for revision B. Each folder holds the same 11 files, named
+the same names with ``_833`` for revision B. Each folder holds the same 15 files, named
 after the level, from that revision's final database. Revision B differs from revision A
-only by its timing ECO, and in run H1 its abstracts were identical to revision A's.
+only by its timing ECO, and in the release run its abstracts were identical to revision A's.
 
 .. list-table::
    :header-rows: 1

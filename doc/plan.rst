@@ -41,13 +41,54 @@ Levels
 The lane is hardened once and placed four times, so its design and views are shared by the
 four instances. Each level has its own constraints, layout and sign-off configuration.
 
-Planned sizes are 18,000 cells for a lane, 24,000 for the execution partition and 10,000
-for the top's own logic, about 106,000 cells and 36 macros in all. ``QUEUE_ENTRIES`` of
-``issue_lane`` (planned 24, accepted 16 to 28) moves the lane's size most. It is set once
-from the first synthesis and never overridden at instantiation. The first synthesis gave
-7,970 cells for a lane at 24 entries and 9,165 at 28, both well below the plan, so the
-queue is built with 28 entries, the size nearest the plan. The counts and the choice are
-recorded in ``runs/``.
+The requirements estimate 18,000 cells for a lane, 24,000 for the execution partition and
+10,000 for the top's own logic, 52,000 unique and about 106,000 in all, with 36 macros.
+``QUEUE_ENTRIES`` of ``issue_lane`` (planned 24, accepted 16 to 28) moves the lane's size
+most. It is set once from the first synthesis and never overridden at instantiation. The
+first synthesis gave 7,970 cells for a lane at 24 entries and 9,165 at 28, both well below
+the estimate, so the queue is built with 28 entries, the size nearest it. The counts and the
+choice are recorded in ``runs/``.
+
+The planned sizes are now the measured ones below, from the release run's build
+(``runs/release-1.0.rst``). Synthesized counts are the netlist's cells without macros and
+partitions, as sign-off counts them. Final counts are the routed layout's standard cells
+without fill and tap cells, so they include the clock trees and the repair buffers. The
+top's own count doubles in layout, since 9,693 of its final cells are buffers, for its
+clock trees and for the long wires between the partitions, the pins and its own logic
+regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - level
+     - requirements' estimate
+     - synthesized
+     - final layout
+   * - lane (28 entries)
+     - 18,000
+     - 9,258
+     - 12,650
+   * - execution partition
+     - 24,000
+     - 17,549
+     - 21,523
+   * - top's own logic
+     - 10,000
+     - 10,692
+     - 20,397
+   * - unique
+     - 52,000
+     - 37,499
+     - 54,570
+   * - in all, four lanes
+     - 106,000
+     - 65,273
+     - 92,520
+   * - SRAMs placed
+     - 36
+     - 36
+     - 36
 
 Lane
 ----
@@ -352,9 +393,17 @@ strap's share through the one via nearest its middle. Each supply has an M7 stra
 every 5.4 um, so that no M7 run to M8 is longer than 2.7 um. The lanes stand 199.8 um (37
 pitches) apart and place their pieces symmetrically about their middle, so the pieces meet
 the straps in every orientation. With whole straps as pins and M7 and M8 every 10.8 um, the
-lanes dropped 8.9% (run S2); with pieces and the grid above, the top's sign-off gives 0.40%
-on VDD and 0.77% on VSS (run S11, ``runs/top-power-grid.rst``). The lane's short M6 straps
-between its macro rows stay whole pins, since they feed the payload macro.
+lanes dropped 8.9% (run S2); with pieces and the grid above, the top's sign-off gives 0.47%
+on VDD and 0.62% on VSS in the release run (``runs/top-power-grid.rst``,
+``runs/release-1.0.rst``). The lane's short M6 straps between its macro rows stay whole
+pins.
+
+Inside a partition the pieces feed each M6 strap every 5.4 um, and a macro's grid reaches
+M6 only where the core grid's M6 straps cross it. The lane lays its M6 straps every 5.4 um
+for each supply, so that every macro has at least two straps of each supply over it
+wherever it stands. With one VSS strap over the payload macro at a pitch of 10.8 um, its
+7.1 mA crossed five via stacks and up to 2.7 um of strap, and the lane dropped 1.13%. With
+the denser straps it drops 0.70% (``runs/lane-power-grid.rst``).
 
 Scan
 ----

@@ -1,5 +1,5 @@
-Hand-off constraints and views, run H1
-======================================
+Hand-off constraints and views, runs H1 and H2
+==============================================
 
 Run H1 built every level of both revisions from the committed layout scripts (``make final
 eco THREADS=8``), gathered the hand-off with ``make handoff`` and compared the hand-off
@@ -209,3 +209,55 @@ Not checked
   timed the top from its own views.
 - The one-corner difference in revision A's exec stays open. Writing the constraints one
   corner a session would remove it, at the cost of a file for each mode and corner.
+
+Run H2, one file a corner
+-------------------------
+
+H1 left one gap. Read one corner a session, as sign-off reads them, the committed
+constraints let each corner choose its own register for the port budgets, while a file
+written with both corners loaded names one register for both. Revision A's exec then read
+9.1 ps more setup slack at SS from the written file than from the committed one. The
+hand-off now holds one file for each mode and corner (``LEVEL.MODE.CORNER.sdc``), each
+written in a session with that corner alone loaded, and ``make sdc-slack`` times the
+committed and the written constraints one corner a session and compares them.
+
+Run H2 is the release run's own-check step (``release-1.0.rst``, commit 367e48e), on the
+release databases. Every level, mode and corner gave the same worst setup and hold slack
+from both files, 12 of 12 figures a level in each revision::
+
+    sdc_slack: PASS issue_lane: 12 of 12 figures the same
+    sdc_slack: PASS exec_unit: 12 of 12 figures the same
+    sdc_slack: PASS issue_slice: 12 of 12 figures the same
+    sdc_slack: PASS issue_lane_833: 12 of 12 figures the same
+    sdc_slack: PASS exec_unit_833: 12 of 12 figures the same
+    sdc_slack: PASS issue_slice_833: 12 of 12 figures the same
+
+The functional mode's worst setup at SS and hold at FF, in ps, the same from both files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - setup A
+     - hold A
+     - setup B
+     - hold B
+   * - lane
+     - +22.281
+     - +8.301
+     - +7.621
+     - +8.491
+   * - exec
+     - +27.587
+     - +7.942
+     - +6.425
+     - +7.942
+   * - top
+     - +88.464
+     - +11.606
+     - +38.057
+     - +11.606
+
+These are timed on the flow's own extraction, so they differ from sign-off's figures. The altered lane file of ``tests/cases/sdc_slack_bad`` still
+fails the check, now in the slow, typical and fast files (3 of 12 figures differ).

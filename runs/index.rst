@@ -253,3 +253,102 @@ reports that the figures come from.
      -
      -
      - written and committed constraints equal in 96 of 96 figures
+   * - lane drop G0, run 8 rebuilt (``lane-power-grid.rst``)
+     - lane
+     - GDS, drop only, FAIL
+     - +26.6 ps (flow)
+     -
+     - +4.4 ps (flow)
+     - 0
+     - 0
+     - 60.0%, drop 1.13% VSS
+   * - lane drop G1, run 6 rebuilt
+     - lane
+     - GDS, drop only
+     -
+     -
+     -
+     - 0
+     -
+     - drop 0.70% VSS, whole straps as pins
+   * - lane drop G2, M6 every 5.4 um
+     - lane
+     - GDS, drop only
+     - +23.7 ps (flow)
+     -
+     - +8.3 ps (flow)
+     - 0
+     - 0
+     - 60.2%, drop 0.70% VSS
+   * - release 1.0, lane A (``release-1.0.rst``)
+     - lane
+     - GDS, SIGNOFF PASS
+     - +27.5 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 60.2%, drop 0.70% VSS
+   * - release 1.0, exec A
+     - exec
+     - GDS, SIGNOFF PASS
+     - +49.7 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 60.9%, drop 0.64% VDD
+   * - release 1.0, top A
+     - top
+     - GDS, SIGNOFF OPEN (DRC, ``tool:``)
+     - +89.3 ps
+     - 0
+     - +12.1 ps
+     - 0
+     - 0 (3,413 DRC M4.W.3)
+     - 78.0%, drop 0.62% VSS
+   * - release 1.0, lane B
+     - lane, 1.20 ns
+     - GDS, SIGNOFF PASS
+     - +13.4 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 60.2%, drop 0.73% VSS, 0.10% touched
+   * - release 1.0, exec B
+     - exec, 1.20 ns
+     - GDS, SIGNOFF PASS
+     - +24.2 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 60.9%, drop 0.66% VDD, 0.01% touched
+   * - release 1.0, top B
+     - top, 1.20 ns
+     - GDS, SIGNOFF OPEN (DRC, ``tool:``)
+     - +38.9 ps
+     - 0
+     - +12.1 ps
+     - 0
+     - 0 (3,413 DRC M4.W.3)
+     - 78.0%, drop 0.64% VSS, 0.26% touched
+   * - hand-off constraints H2, one file a corner (``handoff-sdc.rst``)
+     - lane, exec, top
+     - hand-off, both revisions
+     -
+     -
+     -
+     -
+     -
+     - written and committed constraints equal in 72 of 72 figures
+   * - bench B2, function checks after the release (``release-1.0.rst``)
+     - lane, exec, top
+     - function checks, both revisions
+     -
+     -
+     -
+     -
+     -
+     - mutants 96.7%, 96.7%, 100%

@@ -3,11 +3,72 @@ Revision B, ECO round 1
 
 Revision B runs ``core_clk`` at 1.20 ns (833 MHz) and ``axi_clk`` at 2.40 ns on revision
 A's RTL, outlines, pins, macros, power grid, clock trees and scan chains. Each level takes
-one round of ``flow/eco.tcl`` on its routed revision A database (run S6): it is timed at
+one round of ``flow/eco.tcl`` on its routed revision A database: it is timed at
 1.20 ns on its own extracted wires, setup is repaired by sizing, threshold swaps, buffers
 and cell moves with a margin of 5 ps, hold where it misses by the last 2 ps, and the nets
 of every new, resized or moved cell are routed again. The round stops when more than 5% of
 the cells were touched. The top's round reads the partitions' revision B timing views.
+
+Release layout
+--------------
+
+The round on the release run's databases (lane grid with M6 every 5.4 um, commit 367e48e,
+``runs/release-1.0.rst``) gave the figures below. Setup and TNS are at SS and 1.20 ns on the
+flow's own extracted wires, before the round (``eco_start.slack.rpt``) and after it
+(``eco.slack.rpt``). Hold is at FF after the round. Touched cells and the SLVT share come
+from ``eco.touched.rpt``, ``final.slvt.rpt`` (revision A) and ``eco.slvt.rpt`` (revision B).
+One round was enough at every level, so there is no second round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 13 9 11 14 14 14
+
+   * - level
+     - setup before
+     - setup after
+     - TNS after
+     - hold at FF after
+     - added, resized, moved
+     - touched
+     - SLVT A, B
+   * - lane
+     - +3.7 ps
+     - +9.0 ps
+     - 0
+     - +8.5 ps
+     - 11, 2, 0
+     - 0.10%
+     - 3.4%, 3.4%
+   * - exec
+     - +4.3 ps
+     - +6.4 ps
+     - 0
+     - +9.4 ps
+     - 1, 1, 0
+     - 0.01%
+     - 7.4%, 7.4%
+   * - top
+     - +38.1 ps
+     - +38.1 ps
+     - 0
+     - +11.6 ps
+     - 44, 9, 0
+     - 0.26%
+     - 3.8%, 3.8%
+
+TNS before the round was 0 at every level too, so the round repaired margin (5 ps) and hold
+only.
+
+Flat timing of revision B on the release databases (``make flat-timing REVISION=_833``)
+passes at 1.20 ns: setup +6.4 ps at SS, hold +26.6 ps at SS and +8.5 ps at FF, the wakeup
+loops lane 1 to lane 2 +38.5 ps and lane 0 to lane 3 +42.3 ps, the load returns to R0
++124.7 and +125.9 ps, and no ``axi_clk`` path into a partition. Revision A's flat timing at
+1.25 ns gives setup +54.3 ps, hold +22.6 ps at SS and +8.3 ps at FF.
+
+S11 layout
+----------
+
+The first round ran on the S11 layout, with the lane's M6 straps every 10.8 um.
 
 A first round held hold to revision A's margins (8 ps in the partitions, 15 ps in the top).
 The top then got 1,082 hold buffers and 438 resized cells on paths that already met hold,

@@ -1,90 +1,90 @@
 name,figure,value
 exec_unit,bench_cycles,2251
 exec_unit,bench_uops_per_kcycle,4000
-exec_unit,cell_area_um2,2668.85
+exec_unit,cell_area_um2,2655.27
 exec_unit,core_area_um2,4395.87
 exec_unit,die_area_um2,4692.72
 exec_unit,excepted_endpoints,0
 exec_unit,exceptions,2
-exec_unit,hold_slack_ns,0.007999
+exec_unit,hold_slack_ns,0.00755
 exec_unit,period_ns,1.25
-exec_unit,power_mw,9.75283
-exec_unit,setup_slack_ns,0.040315
+exec_unit,power_mw,9.77456
+exec_unit,setup_slack_ns,0.049727
 exec_unit,synth_cells,17549
 exec_unit,timed_endpoints,9714
-exec_unit,wire_length_um,211454
+exec_unit,wire_length_um,210477
 exec_unit_833,bench_cycles,2251
 exec_unit_833,bench_uops_per_kcycle,4000
-exec_unit_833,cell_area_um2,2679.45
+exec_unit_833,cell_area_um2,2655.34
 exec_unit_833,core_area_um2,4395.87
 exec_unit_833,die_area_um2,4692.72
-exec_unit_833,eco_touched_share,0.00831102
+exec_unit_833,eco_touched_share,9.29195e-05
 exec_unit_833,excepted_endpoints,0
 exec_unit_833,exceptions,2
-exec_unit_833,hold_slack_ns,0.008571
+exec_unit_833,hold_slack_ns,0.00755
 exec_unit_833,period_ns,1.2
-exec_unit_833,power_mw,10.1982
-exec_unit_833,setup_slack_ns,0.017755
+exec_unit_833,power_mw,10.1811
+exec_unit_833,setup_slack_ns,0.024189
 exec_unit_833,synth_cells,17549
 exec_unit_833,timed_endpoints,9714
-exec_unit_833,wire_length_um,211810
+exec_unit_833,wire_length_um,210480
 issue_lane,bench_cycles,2251
 issue_lane,bench_uops_per_kcycle,4000
-issue_lane,cell_area_um2,1725.78
+issue_lane,cell_area_um2,1742
 issue_lane,core_area_um2,6877.09
 issue_lane,die_area_um2,7243.34
 issue_lane,excepted_endpoints,0
 issue_lane,exceptions,2
-issue_lane,hold_slack_ns,0.00313
+issue_lane,hold_slack_ns,0.007962
 issue_lane,period_ns,1.25
-issue_lane,power_mw,55.0389
-issue_lane,setup_slack_ns,0.032081
+issue_lane,power_mw,55.1094
+issue_lane,setup_slack_ns,0.027451
 issue_lane,synth_cells,9258
 issue_lane,timed_endpoints,9406
-issue_lane,wire_length_um,132973
+issue_lane,wire_length_um,132007
 issue_lane_833,bench_cycles,2251
 issue_lane_833,bench_uops_per_kcycle,4000
-issue_lane_833,cell_area_um2,1727.42
+issue_lane_833,cell_area_um2,1742.81
 issue_lane_833,core_area_um2,6877.09
 issue_lane_833,die_area_um2,7243.34
-issue_lane_833,eco_touched_share,0.00200513
+issue_lane_833,eco_touched_share,0.00102678
 issue_lane_833,excepted_endpoints,0
 issue_lane_833,exceptions,2
-issue_lane_833,hold_slack_ns,0.008036
+issue_lane_833,hold_slack_ns,0.008198
 issue_lane_833,period_ns,1.2
-issue_lane_833,power_mw,56.868
-issue_lane_833,setup_slack_ns,0.012072
+issue_lane_833,power_mw,56.9373
+issue_lane_833,setup_slack_ns,0.013429
 issue_lane_833,synth_cells,9258
 issue_lane_833,timed_endpoints,9406
-issue_lane_833,wire_length_um,133032
+issue_lane_833,wire_length_um,132022
 issue_slice,bench_cycles,2251
 issue_slice,bench_uops_per_kcycle,4000
-issue_slice,cell_area_um2,2619.15
+issue_slice,cell_area_um2,2583.4
 issue_slice,core_area_um2,46590.4
 issue_slice,die_area_um2,47575.4
 issue_slice,excepted_endpoints,8
 issue_slice,exceptions,6
-issue_slice,hold_slack_ns,0.005274
+issue_slice,hold_slack_ns,0.012061
 issue_slice,max_delays_ns,13.75
 issue_slice,period_ns,1.25
-issue_slice,power_mw,237.441
-issue_slice,setup_slack_ns,0.069753
+issue_slice,power_mw,237.701
+issue_slice,setup_slack_ns,0.089339
 issue_slice,synth_cells,10692
 issue_slice,timed_endpoints,15030
-issue_slice,wire_length_um,165694
+issue_slice,wire_length_um,162350
 issue_slice_833,bench_cycles,2251
 issue_slice_833,bench_uops_per_kcycle,4000
-issue_slice_833,cell_area_um2,2621.63
+issue_slice_833,cell_area_um2,2586.78
 issue_slice_833,core_area_um2,46590.4
 issue_slice_833,die_area_um2,47575.4
-issue_slice_833,eco_touched_share,0.00169229
+issue_slice_833,eco_touched_share,0.00259283
 issue_slice_833,excepted_endpoints,8
 issue_slice_833,exceptions,6
-issue_slice_833,hold_slack_ns,0.012694
+issue_slice_833,hold_slack_ns,0.012061
 issue_slice_833,max_delays_ns,13.6
 issue_slice_833,period_ns,1.2
-issue_slice_833,power_mw,245.516
-issue_slice_833,setup_slack_ns,0.019761
+issue_slice_833,power_mw,245.735
+issue_slice_833,setup_slack_ns,0.038932
 issue_slice_833,synth_cells,10692
 issue_slice_833,timed_endpoints,15030
-issue_slice_833,wire_length_um,165741
+issue_slice_833,wire_length_um,162453
