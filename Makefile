@@ -269,4 +269,27 @@ doc/layout_%.png: build/%/6_final.def flow/picture.tcl
 
 .PHONY: picture
 
+# Release 1.1 sources
+# Release 1.1 changes the top's RTL and bench by the patches in eco/release-1.1, which are applied to a copy of the
+# sources in build/release-1.1. The copy's design descriptions name the copied files, so that sign-off and the
+# checks read them in place of the committed ones.
+RELEASE := release-1.1
+RELEASE_SOURCE := build/$(RELEASE)
+RELEASE_PATCHES := $(wildcard $(addprefix eco/$(RELEASE)/,rtl.patch bench.patch))
+SOURCE_DIRS := rtl tb models designs
+
+release-source: $(RELEASE_SOURCE)/designs/$(TOP).json
+
+$(RELEASE_SOURCE)/source.inputs: $(sort $(shell find $(SOURCE_DIRS) -type f)) $(RELEASE_PATCHES) FORCE
+	$(call write_stamp,patches=$(RELEASE_PATCHES))
+
+$(RELEASE_SOURCE)/designs/$(TOP).json: $(RELEASE_SOURCE)/source.inputs
+	@echo "source: $(RELEASE) from $(notdir $(RELEASE_PATCHES))"
+	@rm -rf $(addprefix $(RELEASE_SOURCE)/,$(SOURCE_DIRS))
+	cp -r $(SOURCE_DIRS) $(RELEASE_SOURCE)/
+	$(foreach patch,$(RELEASE_PATCHES),patch -s -d $(RELEASE_SOURCE) -p1 --no-backup-if-mismatch < $(patch);)
+	sed -i -E 's#"(rtl|tb|models)/#"$(RELEASE_SOURCE)/\1/#g' $(RELEASE_SOURCE)/designs/*.json
+
+.PHONY: release-source
+
 include tools/tools.mk

@@ -426,7 +426,7 @@ writes are dropped) while the core domain is in reset: an access whose handshake
 between 4 cycles after ``core_rst_n`` is sampled low and edge 4 gets SLVERR, and one from
 edge 8 on completes normally. In the 4 cycles after the assertion and between edges 4 and
 8 the outcome is free, but a counter write that completes with OKAY always takes effect.
-Accesses to the configuration registers complete normally throughout.
+Accesses to the configuration registers and to ``BLOCK_ID`` complete normally throughout.
 
 Let edge a0 be the first rising edge of ``axi_clk`` at which ``axi_rst_n`` is sampled high.
 An AXI reset alone returns the configuration registers to their reset values, which the
@@ -526,6 +526,21 @@ signals. Registers are 32 bits wide at word addresses.
      - RW
      - 0
      - cycles since the core domain left reset, from C2
+   * - 0x030
+     - ``BLOCK_ID``
+     - RO
+     - 0x5351_0101
+     - bits 31:16 block code 0x5351, bits 15:8 major release 1, bits 7:0 minor release 1;
+       from release 1.1 on
+
+``BLOCK_ID`` tells software which block and which release it talks to. Its value is fixed
+in the layout: it holds 0x5351_0101 whenever the AXI domain is out of reset, and neither a
+reset nor a write changes it. A read of it completes with OKAY and returns all 32 bits,
+also while the core domain is in reset. A write to it completes with OKAY and changes
+nothing, whatever its data and byte strobes. The minor and major fields are those of the
+release whose layout is read; a later release made by a metal-only change changes them in
+the same way. Release 1.0 has no register at 0x030, and an access to it there completes
+with SLVERR as below.
 
 Any other address, and any address whose bits 1:0 are not zero, completes with SLVERR;
 reads return 0 and writes change nothing. Byte strobes apply to every register: a byte
@@ -806,6 +821,11 @@ Requests that meet
        and the new one from X+2 (see Registers)
    * - an AXI read and write of one register at one edge
      - the read returns the old value, the write takes effect
+   * - an AXI read and write of ``BLOCK_ID`` at one edge
+     - the read returns 0x5351_0101 with OKAY, the write completes with OKAY and changes
+       nothing
+   * - a write to ``BLOCK_ID`` and a read of another register at one edge
+     - the read returns that register's value as without the write
    * - a counter write and an increment at one core edge
      - the written value wins and the event is lost
    * - AW and W arriving in different cycles
