@@ -22,7 +22,7 @@ BLACKBOXES_issue_slice := issue_lane exec_unit
 # A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
 # scripts that run on their own.
 LAYOUT_STAGES := floorplan pdn place cts route final
-SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc
+SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc release_eco spares
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS))) flow/gds_merge.py
 # The top's own scripts, flow/top_*, count for the top alone, so that they leave the partitions' stamps alone.
 TOP_FLOW := $(sort $(wildcard flow/top_*))
