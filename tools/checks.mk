@@ -17,7 +17,7 @@ check_db = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).odb
 # make scan-shift LEVEL=issue_lane SCAN_EDITS=tests/cases/scan_shift_bad/issue_lane.edits
 # make xprop-rtl XPROP_CASE=tests/cases/xprop_bad/core_reset_off.f
 # make slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
-# make scan-shift xprop-netlist slvt REVISION=_833 checks revision B's netlists
+# make scan-shift xprop-netlist slvt REVISION=_833 checks revision B's netlists, REVISION=_r11 and _833_r11 release 1.1's
 # make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 # make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
@@ -50,13 +50,14 @@ scan-shift-%: $(CELL_MODELS) FORCE
 
 # Reset with unknown inputs, on the RTL and on the netlists
 XPROP_BENCH := tests/reset_xprop/reset_xprop_tb.sv
-XPROP_RTL = $(call json_files,designs/issue_slice.json) $(MACRO_MODELS)
+CHECK_DESIGN = $(if $(findstring _r11,$(REVISION)),$(RELEASE_DESIGN),designs/issue_slice.json)
+XPROP_RTL = $(call json_files,$(CHECK_DESIGN)) $(MACRO_MODELS)
 XPROP_NETLISTS = $(MACRO_MODELS) $(foreach level,$(LEVELS),$(call check_netlist,$(level)))
 
 xprop: xprop-rtl xprop-netlist
 
 xprop-rtl: $(CELL_MODELS) FORCE
-	@echo "xprop: RTL from designs/issue_slice.json"
+	@echo "xprop: RTL from $(CHECK_DESIGN)"
 	@mkdir -p $(CHECK_DIR)/xprop
 	$(SIM) sim --threads $(THREADS) --top reset_xprop_tb $(CELL_MODELS) $(XPROP_RTL) $(XPROP_BENCH) \
 	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/rtl.log
@@ -129,7 +130,7 @@ $(CHECK_DIR)/parasitics/%.place.spef: FORCE
 # parasitics. REVISION=_833 times revision B's netlists at its own period.
 REVISION ?=
 FLAT_STAGE ?= $(if $(and $(wildcard build/issue_lane$(REVISION)/6_final.v),$(wildcard build/exec_unit$(REVISION)/6_final.v),$(wildcard build/issue_slice$(REVISION)/6_final.v)),6_final,3_place)
-FLAT_RUNS ?= $(if $(REVISION),func:1200 shift:10000,func:1250 shift:10000)
+FLAT_RUNS ?= $(if $(findstring _$(ECO),$(REVISION)),func:1200 shift:10000,func:1250 shift:10000)
 FLAT_INPUTS := $(CHECK_DIR)/flat_timing$(REVISION)/inputs.tcl
 flat_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 3_place,$(FLAT_STAGE)),$(CHECK_DIR)/parasitics/$(1).place.spef,build/$(1)$(REVISION)/6_final.spef))
 flat_estimates = $(if $(filter 3_place,$(FLAT_STAGE)),$(foreach level,$(LEVELS),$(CHECK_DIR)/parasitics/$(level).place.spef))

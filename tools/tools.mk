@@ -189,3 +189,83 @@ equiv-%: $$(call equiv_netlist,$$*) $(EQUIV_TEMPLATE) FORCE
 	cd $(call equiv_dir,$*) && $(EQUIV) --config job.yaml 2>&1 | tee run.log
 	@echo "equiv: $* passed"
 include tools/checks.mk
+
+# Release 1.1 synthesis of the top
+# The top is synthesized again from the patched copy of its sources, whose file list the copy's design description
+# gives.
+RELEASE_DESIGN := $(RELEASE_SOURCE)/designs/$(TOP).json
+
+build/$(TOP)_r11/synth.inputs: $(RELEASE_DESIGN) $(RELEASE_SOURCE)/source.inputs $$(call level_constraints,$(TOP)) \
+    tools/synth.tcl FORCE
+	$(call write_stamp,$(SYNTH_VERSION) blackboxes=$(BLACKBOXES_$(TOP)) liberty=$(notdir $(LIBERTY)))
+
+build/$(TOP)_r11/synth.v: build/$(TOP)_r11/synth.inputs
+	@echo "synth: $(TOP) release 1.1 from $(RELEASE_DESIGN)"
+	@rm -rf $(@D)/stages
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(LIBERTY)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_FILES="$(filter-out %/models/%,$(call json_files,$(RELEASE_DESIGN)))" \
+	SYNTH_SDC=constraints/$(TOP).func.sdc \
+	    $(SYNTH) tools/synth.tcl 2>&1 | tee $(@D)/synth.log
+	@echo "synth: $(TOP) release 1.1 done"
+	@cat $(@D)/synth_cells.txt
+
+# Registers whose next state the release changes
+# The resynthesized top is compared with release 1.0's netlist register by register, the partitions as boxes. The
+# check must find differences, and its report lists them all.
+DIFFERENCES_TEMPLATE := tools/differences.yaml.in
+differences_dir = $(realpath build)/$(TOP)_r11/differences
+
+build/$(TOP)_r11/differences/report.json: build/$(TOP)_r11/synth.v build/$(TOP)/synth.v \
+    $(foreach partition,$(PARTITIONS),build/$(partition)/synth.v) scripts/box_modules.py $(DIFFERENCES_TEMPLATE)
+	@echo "differences: $(TOP) release 1.1 against release 1.0"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/in
+	cp build/$(TOP)_r11/synth.v $(@D)/in/new.v
+	cp build/$(TOP)/synth.v $(@D)/in/old.v
+	python3 scripts/box_modules.py --out $(@D)/in/boxes.v \
+	    $(foreach partition,$(PARTITIONS),--module $(partition)=build/$(partition)/synth.v)
+	@sed -e "s|@TOP@|$(TOP)|" -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(CLOCKS_$(TOP)))|" \
+	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(DIFFERENCES_TEMPLATE) > $(@D)/job.yaml
+	cd $(differences_dir) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	@grep "Found difference for\|Verdict" $(@D)/run.log || tail -5 $(@D)/run.log
+	@test "$$(cat $(@D)/exit_code)" = 1 || { echo "differences: FAIL, exit $$(cat $(@D)/exit_code) where 1 (differences found) is needed"; rm -f $@; exit 1; }
+	@test -f $@ || { echo "differences: FAIL, no report"; exit 1; }
+
+# Release ECO of each level and revision
+define release_stage
+build/$(1)$(2)_r11/release.inputs: build/$(1)$(2)/6_final.odb build/$(1)$(2)/6_final.spef build/$(1)$(2)_r11/synth.sdc \
+    flow/release_eco.tcl flow/spares.tcl $(call level_flow,$(1)) $(call level_constraints,$(1)) \
+    $(if $(filter $(TOP),$(1)),$(RELEASE_PATCH)) $(call release_partition_views,$(1),$(2)_r11) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$(PNR_VERSION) threads=$(THREADS))
+
+build/$(1)$(2)_r11/6_final.odb: build/$(1)$(2)_r11/release.inputs
+	@echo "release: $(1)$(2)_r11 from build/$(1)$(2)"
+	LEVEL=$(1) BUILD_DIR=build/$(1)$(2)_r11 START_DIR=build/$(1)$(2) PARTITION_SUFFIX=$(2)_r11 THREADS=$(THREADS) \
+	ECO_SDC=build/$(1)$(2)_r11/synth.sdc ECO_PATCH=$(if $(filter $(TOP),$(1)),$(RELEASE_PATCH)) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/release_eco.tcl 2>&1 | tee build/$(1)$(2)_r11/6_release.log
+	@echo "release: $(1)$(2)_r11 done"
+
+build/$(1)$(2)_r11/views.inputs: build/$(1)$(2)_r11/6_final.odb build/$(1)$(2)_r11/6_final.spef flow/views.tcl \
+    $(call level_flow,$(1)) $(call release_partition_views,$(1),$(2)_r11) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$(PNR_VERSION))
+endef
+
+define release_view
+build/$(1)$(2)/$(1).$(3): build/$(1)$(2)/views.inputs
+	@echo "views: $(1)$(2) $(4)"
+	@rm -f $$@
+	LEVEL=$(1) BUILD_DIR=build/$(1)$(2) PARTITION_SUFFIX=$(2) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	PARTITION_VIEW=$(4) $(PNR) -threads $(THREADS) -no_splash -exit flow/views.tcl 2>&1 \
+	    | tee build/$(1)$(2)/4_views_$(4).log
+	@test -f $$@ || { echo "views: $(1)$(2) wrote no $$@"; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),\
+    $(eval $(call release_stage,$(level),))\
+    $(eval $(call release_stage,$(level),_$(ECO)))\
+    $(foreach suffix,$(RELEASE_SUFFIXES),\
+        $(eval $(call release_view,$(level),$(suffix),lef,abstract))\
+        $(foreach corner,$(VIEW_CORNERS),$(eval $(call release_view,$(level),$(suffix),$(corner).lib,$(corner))))))
+
+$(foreach level,$(LEVELS),$(foreach suffix,$(RELEASE_SUFFIXES),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),$(suffix),$(mode),$(corner),$(call release_partition_views,$(level),$(suffix))))))))
