@@ -12,6 +12,11 @@ LEVELS := issue_lane exec_unit issue_slice
 LEVEL ?= $(LEVELS)
 THREADS ?= 8
 
+# Revisions and releases
+# Revision B's builds take the suffix _833. Release 1.1's builds take _r11 after the revision's.
+ECO := 833
+RELEASE_SUFFIXES := _r11 _$(ECO)_r11
+
 # Clocks and black boxes of each level
 CLOCKS_issue_lane := core_clk
 CLOCKS_exec_unit := core_clk
@@ -84,7 +89,7 @@ define write_stamp
 endef
 
 # Targets
-all: final handoff picture
+all: release handoff picture
 synth: $(foreach level,$(LEVEL),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVEL),build/$(level)/1_floorplan.odb)
 pdn: $(foreach level,$(LEVEL),build/$(level)/2_pdn.odb)
@@ -103,16 +108,17 @@ FORCE:
 .PHONY: all synth floorplan pdn place cts route final views equiv clean FORCE
 
 # Hand-off views
-# Each level's database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode, gathered in
-# one folder for chip integration, for revision A and for revision B in LEVEL_833. The constraints are those that
-# the committed ones give on the level's own database, written out with every port budget as a number.
+# Each level's release 1.1 database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode,
+# gathered in one folder for chip integration, for revision A in LEVEL and for revision B in LEVEL_833. The
+# constraints are those that the committed ones give on the level's own database, written out with every port budget
+# as a number.
 HANDOFF := build/handoff
 MODES := func shift
 LAYOUT_FILES := odb def gds v spef
 
 # Committed constraints of a level, revision and mode
 # Revision B's functional mode has its own in eco/constraints, and its shift mode is revision A's.
-committed_sdc = $(if $(and $(2),$(filter func,$(3))),eco/constraints/$(1).func.sdc,constraints/$(1).$(3).sdc)
+committed_sdc = $(if $(and $(findstring _$(ECO),$(2)),$(filter func,$(3))),eco/constraints/$(1).func.sdc,constraints/$(1).$(3).sdc)
 
 # Views of a level in one build folder
 handoff_views = $(addprefix build/$(1)/$(2),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) \
@@ -121,56 +127,62 @@ handoff_files = $(foreach suffix,$(LAYOUT_FILES),build/$(1)/6_final.$(suffix)) $
 
 handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed))
 
-handoff-%: $$(call handoff_files,$$*,$$*) FORCE
+handoff-%: $$(call handoff_files,$$*_r11,$$*) FORCE
 	@rm -rf $(HANDOFF)/$*
 	@mkdir -p $(HANDOFF)/$*
-	$(foreach suffix,$(LAYOUT_FILES),cp build/$*/6_final.$(suffix) $(HANDOFF)/$*/$*.$(suffix);)
-	cp $(call handoff_views,$*,$*) $(HANDOFF)/$*/
-	@echo "handoff: $* in $(HANDOFF)/$*, $$(ls $(HANDOFF)/$* | wc -l) files"
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_r11/6_final.$(suffix) $(HANDOFF)/$*/$*.$(suffix);)
+	cp $(call handoff_views,$*_r11,$*) $(HANDOFF)/$*/
+	@echo "handoff: $* release 1.1 in $(HANDOFF)/$*, $$(ls $(HANDOFF)/$* | wc -l) files"
 
-handoff-eco-%: $$(call handoff_files,$$*_$$(ECO),$$*) FORCE
+handoff-eco-%: $$(call handoff_files,$$*_$$(ECO)_r11,$$*) FORCE
 	@rm -rf $(HANDOFF)/$*_$(ECO)
 	@mkdir -p $(HANDOFF)/$*_$(ECO)
-	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(ECO)/6_final.$(suffix) $(HANDOFF)/$*_$(ECO)/$*.$(suffix);)
-	cp $(call handoff_views,$*_$(ECO),$*) $(HANDOFF)/$*_$(ECO)/
-	@echo "handoff: $* revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(ECO)_r11/6_final.$(suffix) $(HANDOFF)/$*_$(ECO)/$*.$(suffix);)
+	cp $(call handoff_views,$*_$(ECO)_r11,$*) $(HANDOFF)/$*_$(ECO)/
+	@echo "handoff: $* release 1.1 revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
 
-# Sign-off of every level, both revisions
+# Sign-off of every level of release 1.1, both revisions
 # Each configuration runs as a target of its own, so that make -j runs the partitions side by side. A top runs
 # after its partitions, since its check of its levels reads their reports. The own checks need only the
-# databases. SIGNOFF_FLAGS passes options to every run, such as --record.
+# databases. SIGNOFF_FLAGS passes options to every run, such as --record. Release 1.0's configurations
+# (signoff/LEVEL.toml and LEVEL_833.toml) judge the databases that release 1.1 starts from, with
+# make signoff-base.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _833,$(PARTITIONS) $(TOP))
+SIGNOFF_CONFIGS := $(foreach suffix,$(RELEASE_SUFFIXES),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
+BASE_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _$(ECO),$(PARTITIONS) $(TOP))
 SIGNOFF_FLAGS ?=
 
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks own-checks-eco marker-checks
+signoff-base: $(addprefix signoff-,$(BASE_CONFIGS))
 
-signoff-%: final eco FORCE
+signoff-%: release-source final eco release FORCE
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
-# A top reads its partitions' layouts flat and needs most of the memory, so the two tops take turns.
-signoff-$(TOP) signoff-$(TOP)_833: signoff-%: final eco FORCE
+# A top reads its partitions' layouts flat and needs most of the memory, so the tops take turns.
+SIGNOFF_TOPS := $(filter $(TOP)%,$(SIGNOFF_CONFIGS) $(BASE_CONFIGS))
+
+$(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco release FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $*, once no other top runs"
 	flock $(SIGNOFF_OUT)/top.lock signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
-signoff-$(TOP): $(addprefix signoff-,$(PARTITIONS))
-signoff-$(TOP)_833: $(addprefix signoff-,$(addsuffix _833,$(PARTITIONS)))
+$(foreach config,$(SIGNOFF_TOPS),\
+    $(eval signoff-$(config): $(foreach partition,$(PARTITIONS),signoff-$(subst $(TOP),$(partition),$(config)))))
 
 # Each revision's own checks run on their own, so that a failure in one leaves the other to run. The marker
 # check reads the tops' DRC reports and waits for their runs.
-own-checks: final eco
-	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack
+own-checks: release-source release
+	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack spare-check REVISION=_r11
 
-own-checks-eco: final eco
-	$(MAKE) -k scan-shift xprop-netlist flat-timing slvt clock-report sdc-slack REVISION=_833
+own-checks-eco: release-source release
+	$(MAKE) -k scan-shift xprop-netlist flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(ECO)_r11
 
-marker-checks: signoff-$(TOP) signoff-$(TOP)_833
-	$(MAKE) -k macro-pin-markers
-	$(MAKE) -k macro-pin-markers REVISION=_833
+marker-checks: $(addprefix signoff-,$(filter $(TOP)%,$(SIGNOFF_CONFIGS)))
+	$(MAKE) -k macro-pin-markers REVISION=_r11
+	$(MAKE) -k macro-pin-markers REVISION=_$(ECO)_r11
 
-.PHONY: handoff signoff own-checks own-checks-eco marker-checks
+.PHONY: handoff signoff signoff-base own-checks own-checks-eco marker-checks
 
 # Markers on the register-file macros' supply pins
 # The top's DRC reads the macros inside the lanes as empty cells, so the grid's via arrays on their M4 supply pins
@@ -198,7 +210,6 @@ excerpts:
 # Each level's timing ECO at 833 MHz is a round on its revision A routed database, written to build/LEVEL_833
 # with the constraints in eco/constraints. The top's round reads the partitions' revision B views, and its GDS
 # takes their revision B layouts.
-ECO := 833
 eco_views = $(if $(filter $(1),$(PARTITIONS)),\
     $(addprefix build/$(1)_$(ECO)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib)))
 eco_partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call eco_views,$(partition)))
@@ -248,24 +259,24 @@ build/$(TOP)/6_final.gds: build/$(TOP)/6_final.def flow/top_gds_merge.py $(PARTI
 	@test -f $@ || { echo "gds: $(TOP) wrote no $@"; exit 1; }
 
 # Layout pictures
-# openroad draws each final DEF, and a copy 800 pixels wide goes into the documents. The top is drawn without its
+# openroad draws each release 1.1 final DEF, and a copy 800 pixels wide goes into the documents. The top is drawn without its
 # power grid, so that the partitions and the top's cells show, and each partition with it, so that the straps over
 # its macros show.
 picture: doc/layout.png $(foreach partition,$(PARTITIONS),doc/layout_$(partition).png)
 
-doc/layout.png: build/$(TOP)/6_final.def flow/picture.tcl
-	@echo "picture: $(TOP)"
-	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP) STAGE=6_final \
-	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)/6_picture.log
-	@test -f build/$(TOP)/reports/6_final.png || { echo "picture: $(TOP) drew no picture"; exit 1; }
-	convert build/$(TOP)/reports/6_final.png -resize 800x $@
+doc/layout.png: build/$(TOP)_r11/6_final.def flow/picture.tcl
+	@echo "picture: $(TOP) release 1.1"
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP)_r11 STAGE=6_final \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)_r11/6_picture.log
+	@test -f build/$(TOP)_r11/reports/6_final.png || { echo "picture: $(TOP) drew no picture"; exit 1; }
+	convert build/$(TOP)_r11/reports/6_final.png -resize 800x $@
 
-doc/layout_%.png: build/%/6_final.def flow/picture.tcl
-	@echo "picture: $*"
-	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* STAGE=6_final SHOW_POWER=1 \
-	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$*/6_picture.log
-	@test -f build/$*/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
-	convert build/$*/reports/6_final.png -resize 800x $@
+doc/layout_%.png: build/%_r11/6_final.def flow/picture.tcl
+	@echo "picture: $* release 1.1"
+	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$*_r11 STAGE=6_final SHOW_POWER=1 \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$*_r11/6_picture.log
+	@test -f build/$*_r11/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
+	convert build/$*_r11/reports/6_final.png -resize 800x $@
 
 .PHONY: picture
 
@@ -291,5 +302,50 @@ $(RELEASE_SOURCE)/designs/$(TOP).json: $(RELEASE_SOURCE)/source.inputs
 	sed -i -E 's#"(rtl|tb|models)/#"$(RELEASE_SOURCE)/\1/#g' $(RELEASE_SOURCE)/designs/*.json
 
 .PHONY: release-source
+
+# Release 1.1 layouts
+# Each level's release 1.1 database is its release 1.0 database of the same revision through flow/release_eco.tcl:
+# build/LEVEL_r11 from build/LEVEL and build/LEVEL_833_r11 from build/LEVEL_833. The top's stage applies the
+# functional patch, which scripts/eco_patch.py writes from the equivalence check of the top's resynthesized netlist
+# against release 1.0's, and every level's stage adds spare cells. The top's stage reads its partitions' release
+# 1.1 views of the same revision, and its GDS takes their release 1.1 layouts.
+RELEASE_PATCH := build/$(TOP)_r11/patch.tcl
+release_views = $(if $(filter $(1),$(PARTITIONS)),\
+    $(addprefix build/$(1)$(2)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib)))
+release_partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call release_views,$(partition),$(2)))
+
+release: $(foreach level,$(routed),$(foreach suffix,$(RELEASE_SUFFIXES),\
+    build/$(level)$(suffix)/6_final.gds $(call release_views,$(level),$(suffix))))
+
+# Functional patch of the top
+$(RELEASE_PATCH): build/$(TOP)_r11/differences/report.json build/$(TOP)/synth.v build/$(TOP)_r11/synth.v \
+    scripts/eco_patch.py scripts/netlist.py $$(CELL_MODELS) $(foreach partition,$(PARTITIONS),build/$(partition)/synth.v)
+	@echo "patch: $(TOP) release 1.1"
+	python3 scripts/eco_patch.py --old build/$(TOP)/synth.v --new build/$(TOP)_r11/synth.v --top $(TOP) \
+	    --directions $(CELL_MODELS) $(MACRO_MODELS) $(foreach partition,$(PARTITIONS),build/$(partition)/synth.v) \
+	    $(addprefix --block ,$(PARTITIONS)) --keep-names 'u_release_id[.]' --differences $< --out $@.new \
+	    | tee $(@D)/patch.log
+	mv $@.new $@
+
+# Constraints of a release 1.1 build, those of its revision's functional mode
+build/%_r11/synth.sdc: $$(call committed_sdc,$$(firstword $$(subst _$(ECO), ,$$*)),_r11$$(findstring _$(ECO),$$*),func)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Release 1.1 GDS of the top
+define release_top_gds
+build/$(TOP)$(1)/6_final.gds: build/$(TOP)$(1)/6_final.def flow/top_gds_merge.py \
+    $(foreach partition,$(PARTITIONS),build/$(partition)$(1)/6_final.gds) $(call release_partition_views,$(TOP),$(1))
+	@echo "gds: $(TOP)$(1) with $(PARTITIONS)"
+	@rm -f $$@
+	$(KLAYOUT_PYTHON) flow/top_gds_merge.py --def $$< --platform $(PLATFORM_DIR) \
+	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)$(1)/$(partition).lef,build/$(partition)$(1)/6_final.gds) \
+	    --out $$@ 2>&1 | tee build/$(TOP)$(1)/6_gds.log
+	@test -f $$@ || { echo "gds: $(TOP)$(1) wrote no $$@"; exit 1; }
+endef
+
+$(foreach suffix,$(RELEASE_SUFFIXES),$(eval $(call release_top_gds,$(suffix))))
+
+.PHONY: release
 
 include tools/tools.mk
