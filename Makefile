@@ -135,6 +135,27 @@ handoff-eco-%: $$(call handoff_files,$$*_$$(ECO),$$*) FORCE
 	cp $(call handoff_views,$*_$(ECO),$*) $(HANDOFF)/$*_$(ECO)/
 	@echo "handoff: $* revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
 
+# Reasons of the hand-off exceptions
+# The written constraints lose the committed files' comments. Each exception of a written file is therefore paired
+# with the committed one it came from, whose reason is put above it, and the file fails on an exception that pairs
+# with nothing on either side or has no reason. The rule that writes each file runs this right after the session.
+SDC_REASONS := scripts/sdc_reasons.py
+sdc_reasons = python3 $(SDC_REASONS) --committed $(1) --written $(2) --out $(3)
+
+# Pair one written file with its committed constraints, such as a fault case
+# make sdc-reasons REASONS_COMMITTED=tests/cases/sdc_reasons_bad/no_reason/issue_slice.func.sdc \
+#     REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written.sdc
+REASONS_COMMITTED ?=
+REASONS_WRITTEN ?=
+
+sdc-reasons:
+	@test -n "$(REASONS_COMMITTED)" && test -n "$(REASONS_WRITTEN)" \
+	    || { echo "sdc_reasons: FAIL, give REASONS_COMMITTED and REASONS_WRITTEN"; exit 1; }
+	@mkdir -p build/checks/sdc_reasons
+	$(call sdc_reasons,$(REASONS_COMMITTED),$(REASONS_WRITTEN),build/checks/sdc_reasons/$(notdir $(REASONS_WRITTEN)))
+
+.PHONY: sdc-reasons
+
 # Sign-off of every level, both revisions
 # Each configuration runs as a target of its own, so that make -j runs the partitions side by side. A top runs
 # after its partitions, since its check of its levels reads their reports. The own checks need only the
