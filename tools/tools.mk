@@ -120,16 +120,21 @@ $(foreach level,$(PARTITIONS) $(TOP),\
 # Each mode's committed constraints are read on the level's routed database and extracted wires with one corner
 # loaded, as sign-off reads them, and written out as that session resolved them. The port budgets count from a
 # register that each corner picks for itself, so a file serves one corner. The top's session reads its partitions'
-# views of the same revision.
+# views of the same revision. The session's file is kept as LEVEL.MODE.CORNER.sdc.resolved until the reasons of
+# its exceptions are put in.
 define handoff_sdc
 build/$(1)$(2)/$(1).$(3).$(4).sdc: build/$(1)$(2)/6_final.odb build/$(1)$(2)/6_final.spef flow/handoff_sdc.tcl \
-    $(call committed_sdc,$(1),$(2),$(3)) $(call level_constraints,$(1)) $(call level_flow,$(1)) $(PNR_HOOKS) $(5)
+    $(call committed_sdc,$(1),$(2),$(3)) $(call level_constraints,$(1)) $(call level_flow,$(1)) $(PNR_HOOKS) \
+    $(SDC_REASONS) $(5)
 	@echo "handoff sdc: $(1)$(2) $(3) at $(4) from $(call committed_sdc,$(1),$(2),$(3))"
-	@rm -f $$@
+	@rm -f $$@ $$@.resolved
 	LEVEL=$(1) BUILD_DIR=build/$(1)$(2) PARTITION_SUFFIX=$(2) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
-	HANDOFF_SDC=$(call committed_sdc,$(1),$(2),$(3)) HANDOFF_CORNERS=$(4) HANDOFF_SDC_OUT=$$@ \
+	HANDOFF_SDC=$(call committed_sdc,$(1),$(2),$(3)) HANDOFF_CORNERS=$(4) HANDOFF_SDC_OUT=$$@.resolved \
 	    $(PNR) -threads $(THREADS) -no_splash -exit flow/handoff_sdc.tcl 2>&1 | tee build/$(1)$(2)/7_sdc_$(3)_$(4).log
-	@test -f $$@ || { echo "handoff sdc: $(1)$(2) wrote no $$@"; exit 1; }
+	@test -f $$@.resolved || { echo "handoff sdc: $(1)$(2) wrote no $$@.resolved"; exit 1; }
+	$(call sdc_reasons,$(call committed_sdc,$(1),$(2),$(3)),$$@.resolved,$$@) 2>&1 \
+	    | tee -a build/$(1)$(2)/7_sdc_$(3)_$(4).log
+	@rm -f $$@.resolved
 endef
 
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
