@@ -39,6 +39,18 @@ expect_failure macro_pin_markers "1 of 4 markers of M4.W.3 lie off the macros' s
     macro-pin-markers MARKER_REPORT=tests/cases/macro_markers_bad/violations.txt
 expect_failure sdc_slack "figures differ, 0 sessions missing" \
     sdc-slack LEVEL=issue_lane SDC_EDIT=tests/cases/sdc_slack_bad/lane_port_delay.sed
+expect_failure sdc_reasons_no_reason "0 of 4 written exceptions unpaired, 1 of 5 committed exceptions without a reason, 0 of 5 committed exceptions unpaired" \
+    sdc-reasons REASONS_COMMITTED=tests/cases/sdc_reasons_bad/no_reason/issue_slice.func.sdc \
+    REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written.sdc
+expect_failure sdc_reasons_extra "1 of 5 written exceptions unpaired, 0 of 5 committed exceptions without a reason, 0 of 5 committed exceptions unpaired" \
+    sdc-reasons REASONS_COMMITTED=constraints/issue_slice.func.sdc \
+    REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written_extra.sdc
+expect_failure sdc_reasons_missing "0 of 3 written exceptions unpaired, 0 of 5 committed exceptions without a reason, 1 of 5 committed exceptions unpaired" \
+    sdc-reasons REASONS_COMMITTED=constraints/issue_slice.func.sdc \
+    REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written_missing.sdc
+expect_failure sdc_reasons_value "1 of 4 written exceptions unpaired, 0 of 5 committed exceptions without a reason, 1 of 5 committed exceptions unpaired" \
+    sdc-reasons REASONS_COMMITTED=constraints/issue_slice.func.sdc \
+    REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written_value.sdc
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
