@@ -367,9 +367,9 @@ only by its timing ECO, and in the release run its abstracts were identical to r
        ``fast``)
      - the committed constraints of each mode as read on this database with one corner
        loaded, every budget a number in ps against a named register clock pin, and
-       revision B's functional files at 1.20 ns
-     - the comments of the committed files, among them the reasons for the top's reset
-       exceptions, and any shared file
+       revision B's functional files at 1.20 ns, with the reason of each timing exception
+       in a comment above it
+     - the other comments of the committed files, and any shared file
 
 The register files and the payload SRAM have a typical Liberty view only, which every
 corner uses with a 10% derate. Every view that rests on it is an estimate: the lane's and
@@ -381,6 +381,16 @@ The port budgets count from the register nearest the mean clock arrival, which e
 picks for itself, so every corner has its own file. Read on the same database with the same
 corner, the written constraints give exactly the worst setup and hold slack of the committed
 ones, as ``make sdc-slack`` checks for every level, mode and corner of both revisions.
+
+Every timing exception in a hand-off constraints file (the ``scan_en`` case analysis at every
+level, and the bounds and hold false paths on ``core_rst_n`` and ``axi_rst_n`` at the top)
+carries the reason from the committed constraints in a comment directly above it, and the
+file's first line names the script that put the reasons in and the committed file. The
+writer merges exceptions that differ only in their start points, so you will find two
+reasons, one for each reset, above the top's single hold false path on both resets, and in
+shift mode above its single bound on both. A file is not written if one of its exceptions cannot be traced
+to a committed one, if a committed exception is missing from it or if a committed exception
+has no reason.
 
 If you place a partition on its own, note that its supply pins are 1.08 um pieces of its M6
 straps, every 5.4 um, and that your M7 straps must stand over them (see the power section of

@@ -261,3 +261,136 @@ The functional mode's worst setup at SS and hold at FF, in ps, the same from bot
 
 These are timed on the flow's own extraction, so they differ from sign-off's figures. The altered lane file of ``tests/cases/sdc_slack_bad`` still
 fails the check, now in the slow, typical and fast files (3 of 12 figures differ).
+
+Run H3, reasons of the exceptions
+---------------------------------
+
+The written files lost the comments of the committed ones, so a reader of the hand-off saw
+the top's bounds and hold false paths on ``core_rst_n`` and ``axi_rst_n``, and the ``scan_en``
+case analysis of every level, without their reasons. H1 noted that sign-off's exceptions
+check, which asks for a comment next to each exception, would fail on them.
+
+``scripts/sdc_reasons.py`` now runs right after the session in the rule that writes each
+``LEVEL.MODE.CORNER.sdc``. The session's own file (``LEVEL.MODE.CORNER.sdc.resolved``) is
+removed when the script passes and kept when it fails. The script reads the mode's committed
+file and every file that it sources from the project, and takes each exception's reason from
+the comments directly above it or after it on its line. A label of at most five words at the
+head of a block of several comment lines is left out. It pairs every exception of the written file with the committed
+ones by command, flags, value and the objects of its ``-from``, ``-to`` and ``-through``
+lists, matched against the committed patterns. The reasons are copied above the written
+exception and one first line names the script and the committed file. Every other line is
+left as written. The script fails, and no file is made, on a written exception that pairs
+with nothing, on a committed exception without a reason and on a committed exception that
+pairs with nothing. It takes ``set_false_path``, ``set_multicycle_path``, ``set_max_delay``,
+``set_min_delay``, ``set_clock_groups``, ``set_disable_timing`` and ``set_case_analysis`` as
+exceptions, and not the macros' ``set_timing_derate``.
+
+The writer merges exceptions that differ only in their start points. The top's two hold
+false paths on the resets come out as one in both modes, and in shift mode, where both
+periods are 10 ns, so do its two bounds. Each merged exception gets both reasons::
+
+    # Bound axi_rst_n to one axi_clk period from pin to synchronizer, since it arrives in any phase
+    # Bound core_rst_n to one core_clk period from pin to synchronizer, since it arrives in any phase
+    set_max_delay -ignore_clock_latency\
+        -from [list [get_ports {axi_rst_n}]\
+               [get_ports {core_rst_n}]] 10000.0000
+
+All the committed exceptions have a comment next to them. In the shift files the comment
+above ``set_case_analysis 1`` reads "Hold scan shift on", which states the action and leaves
+the reason to the file's title (shift mode). It was left as it stands.
+
+The run used copies of release 1.0's final databases, extraction, partition views and stamps
+in the worktree's build folder, with each copied file named to make by ``-o``, so that no
+layout stage ran. With those options::
+
+    make -j3 THREADS=4 build/LEVEL[_833]/LEVEL.MODE.CORNER.sdc   # all 36 files
+    make -j3 THREADS=4 sdc-slack
+    make -j3 THREADS=4 sdc-slack REVISION=_833
+
+Every file was written. The count was the same at every corner and in both revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - level
+     - mode
+     - written exceptions
+     - committed exceptions paired
+   * - lane, exec
+     - func, shift
+     - 1
+     - 1 of 1
+   * - top
+     - func
+     - 4
+     - 5 of 5
+   * - top
+     - shift
+     - 3
+     - 5 of 5
+
+The lines that are not comments were identical to those of the release run's files in all
+36 files, and ``make sdc-slack`` passed unchanged with the same figures as H2::
+
+    sdc_slack: PASS issue_lane: 12 of 12 figures the same
+    sdc_slack: PASS exec_unit: 12 of 12 figures the same
+    sdc_slack: PASS issue_slice: 12 of 12 figures the same
+    sdc_slack: PASS issue_lane_833: 12 of 12 figures the same
+    sdc_slack: PASS exec_unit_833: 12 of 12 figures the same
+    sdc_slack: PASS issue_slice_833: 12 of 12 figures the same
+
+The altered lane file of ``tests/cases/sdc_slack_bad`` still failed the check with 3 of 12
+figures differing.
+
+Fault cases
+~~~~~~~~~~~
+
+``tests/cases/sdc_reasons_bad`` holds a cut-down written file of the top at SS
+(``written.sdc``), which pairs with ``constraints/issue_slice.func.sdc``, three altered copies
+of it, and a copy of the top's functional constraints whose port file lacks the reason of the
+hold false path on ``core_rst_n``. ``tests/check_cases.sh`` runs each through ``make
+sdc-reasons``, for example::
+
+    make sdc-reasons REASONS_COMMITTED=constraints/issue_slice.func.sdc \
+        REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written_extra.sdc
+
+Each case failed with its own line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - result
+   * - reason removed (``no_reason/``)
+     - ``no_reason/issue_slice.ports.sdc:33: set_false_path has no reason in a comment
+       above or after it``
+   * - extra false path from ``ld_wake`` (``written_extra.sdc``)
+     - ``written_extra.sdc:25: cannot pair set_false_path -from ld_wake with any committed
+       exception``
+   * - bound on ``axi_rst_n`` dropped (``written_missing.sdc``)
+     - ``constraints/issue_slice.ports.sdc:38: set_max_delay -ignore_clock_latency -from
+       axi_rst_n 2500.0 pairs with nothing``
+   * - ``core_rst_n`` bounded to 2500 ps (``written_value.sdc``)
+     - one written exception unpaired and one committed exception unpaired
+
+A trial outside the project's constraints added a multicycle setup and hold path, clock
+groups with a virtual clock, a minimum delay through a pin, a disabled arc, false paths from
+a clock and from a pin pattern, and a reason after its command, to a scratch copy of the
+lane's functional constraints. ``flow/handoff_sdc.tcl`` wrote them on the lane's database at
+SS, and all 8 exceptions were paired. The scratch file was not kept.
+
+Not checked
+~~~~~~~~~~~
+
+- The script checks that a comment stands next to each committed exception, not that it
+  gives a reason. A bare group label directly above an exception passes as its reason.
+- A written exception pairs when each of its objects matches a committed pattern. The script
+  does not check that it holds every object that the pattern finds on the database, and
+  ``make sdc-slack`` compares worst slack, not exceptions.
+- A file sourced from outside the project (``/opt/signoff/sdc.tcl``) is not read, so an
+  exception that it made would stand unpaired and fail the file. None was made in these runs.
+- Generated clocks and clocks on inner pins, which sign-off also counts, are not paired, and
+  a written file with one fails. The design has none.
+- Sign-off did not read the hand-off files.

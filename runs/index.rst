@@ -352,3 +352,12 @@ reports that the figures come from.
      -
      -
      - mutants 96.7%, 96.7%, 100%
+   * - hand-off constraints H3, reasons of the exceptions (``handoff-sdc.rst``)
+     - lane, exec, top
+     - hand-off, both revisions
+     -
+     -
+     -
+     -
+     -
+     - every exception carries its reason, 72 of 72 figures equal
