@@ -1,5 +1,4 @@
-# Slice top, shared by both revisions
-design = "designs/issue_slice.json"
+# Slice top, shared by both revisions and releases
 related_clocks = [["core_clk", "axi_clk"]]
 # The merged GDS holds the partitions' layouts, about 650,000 instances, which the decks read slowly
 patience = 3

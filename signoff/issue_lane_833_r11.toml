@@ -1,0 +1,37 @@
+# Lane partition, release 1.1, revision B at 833 MHz
+include = ["signoff/issue_lane.limits.toml", "signoff/issue_lane.common.toml"]
+
+[files]
+synth = "build/issue_lane/synth.v"
+def = "build/issue_lane_833_r11/6_final.def"
+gds = "build/issue_lane_833_r11/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/issue_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/issue_lane.shift.sdc"]
+
+# Release 1.0's layout of the same revision with spare cells added
+[frozen]
+start = "build/issue_lane_833/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "release 1.1 adds spare cells in free sites of release 1.0's layout and moves no other cell"
+
+# The workload at the revision's period, for power
+[power]
+workload = "+test=workload +seed=1 +period_ns=1.2"
+
+[[goal]]
+figure = "period_ns"
+max = 1.2
+
+# Spare cells are 1 to 2% of the cells
+[[goal]]
+figure = "spare_share"
+value = "cells_added / placed_cells"
+min = 0.01
+max = 0.02

@@ -1,0 +1,53 @@
+# Slice top, release 1.1, revision B at 833 MHz
+include = ["signoff/issue_slice.limits.toml", "signoff/issue_slice.common.toml"]
+design = "build/release-1.1/designs/issue_slice.json"
+
+[files]
+synth = "build/issue_slice_r11/synth.v"
+def = "build/issue_slice_833_r11/6_final.def"
+gds = "build/issue_slice_833_r11/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/issue_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/issue_slice.shift.sdc"]
+
+# Hardened partitions, with their release 1.1 views and their own sign-off runs
+
+[[macro]]
+name = "issue_lane"
+lef = "build/issue_lane_833_r11/issue_lane.lef"
+gds = "build/issue_lane_833_r11/6_final.gds"
+lib = { slow = "build/issue_lane_833_r11/issue_lane.slow.lib", typical = "build/issue_lane_833_r11/issue_lane.typical.lib", fast = "build/issue_lane_833_r11/issue_lane.fast.lib" }
+report = "build/signoff/issue_lane_833_r11/report.json"
+
+[[macro]]
+name = "exec_unit"
+lef = "build/exec_unit_833_r11/exec_unit.lef"
+gds = "build/exec_unit_833_r11/6_final.gds"
+lib = { slow = "build/exec_unit_833_r11/exec_unit.slow.lib", typical = "build/exec_unit_833_r11/exec_unit.typical.lib", fast = "build/exec_unit_833_r11/exec_unit.fast.lib" }
+report = "build/signoff/exec_unit_833_r11/report.json"
+
+# Release 1.0's layout of the same revision with the functional patch and spare cells
+[frozen]
+start = "build/issue_slice_833/6_final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*", "patch_*", "u_axi_regs.u_release_id.*"]
+reason = "the functional patch replaces the logic of BLOCK_ID's registers in the top, and spare cells are added in free sites"
+
+# The workload at the revision's period, for power
+[power]
+workload = "+test=workload +seed=1 +period_ns=1.2"
+
+[[goal]]
+figure = "period_ns"
+max = 1.2
+
+# At most 5% of the cells touched by the release ECO
+[[goal]]
+figure = "eco_touched_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 0.05
