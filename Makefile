@@ -186,6 +186,49 @@ macro-pin-markers:
 	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)$(REVISION)/6_final.def) \
 	    | tee build/checks/macro_pin_markers$(REVISION).txt
 
+# Spare cells of a release 1.1 layout
+# The check reads the final DEF of each level in SPARE_DIR and holds it to the plan of doc/plan.rst: the clusters,
+# the mix of each, the distance (um) from any row point to a cluster's centre and a cluster's spread. SPARE_EDIT
+# names a sed script that alters a copy of the DEF first, as the fault cases do.
+# make spare-check LEVEL=issue_lane SPARE_EDIT=tests/cases/spare_check_bad/drop_cluster.sed
+SPARE_DIR ?= build
+SPARE_EDIT ?=
+SPARE_MIX := tie=TIELOx1_ASAP7_75t_L:1 inv=INVx1_ASAP7_75t_R:2 buf=BUFx2_ASAP7_75t_R:1 nand2=NAND2x1_ASAP7_75t_R:2 \
+    nor2=NOR2x1_ASAP7_75t_R:2 aoi21=AOI21x1_ASAP7_75t_R:1 aoi22=AOI22x1_ASAP7_75t_R:1 oai21=OAI21x1_ASAP7_75t_R:1 \
+    oai22=OAI22x1_ASAP7_75t_R:1 ao22=AO22x1_ASAP7_75t_R:1 dff=DFFHQNx1_ASAP7_75t_L:1 tiehi=TIEHIx1_ASAP7_75t_L:1 \
+    tielo=TIELOx1_ASAP7_75t_L:1
+SPARE_CLUSTERS_issue_lane := 15
+SPARE_CLUSTERS_exec_unit := 20
+SPARE_CLUSTERS_issue_slice := 24
+SPARE_DISTANCE_issue_lane := 19
+SPARE_DISTANCE_exec_unit := 13
+SPARE_DISTANCE_issue_slice := 24
+SPARE_MAX_SPREAD := 3
+SPARE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+spare_def = $(SPARE_DIR)/$(1)$(REVISION)/6_final.def
+
+spare-check: $(addprefix spare-check-,$(LEVEL))
+
+spare-check-%: FORCE
+	@echo "spare-check: $*$(REVISION) on $(call spare_def,$*)"
+	@mkdir -p $(CHECK_DIR)/spares
+	@test -f $(call spare_def,$*) || { echo "spare_check: FAIL $*, no $(call spare_def,$*)"; exit 1; }
+	@if [ -n "$(SPARE_EDIT)" ]; then \
+	    sed -f $(SPARE_EDIT) $(call spare_def,$*) > $(CHECK_DIR)/spares/$*$(REVISION).def || exit 1; \
+	    if cmp -s $(call spare_def,$*) $(CHECK_DIR)/spares/$*$(REVISION).def; then \
+	        echo "spare_check: FAIL $*, $(SPARE_EDIT) alters nothing"; exit 1; \
+	    fi; \
+	    echo "spare-check: $(SPARE_EDIT) alters $$(diff $(call spare_def,$*) $(CHECK_DIR)/spares/$*$(REVISION).def | grep -c '^[<>]') lines"; \
+	fi
+	python3 scripts/spare_check.py --level $* \
+	    --def $(if $(SPARE_EDIT),$(CHECK_DIR)/spares/$*$(REVISION).def,$(call spare_def,$*)) \
+	    $(addprefix --lef ,$(SPARE_LEFS) $(foreach partition,$(BLACKBOXES_$*),$(SPARE_DIR)/$(partition)$(REVISION)/$(partition).lef)) \
+	    --mix "$(SPARE_MIX)" --clusters $(SPARE_CLUSTERS_$*) --distance $(SPARE_DISTANCE_$*) \
+	    --max-spread $(SPARE_MAX_SPREAD) | tee $(CHECK_DIR)/spares/$*$(REVISION).txt
+
+.PHONY: spare-check
+
 # Report excerpts
 # Short excerpts of every sign-off run and of the top's own checks are copied into signoff/reports for reviewers.
 excerpts:

@@ -39,6 +39,15 @@ expect_failure macro_pin_markers "1 of 4 markers of M4.W.3 lie off the macros' s
     macro-pin-markers MARKER_REPORT=tests/cases/macro_markers_bad/violations.txt
 expect_failure sdc_slack "figures differ, 0 sessions missing" \
     sdc-slack LEVEL=issue_lane SDC_EDIT=tests/cases/sdc_slack_bad/lane_port_delay.sed
+# The spare cases alter a copy of a lane layout with spares, found in SPARE_DIR (build by default).
+expect_failure spare_drop_cluster "row points lie farther than 19.0 um from every cluster" \
+    spare-check LEVEL=issue_lane SPARE_EDIT=tests/cases/spare_check_bad/drop_cluster.sed
+expect_failure spare_swap_kind "spare_2_nand2_1 is a NAND2x2_ASAP7_75t_R, the plan a NAND2x1_ASAP7_75t_R" \
+    spare-check LEVEL=issue_lane SPARE_EDIT=tests/cases/spare_check_bad/swap_kind.sed
+expect_failure spare_under_macro "spare_0_inv_0 stands under u_regfile.u_copy_r0_w2.u_macro" \
+    spare-check LEVEL=issue_lane SPARE_EDIT=tests/cases/spare_check_bad/under_macro.sed
+expect_failure spare_tie_open "spare_0_inv_0/A is on no net, not on the tie net spare_0_tie" \
+    spare-check LEVEL=issue_lane SPARE_EDIT=tests/cases/spare_check_bad/tie_open.sed
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
