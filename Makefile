@@ -291,24 +291,33 @@ build/$(TOP)/6_final.gds: build/$(TOP)/6_final.def flow/top_gds_merge.py $(PARTI
 	@test -f $@ || { echo "gds: $(TOP) wrote no $@"; exit 1; }
 
 # Layout pictures
-# openroad draws each final DEF, and a copy 800 pixels wide goes into the documents. The top is drawn without its
-# power grid, so that the partitions and the top's cells show, and each partition with it, so that the straps over
-# its macros show.
+# openroad draws each final DEF, and a copy 800 pixels wide goes into the documents, with a yellow ring round each
+# spare cluster. The top is drawn without its power grid, so that the partitions and the top's cells show, and each
+# partition with it, so that the straps over its macros show.
 picture: doc/layout.png $(foreach partition,$(PARTITIONS),doc/layout_$(partition).png)
+
+# Shrink a picture, with rings round its spare clusters where the picture script listed them
+define draw_picture
+if [ -s $(1).spares.mvg ]; then \
+    convert $(1).png -draw "$$(cat $(1).spares.mvg)" -resize 800x $(2); \
+else \
+    convert $(1).png -resize 800x $(2); \
+fi
+endef
 
 doc/layout.png: build/$(TOP)/6_final.def flow/picture.tcl
 	@echo "picture: $(TOP)"
 	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP) STAGE=6_final \
 	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)/6_picture.log
 	@test -f build/$(TOP)/reports/6_final.png || { echo "picture: $(TOP) drew no picture"; exit 1; }
-	convert build/$(TOP)/reports/6_final.png -resize 800x $@
+	$(call draw_picture,build/$(TOP)/reports/6_final,$@)
 
 doc/layout_%.png: build/%/6_final.def flow/picture.tcl
 	@echo "picture: $*"
 	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$* STAGE=6_final SHOW_POWER=1 \
 	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$*/6_picture.log
 	@test -f build/$*/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
-	convert build/$*/reports/6_final.png -resize 800x $@
+	$(call draw_picture,build/$*/reports/6_final,$@)
 
 .PHONY: picture
 

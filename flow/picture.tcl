@@ -33,5 +33,50 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-save_image -resolution 0.05 $build_dir/reports/$stage.png
+
+# Draw the die with a margin for the pin marks
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+set resolution 0.05
+set margin [expr {0.03 * ([$die xMax] - [$die xMin])}]
+set left [expr {[$die xMin] - $margin}]
+set top [expr {[$die yMax] + $margin}]
+set area [list [expr {$left / $units}] [expr {([$die yMin] - $margin) / $units}] \
+    [expr {([$die xMax] + $margin) / $units}] [expr {$top / $units}]]
+save_image -area $area -resolution $resolution $build_dir/reports/$stage.png
 puts "Picture: $build_dir/reports/$stage.png"
+
+# Ring the spare clusters
+# Highlights need the GUI, so each cluster's centre is written as a ring for the picture rule to draw over the image.
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+        set box [$inst getBBox]
+        dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+}
+set rings $build_dir/reports/$stage.spares.mvg
+file delete $rings
+if {[dict size $clusters] > 0} {
+    set pixel [expr {$resolution * $units}]
+    set width [expr {([$die xMax] - [$die xMin] + 2 * $margin) / $pixel}]
+    set radius [expr {0.012 * $width}]
+    set draw [format "fill none stroke yellow stroke-width %.0f" [expr {0.003 * $width}]]
+    foreach cluster [lsort -integer [dict keys $clusters]] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set points [dict get $clusters $cluster]
+        foreach {x y} $points {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {($sum_x * 2 / [llength $points] - $left) / $pixel}]
+        set y [expr {($top - $sum_y * 2 / [llength $points]) / $pixel}]
+        append draw [format " circle %.0f,%.0f %.0f,%.0f" $x $y [expr {$x + $radius}] $y]
+    }
+    set file [open $rings w]
+    puts $file $draw
+    close $file
+    puts "Picture: [dict size $clusters] spare clusters ringed in $rings"
+}
