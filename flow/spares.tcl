@@ -60,6 +60,14 @@ foreach {spare_kind spare_master spare_count} $spare_mix {
     }
 }
 
+# Check the block's placement on entry
+# The stage may source this file before it legalizes cells of its own, which must not fail the spares. The whole
+# block is then checked only if it was legal on entry, and the spares' own places are checked in any case.
+set spare_entry_legal [expr {![catch {check_placement}]}]
+if {!$spare_entry_legal} {
+    puts "spares: the placement is not legal on entry, so only the spares' places will be checked"
+}
+
 # Sample the rows
 # Each row is sampled along its middle, at its ends and every step between.
 set spare_core [$spare_block getCoreArea]
@@ -246,7 +254,45 @@ detailed_placement
 foreach spare_inst $spare_locked {
     $spare_inst setPlacementStatus PLACED
 }
-check_placement -verbose
+if {$spare_entry_legal} {
+    check_placement -verbose
+}
+
+# Check each spare's site and neighbours
+set spare_row_sites [dict create]
+foreach spare_row [$spare_block getRows] {
+    set spare_box [$spare_row getBBox]
+    dict lappend spare_row_sites [$spare_box yMin] [list [$spare_box xMin] [$spare_box xMax] [[$spare_row getSite] getWidth]]
+}
+set spare_neighbours [dict create]
+foreach spare_inst [$spare_block getInsts] {
+    if {[[$spare_inst getMaster] getType] ne "BLOCK" && [$spare_inst getPlacementStatus] ne "NONE"} {
+        dict lappend spare_neighbours [[$spare_inst getBBox] yMin] $spare_inst
+    }
+}
+foreach spare_inst $spare_insts {
+    set spare_box [$spare_inst getBBox]
+    set spare_on_site 0
+    if {[dict exists $spare_row_sites [$spare_box yMin]]} {
+        foreach spare_site [dict get $spare_row_sites [$spare_box yMin]] {
+            lassign $spare_site spare_xlo spare_xhi spare_width
+            if {[$spare_box xMin] >= $spare_xlo && [$spare_box xMax] <= $spare_xhi \
+                    && ([$spare_box xMin] - $spare_xlo) % $spare_width == 0} {
+                set spare_on_site 1
+            }
+        }
+    }
+    if {!$spare_on_site} {
+        error "spares: [$spare_inst getName] stands on no row site"
+    }
+    foreach spare_other [dict get $spare_neighbours [$spare_box yMin]] {
+        set spare_other_box [$spare_other getBBox]
+        if {$spare_other ne $spare_inst && [$spare_box xMin] < [$spare_other_box xMax] \
+                && [$spare_box xMax] > [$spare_other_box xMin]} {
+            error "spares: [$spare_inst getName] overlaps [$spare_other getName]"
+        }
+    }
+}
 
 # Check that no other cell moved
 foreach spare_inst [$spare_block getInsts] {
