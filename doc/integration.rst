@@ -320,6 +320,133 @@ at 10 ns with every clock running. The chains invert, since the library's scan f
 has only an inverted output, and the scan shift test (``make scan-shift``) gives each
 chain's length.
 
+Spare cells
+-----------
+
+From release 1.1 every level holds clusters of spare cells for fixes in the metal layers
+alone. Each cluster holds the same 16 cells, placed in free sites within 3 um of its
+centre, and every point of a level's rows lies within the level's reach D of a cluster's
+centre. The lane's clusters are inside the lane, so each of the four instances has them,
+and a change to the lane is made once for all four. The plan (``doc/plan.rst``) gives the
+mix and how the clusters are laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 60
+
+   * - level
+     - clusters
+     - D
+     - where
+   * - lane
+     - 15
+     - 19 um
+     - in the rows around the macro columns and in the logic by the pin edge
+   * - exec
+     - 20
+     - 13 um
+     - on a grid of 5 by 4 over the whole core
+   * - top
+     - 24
+     - 24 um
+     - in the centre column north and south of the exec, and in the lane and exec channels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 12 12 22
+
+   * - kind
+     - cell
+     - lane
+     - exec
+     - top
+     - each cluster
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 30
+     - 40
+     - 48
+     - 2
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 15
+     - 20
+     - 24
+     - 1
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 30
+     - 40
+     - 48
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 30
+     - 40
+     - 48
+     - 2
+   * - ``aoi21``, ``aoi22``, ``oai21``, ``oai22``
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1`` (RVT)
+     - 15 each
+     - 20 each
+     - 24 each
+     - 1 each
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 15
+     - 20
+     - 24
+     - 1
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 15
+     - 20
+     - 24
+     - 1
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 15 each
+     - 20 each
+     - 24 each
+     - 1 each
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 15
+     - 20
+     - 24
+     - 1, drives the cluster's inputs
+   * - all
+     -
+     - 240
+     - 320
+     - 384
+     - 16
+
+The counts are those of the trial on release 1.0's databases (``runs/spare-cells.rst``),
+the same in both revisions. A spare is named ``spare_<cluster>_<kind>_<n>``, and the net
+``spare_<cluster>_tie`` joins the cluster's tie cell ``spare_<cluster>_tie_0`` to every
+input of its spares, the flop's clock and data included. Outputs are left open. Clusters
+are numbered from 0 row by row from the south-west corner, so neighbouring numbers are
+neighbours along x. Every spare and every tie net is dont_touch, so timing repair leaves
+them alone. The flop is a plain ``DFFHQNx1`` and stays out of the scan chains.
+
+To make a fix with spares in a metal-only change, follow these steps:
+
+#. Find the cluster nearest the fix by name (``spare_*_nand2_*``, for example) in the final
+   DEF or database, and take spares that no earlier change has used.
+#. Disconnect each input that the fix uses from ``spare_<cluster>_tie``. Inputs that the fix
+   does not use stay on the tie net, and the tie cell stays.
+#. Connect the inputs and the output to the nets of the fix.
+#. Route only the changed nets, with the cells, their places and the fill left as they are,
+   so that the base layers do not change.
+
+The release fields of BLOCK_ID come from tie cells at the top, one for each bit:
+``u_axi_regs.u_release_id.u_major_N`` and ``u_minor_N`` for bit N of each field, a
+``TIEHIx1_ASAP7_75t_R`` for a 1 and a ``TIELOx1_ASAP7_75t_R`` for a 0. A metal-only release
+changes a bit by moving its net from the output of its tie cell to the output of a spare
+``tiehi`` or ``tielo`` of the top, from the cluster nearest the tie cell. The old tie cell
+stays in place with its output open.
+
 Hand-off
 --------
 

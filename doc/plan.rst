@@ -427,3 +427,127 @@ with it, and the constraints for 1.20 ns are in ``eco/constraints``. Each revisi
 has a sign-off configuration of its own (``signoff/LEVEL_833.toml``), with revision A's
 limits, a frozen comparison against revision A's layout and goals on the period and the
 share of cells touched.
+
+Spare cells
+-----------
+
+Release 1.1 puts spare cells into every level, so that a late fix can be made in the metal
+layers alone. The release ECO stage sources ``flow/spares.tcl`` on each level's routed
+database once the fill is taken out. The script places clusters of spares in free sites
+with every other cell locked, ties their inputs, leaves their outputs open and marks them
+dont_touch, and the stage then routes the tie nets and fills the rows again.
+
+Every cluster holds the same cells. The mix covers what a late fix usually needs: a change
+of polarity, a gate added to a condition, a mux, a register and a constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 54
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the cluster low, not a spare
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity, and the select of the mux below
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a longer or heavier net
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - a term added to or taken from a condition
+   * - ``aoi21``, ``aoi22``, ``oai21``, ``oai22``
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1`` (RVT)
+     - 1 each
+     - a condition of two or three terms in one cell
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 mux with an ``inv`` on its select, since the kit has no mux cell
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - a register
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - a constant, such as a release field of BLOCK_ID
+
+Each kind takes the threshold and size that the release 1.0 netlists use most for it. The
+gates and buffers are RVT, the flip-flops and tie cells LVT. The one exception is the
+AOI22, of which the three netlists hold 29, 15 LVT and 14 RVT, and which is RVT like the
+other gates. No spare is SLVT, so the spares lower each level's SLVT share a little. The
+spare flop is the plain ``DFFHQNx1`` and not the scan flip-flop ``SDFHx1`` that layout puts
+in place of every register. A metal-only change cannot stitch a new flop into a chain, so a
+used spare flop stays out of the scan chains whatever cell it is, and a scan flop would
+only add tied pins. Its clock pin is on the tie net, which keeps it off the clock trees
+until it is used.
+
+The clusters stand on a grid of squares over each level's core. A cluster stands in the
+middle of the free rows of each square, so every row point of a whole square lies within
+half the square's diagonal of it. The reach D adds 2 um for the shift of the cluster's
+centre in legalizing and is rounded up to a whole um. Where macros or partitions take part
+of a square, the cluster stands in the middle of what rows are left, and a square with
+less than a quarter of its area in rows gets no cluster of its own. The script then adds a
+cluster wherever a row point is still more than D minus 2 um from every cluster, in the
+middle of that square's out-of-reach rows. This is how the lane's channels between macro
+columns and the top's channels between partitions get theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 14 8 18 14
+
+   * - level
+     - squares
+     - square
+     - half diagonal
+     - D
+     - clusters (squares, added)
+     - spares
+   * - lane
+     - 4 x 3
+     - 23.76 x 24.12 um
+     - 16.93 um
+     - 19 um
+     - 15 (10, 5)
+     - 240 (1.90%)
+   * - exec
+     - 5 x 4
+     - 16.20 x 13.57 um
+     - 10.57 um
+     - 13 um
+     - 20 (20, 0)
+     - 320 (1.49%)
+   * - top
+     - 10 x 5
+     - 29.70 x 31.37 um
+     - 21.60 um
+     - 24 um
+     - 24 (18, 6)
+     - 384 (1.88%)
+
+The counts and shares come from the trial on release 1.0's databases
+(``runs/spare-cells.rst``). A share is the spares, tie cells included, over the level's
+final standard cells without fill and taps (lane 12,650, exec 21,523, top 20,397). The
+squares in the exec get clusters alone, since it has no macro. A cluster's cells must stand
+within 3 um of its centre.
+
+A spare is named ``spare_<cluster>_<kind>_<n>``, with ``n`` from 0 for each kind in its
+cluster, and cluster ``c``'s tie cell drives the net ``spare_<c>_tie``. Clusters are
+numbered from 0 row by row: by squares from the south-west corner eastward and then one
+row of squares north, and within a square by y and then x. The squares of the top count
+the whole core, partitions included.
+
+``make spare-check`` holds a layout to this plan: cluster count, mix, ties, open outputs,
+every spare in a row and clear of macros, partitions, halos and placement blockages, the
+3 um spread, and D, measured from every point of the rows every 0.5 um to the nearest
+cluster centre. It reads ``SPARE_DIR/LEVEL/6_final.def`` (``LEVEL_833`` with
+``REVISION=_833``), and the plan's figures stand in the Makefile beside it.

@@ -343,6 +343,15 @@ reports that the figures come from.
      -
      -
      - written and committed constraints equal in 72 of 72 figures
+   * - spare cell trial on the release databases (``spare-cells.rst``)
+     - lane, exec, top
+     - spares placed and routed, both revisions
+     - +23.7, +28.8, +88.4 ps (A)
+     - 0
+     - +8.3, +9.4, +11.6 ps (A)
+     -
+     - 0
+     - 240, 320, 384 spares, 1.90%, 1.49%, 1.88%
    * - bench B2, function checks after the release (``release-1.0.rst``)
      - lane, exec, top
      - function checks, both revisions
