@@ -24,8 +24,8 @@ set spare_mix {
 set spare_tie_master TIELOx1_ASAP7_75t_L
 
 # Cluster grid and reach of each level
-# The core is cut into columns by rows of squares, each with a cluster in the middle of its free rows, and every
-# point of the rows must lie within the distance (um) of a cluster's centre.
+# The core is cut into a grid of squares, each with a cluster in the middle of its free rows, and every point of the
+# rows must lie within the distance (um) of a cluster's centre.
 set spare_grids {
     issue_lane  {columns 4  rows 3 distance 19}
     exec_unit   {columns 5  rows 4 distance 13}
@@ -205,7 +205,8 @@ foreach spare_inst [$spare_block getInsts] {
 
 # Create the clusters
 # Each cluster's inputs, the flop's clock among them, hang on its own tie cell, so that no spare sits on a clock
-# tree or a scan chain and none floats.
+# tree or a scan chain and none floats. The tie nets are new, so the stage must have opened the incremental global
+# route before this file, or they get no guides.
 set spare_cluster 0
 set spare_insts {}
 set spare_tie_nets {}
