@@ -51,6 +51,15 @@ expect_failure sdc_reasons_missing "0 of 3 written exceptions unpaired, 0 of 5 c
 expect_failure sdc_reasons_value "1 of 4 written exceptions unpaired, 0 of 5 committed exceptions without a reason, 1 of 5 committed exceptions unpaired" \
     sdc-reasons REASONS_COMMITTED=constraints/issue_slice.func.sdc \
     REASONS_WRITTEN=tests/cases/sdc_reasons_bad/written_value.sdc
+# The spare cases alter a copy of the lane's release 1.1 layout.
+expect_failure spare_drop_cluster "row points lie farther than 19.0 um from every cluster" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/drop_cluster.sed
+expect_failure spare_swap_kind "spare_2_nand2_1 is a NAND2x2_ASAP7_75t_R, the plan a NAND2x1_ASAP7_75t_R" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/swap_kind.sed
+expect_failure spare_under_macro "spare_0_inv_0 stands under u_regfile.u_copy_r0_w2.u_macro" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/under_macro.sed
+expect_failure spare_tie_open "spare_0_inv_0/A is on no net, not on the tie net spare_0_tie" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/tie_open.sed
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
