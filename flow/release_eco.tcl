@@ -218,12 +218,13 @@ source $flow_dir/spares.tcl
 set patch_setup_margin 50
 set patch_hold_margin 5
 
-# Legalize the new cells alone
+# Legalize the patch's cells alone, with the spares where they were put
 proc legalize_new_cells {cells_before} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {([dict exists $cells_before $name] || [string match spare_* $name]) && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
