@@ -322,6 +322,38 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/release.detail.drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
 
+# Route again the signal nets of any marker left
+# The router can stop with a few markers where the new wires crowd old ones. Their nets lose their detailed wires
+# and are routed afresh, at most twice.
+for {set round 1} {$round <= 2} {incr round} {
+    file delete $report_dir/release.retry.drc.rpt
+    drt::check_drc -output_file $report_dir/release.retry.drc.rpt
+    set marker_nets {}
+    set source [open $report_dir/release.retry.drc.rpt]
+    foreach line [split [read $source] "\n"] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $marker_nets $net] < 0} {
+                lappend marker_nets $net
+            }
+        }
+    }
+    close $source
+    if {[llength $marker_nets] == 0} {
+        break
+    }
+    puts "release: routing [llength $marker_nets] nets again after [count_drc_markers $report_dir/release.retry.drc.rpt] markers, round $round"
+    foreach net $marker_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend nets $net
+    }
+    detailed_route -output_drc $report_dir/release.detail.drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+}
+
 # Fill the rows again
 filler_placement $fill_cells
 global_connect
