@@ -405,6 +405,19 @@ build/%_r11/synth.sdc: $$(call committed_sdc,$$(firstword $$(subst _$(ECO), ,$$*
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Frozen exceptions of the top
+# The cells that the functional patch removes and the spare cells are the only changes that the frozen comparison
+# of the top may find. make frozen-except writes the list from the stage's report into signoff/, which each
+# configuration includes. No other target writes it, so a layout that removes other cells fails the comparison.
+frozen_title = Cells that release 1.1's ECO removes from the top in revision $(if $(findstring _$(ECO),$(1)),B,A)
+
+frozen-except:
+	$(foreach suffix,$(RELEASE_SUFFIXES),python3 scripts/frozen_except.py \
+	    --removed build/$(TOP)$(suffix)/reports/release.removed.rpt --pattern 'spare_*' \
+	    --title "$(call frozen_title,$(suffix))" --out signoff/$(TOP)$(suffix).frozen.toml;)
+
+.PHONY: frozen-except
+
 # Release 1.1 GDS of the top
 define release_top_gds
 build/$(TOP)$(1)/6_final.gds: build/$(TOP)$(1)/6_final.def flow/top_gds_merge.py \

@@ -395,6 +395,7 @@ write_report release.touched.rpt [format \
     "release start_setup_ps %.1f\nstart_setup_tns_ps %.1f\nstart_hold_ps %.1f\nstart_hold_tns_ps %.1f\nsetup_ps %.1f\nsetup_tns_ps %.1f\nhold_ps %.1f\nhold_tns_ps %.1f\ncells_before %d\npatch_registers %d\nadded %d\nspares %d\nremoved %d\nresized %d\nmoved %d\nnets_rerouted %d\nslvt_pct %.2f" \
     $start_setup $start_tns $start_hold $start_hold_tns $setup $tns $hold $hold_tns [dict size $cells_before] \
     [llength $patch_registers] $added $spares $removed $resized $moved [llength $nets] [expr {100 * $slvt_share}]]
+write_report release.removed.rpt [join [lsort $patch_removed] "\n"]
 write_report release.runtime.rpt "release runtime_s [expr {[clock seconds] - $start}]"
 
 if {$violations > 0 || $antennas > 0} {

@@ -1,5 +1,5 @@
 # Slice top, release 1.1, revision B at 833 MHz
-include = ["signoff/issue_slice.limits.toml", "signoff/issue_slice.common.toml"]
+include = ["signoff/issue_slice.limits.toml", "signoff/issue_slice.common.toml", "signoff/issue_slice_833_r11.frozen.toml"]
 design = "build/release-1.1/designs/issue_slice.json"
 
 [files]
@@ -35,8 +35,7 @@ report = "build/signoff/exec_unit_833_r11/report.json"
 [frozen]
 start = "build/issue_slice_833/6_final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_*", "patch_*", "u_axi_regs.u_release_id.*"]
-reason = "the functional patch replaces the logic of BLOCK_ID's registers in the top, and spare cells are added in free sites"
+reason = "the functional patch removes the old logic of BLOCK_ID's registers, listed in the included frozen file, and spare flip-flops join no clock tree"
 
 # The workload at the revision's period, for power
 [power]
