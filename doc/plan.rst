@@ -428,6 +428,64 @@ has a sign-off configuration of its own (``signoff/LEVEL_833.toml``), with revis
 limits, a frozen comparison against revision A's layout and goals on the period and the
 share of cells touched.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``BLOCK_ID`` and spare cells by a scripted ECO on
+release 1.0's routed databases. It keeps release 1.0's outlines, pins, macros, power grid,
+clock trees and scan chains, and every release 1.0 cell stays where it was. Release 1.0's
+RTL and scripts stay as they are, so that make still builds its databases, and the RTL and
+bench changes stand as patches in ``eco/release-1.1`` that make applies to a copy of the
+sources in ``build/release-1.1``.
+
+The RTL was frozen at commit ``65d49dc``. The changes since are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - release
+     - change
+     - reason
+   * - 1.0
+     - an assertion in ``ready_table`` that no tag is cleared while its bit is 0 (``c891cee``)
+     - checks the rule of tag reuse in simulation; its arming register has no load, so the
+       netlist does not change
+   * - 1.1
+     - ``BLOCK_ID`` at 0x030 in ``axi_regs``, its release fields from ``release_id``
+     - software must be able to tell which block and which release it talks to
+
+The release fields come from ``release_id``, a module of one tie cell a bit
+(``u_major_N`` and ``u_minor_N``), which synthesis keeps as instantiated. The block code is a
+constant of the RTL, and synthesis folds it into the read multiplexer. A later release made
+by a metal-only change moves a field bit's net from its tie cell to a spare tie cell of the
+other value (see Spare cells), so that the register always tells the release of the layout
+that is read. A constant in RTL would leave no cell to find, and its value would be merged
+into the logic.
+
+The top is synthesized again from the patched RTL. An equivalence check of the new netlist
+against release 1.0's, register by register with the partitions as boxes, finds the
+registers whose next state changes: ``aw_mapped``, ``write_error``, ``read_error`` and the
+nine ``r_data`` bits that are 1 in ``BLOCK_ID``. The other bits of ``r_data`` up to 15 read
+the tie cells in the new netlist, so they take their new logic too, since a tie cell that
+drove nothing could not serve a later change. ``scripts/eco_patch.py`` writes the fan-in
+cones of those 26 registers, down to registers, ports and partition pins, as a patch of 229
+cells. The release ECO stage (``flow/release_eco.tcl``) makes the cells and nets in the
+routed database, moves each register's data pin to its new cone and removes every cell left
+without a load (152 cells in revision A). Each boundary signal is taken through a buffer of
+its own placed beside its driver, so that the new wires leave release 1.0's nets as they
+were timed. The new cells are placed with every other cell locked, sized and buffered with
+every release 1.0 cell and net held, and routed with the spare cells' tie nets. The top's
+partitions change only by their spare cells, so their logic is compared unchanged.
+
+Revision B of release 1.1 is revision B 1.0's routed database through the same stage, and
+not revision A 1.1 through revision B's timing round. Revision B 1.0 is closed at 1.20 ns,
+and the patch touches only the AXI read and write logic, so the same patch keeps that
+closure and the frozen comparison against revision B 1.0 holds cell for cell. A new timing
+round on revision A 1.1 would size and buffer again on a layout that the patch and the
+spares have changed, so revision B 1.1 could differ from revision B 1.0 far beyond the
+patch.
+
 Spare cells
 -----------
 

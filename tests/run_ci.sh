@@ -29,8 +29,11 @@ signoff_step() {
 step "locked limits"
 signoff lock
 
-step "testbench, coverage and mutants on the slice"
-signoff_step slice_function signoff/issue_slice.toml --only lock,design,bench,coverage,mutants
+step "release 1.1 sources"
+make release-source
+
+step "testbench, coverage and mutants on the slice of release 1.1"
+signoff_step slice_function signoff/issue_slice_r11.toml --only lock,design,bench,coverage,mutants
 
 step "lane through global placement"
 make place LEVEL=issue_lane THREADS=$threads
@@ -40,6 +43,9 @@ make equiv LEVEL=issue_lane THREADS=$threads
 
 step "synthesis of the execution partition and the top"
 make synth LEVEL="exec_unit issue_slice" THREADS=$threads
+
+step "functional patch of release 1.1"
+make build/issue_slice_r11/patch.tcl THREADS=$threads
 
 step "early sign-off of every level"
 signoff_step early_lane signoff/issue_lane.toml --early build/issue_lane/3_place.def
