@@ -21,6 +21,7 @@ check_db = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).odb
 # make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 # make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
+# make bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_prio_swap.sed
 # make sdc-slack LEVEL=issue_lane SDC_EDIT=tests/cases/sdc_slack_bad/lane_port_delay.sed
 SCAN_EDITS ?=
 XPROP_CASE ?=
@@ -70,13 +71,32 @@ xprop-netlist: $(CELL_MODELS) FORCE
 	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/netlist.log || { echo "reset_xprop: FAIL netlists, no pass line"; exit 1; }
 
 # One bench run on the RTL with chosen plusargs
+# BENCH_DESIGN names another design description, such as the release copy's in build/release-1.1. BENCH_EDIT
+# names a sed script that alters a copy of the RTL first, for the bench's fault cases.
 BENCH_ARGS ?= +test=workload +seed=1
+BENCH_DESIGN ?= designs/issue_slice.json
+BENCH_EDIT ?=
+BENCH_EDIT_DIR := $(CHECK_DIR)/bench/rtl
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
-BENCH_SOURCES = $(call json_files,designs/issue_slice.json) $(MACRO_MODELS) $(call bench_files,designs/issue_slice.json)
+BENCH_RTL = $(call json_files,$(BENCH_DESIGN))
+BENCH_SOURCES = $(if $(BENCH_EDIT),$(addprefix $(BENCH_EDIT_DIR)/,$(notdir $(BENCH_RTL))),$(BENCH_RTL)) \
+    $(MACRO_MODELS) $(call bench_files,$(BENCH_DESIGN))
 
 bench-run: $(CELL_MODELS) FORCE
-	@echo "bench: $(BENCH_ARGS)"
+	@echo "bench: $(BENCH_ARGS) on $(BENCH_DESIGN)"
 	@mkdir -p $(CHECK_DIR)/bench
+	@if [ -n "$(BENCH_EDIT)" ]; then \
+	    rm -rf $(BENCH_EDIT_DIR); mkdir -p $(BENCH_EDIT_DIR); changed=0; \
+	    for file in $(BENCH_RTL); do \
+	        copy=$(BENCH_EDIT_DIR)/$$(basename $$file); \
+	        sed -f $(BENCH_EDIT) $$file > $$copy || exit 1; \
+	        if ! cmp -s $$file $$copy; then \
+	            changed=$$((changed + 1)); \
+	            echo "bench: $(BENCH_EDIT) alters $$file:"; diff $$file $$copy | grep '^>' | cut -c1-160; \
+	        fi; \
+	    done; \
+	    if [ $$changed -eq 0 ]; then echo "bench: FAIL, $(BENCH_EDIT) alters nothing"; exit 1; fi; \
+	fi
 	$(SIM) sim --threads $(THREADS) --top slice_tb $(CELL_MODELS) $(BENCH_SOURCES) $(BENCH_ARGS) 2>&1 \
 	    | tee $(CHECK_DIR)/bench/run.log
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/bench/run.log || { echo "bench: FAIL, no pass line"; exit 1; }
