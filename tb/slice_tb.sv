@@ -2801,19 +2801,52 @@ module slice_tb;
   // ------------------------------------------------------------------
   // Select policy change in mid-traffic
 
-  // Every lane holds the same rows of micro-ops behind one load, the older half without prio and
-  // the younger half with it. Released together, each lane grants one row a cycle, and the two
-  // policies pick different rows for as long as both halves wait.
-  localparam int SWITCH_ROWS = 12;
+  // Every lane holds rows of its own behind one load. Each bundle gives a lane either a row or a
+  // ready filler that leaves at once, so the lanes differ in prio pattern, row count and the ages
+  // of their rows. Released together, each lane grants one row a cycle. The rows are drawn again
+  // until the two policies pick different rows in every lane in the cycles that begin at X, X+1
+  // and X+2, and no two lanes grant their rows in the same order. A lane that selects by the wrong
+  // policy in one of those cycles, or by another lane's rows or policy, then misses a result cycle.
+  localparam int SWITCH_BUNDLES = 16;
+  localparam int SWITCH_ATTEMPTS = 500;
+
+  // Replay a lane's grants from the prio bits of its rows in age order, with the new policy from
+  // grant new_from on. Mark each grant at which the two policies pick different rows.
+  function automatic void switch_replay(bit row_prio[$], bit from_policy, int new_from, ref int order[$],
+                                        ref bit differs[$]);
+    int left[$];
+    order.delete();
+    differs.delete();
+    foreach (row_prio[i])
+      left.push_back(i);
+    for (int g = 0; left.size() > 0; g++) begin
+      int oldest_prio;
+      int choice;
+      bit policy;
+      oldest_prio = -1;
+      foreach (left[i])
+        if (oldest_prio < 0 && row_prio[left[i]])
+          oldest_prio = i;
+      policy = (g >= new_from) ? !from_policy : from_policy;
+      choice = (policy && oldest_prio >= 0) ? oldest_prio : 0;
+      differs.push_back(oldest_prio > 0);
+      order.push_back(left[choice]);
+      left.delete(choice);
+    end
+  endfunction
 
   // Land a SELECT_POLICY write at edge X one or two cycles after the first grant, and check every
   // grant against the policy that the lanes use in its cycle: the old one up to the cycle that
   // begins at X+1 and the new one from X+2
   task automatic policy_switch(bit from_policy, int edge_offset);
     int robs[$];
-    int row_robs[SWITCH_ROWS][4];
-    bit row_prio[SWITCH_ROWS];
-    int rows_left[$];
+    int row_of[SWITCH_BUNDLES][4];
+    bit lane_prio[4][$];
+    int lane_order[4][$];
+    int row_robs[4][$];
+    int new_from;
+    int attempt;
+    bit fits;
     int tag;
     int announce_cycle;
     int first_grant;
@@ -2828,19 +2861,80 @@ module slice_tb;
     saved_lsu = lsu_random;
     lsu_random = 0;
 
-    // Queue the rows behind a load, one micro-op of each row in every lane
+    // Draw the rows of every lane
+    new_from = edge_offset + 2;
+    attempt = 0;
+    do begin
+      attempt++;
+      if (attempt > SWITCH_ATTEMPTS)
+        fail("no draw of rows tells the policies apart in every lane");
+      for (int lane = 0; lane < 4; lane++) begin
+        int order[$];
+        bit differs[$];
+        lane_prio[lane].delete();
+        for (int b = 0; b < SWITCH_BUNDLES; b++) begin
+          row_of[b][lane] = -1;
+          if ($urandom % 4 != 0) begin
+            row_of[b][lane] = lane_prio[lane].size();
+            lane_prio[lane].push_back($urandom % 2);
+          end
+        end
+
+        // Keep prio off the rows that stay oldest around the change, without which the policies
+        // rarely differ in all three cycles
+        if (from_policy == 0) begin
+          for (int row = new_from - 2; row <= new_from; row++)
+            if (row < lane_prio[lane].size())
+              lane_prio[lane][row] = 0;
+        end else if (lane_prio[lane].size() > 0) begin
+          lane_prio[lane][0] = 0;
+        end
+        switch_replay(lane_prio[lane], from_policy, new_from, order, differs);
+        lane_order[lane] = order;
+        fits = lane == 0 || fits;
+        if (differs.size() <= new_from)
+          fits = 0;
+        else
+          for (int g = new_from - 2; g <= new_from; g++)
+            if (!differs[g])
+              fits = 0;
+      end
+
+      // Compare the grant orders of every pair of lanes over the rows that both hold
+      for (int first = 0; first < 4; first++)
+        for (int second = first + 1; second < 4; second++) begin
+          bit same;
+          same = 1;
+          for (int g = 0; g < lane_order[first].size() && g < lane_order[second].size(); g++)
+            if (lane_order[first][g] != lane_order[second][g])
+              same = 0;
+          if (same)
+            fits = 0;
+        end
+    end while (!fits);
+
+    // Queue the rows behind a load
     tag = take_free_tag();
     if (tag < 0)
       fail("no free tag for the policy change");
     send({216'd0, dest_only(tag)});
-    for (int row = 0; row < SWITCH_ROWS; row++) begin
+    for (int lane = 0; lane < 4; lane++)
+      row_robs[lane].delete();
+    for (int b = 0; b < SWITCH_BUNDLES; b++) begin
       bit [287:0] bundle;
-      row_prio[row] = row >= SWITCH_ROWS / 2;
       for (int lane = 0; lane < 4; lane++) begin
-        row_robs[row][lane] = new_rob();
-        robs.push_back(row_robs[row][lane]);
-        bundle[72*lane +: 72] = uop(op_add_imm(), 0, 0, tag, 0, 0, 1, 20'(16 * row + lane), row_robs[row][lane],
-                                    row_prio[row]);
+        int row;
+        row = row_of[b][lane];
+        if (row < 0) begin
+          bundle[72*lane +: 72] = filler(robs);
+        end else begin
+          int r;
+          r = new_rob();
+          robs.push_back(r);
+          row_robs[lane].push_back(r);
+          bundle[72*lane +: 72] = uop(op_add_imm(), 0, 0, tag, 0, 0, 1, 20'(64 * b + lane), r,
+                                      lane_prio[lane][row]);
+        end
       end
       send(bundle);
     end
@@ -2859,32 +2953,41 @@ module slice_tb;
     wait_axi(w);
     expect_handshake(w, switch_edge, 0);
 
-    // Replay the grants with the policy of each cycle
-    for (int row = 0; row < SWITCH_ROWS; row++)
-      rows_left.push_back(row);
-    for (int grant_cycle = first_grant; rows_left.size() > 0; grant_cycle++) begin
-      bit policy;
-      int choice;
-      int row;
-      policy = (grant_cycle >= switch_edge + 2) ? !from_policy : from_policy;
-      choice = 0;
-      if (policy)
-        for (int i = rows_left.size() - 1; i >= 0; i--)
-          if (row_prio[rows_left[i]])
-            choice = i;
-      row = rows_left[choice];
-      rows_left.delete(choice);
-      if (grant_cycle == switch_edge + 1 || grant_cycle == switch_edge + 2)
-        $display("policy %0d to %0d at edge %0d: cycle %0d must grant row %0d (prio %0d)", from_policy,
-                 !from_policy, switch_edge, grant_cycle, row, row_prio[row]);
-      for (int lane = 0; lane < 4; lane++) begin
-        expect_value($sformatf("lane of row %0d", row), rob_lane[row_robs[row][lane]], lane);
-        expect_value($sformatf("result cycle of row %0d in lane %0d, policy %0d to %0d at edge %0d", row, lane,
-                               from_policy, !from_policy, switch_edge),
-                     rob_done_cycle[row_robs[row][lane]], grant_cycle + 5);
+    // Check each lane's grants against its replay
+    for (int lane = 0; lane < 4; lane++) begin
+      string pattern;
+      pattern = "";
+      foreach (lane_prio[lane][row])
+        pattern = {pattern, lane_prio[lane][row] ? "1" : "0"};
+      $display("policy %0d to %0d at edge %0d, lane %0d: prio %s, rows %0d and %0d granted in cycles %0d and %0d",
+               from_policy, !from_policy, switch_edge, lane, pattern, lane_order[lane][new_from - 1],
+               lane_order[lane][new_from], switch_edge + 1, switch_edge + 2);
+      foreach (lane_order[lane][g]) begin
+        int r;
+        r = row_robs[lane][lane_order[lane][g]];
+        expect_value($sformatf("lane of row %0d", lane_order[lane][g]), rob_lane[r], lane);
+        expect_value($sformatf("result cycle of row %0d in lane %0d, policy %0d to %0d at edge %0d",
+                               lane_order[lane][g], lane, from_policy, !from_policy, switch_edge),
+                     rob_done_cycle[r], first_grant + g + 5);
       end
     end
     lsu_random = saved_lsu;
+  endtask
+
+  // Both directions, with the write one and two cycles into the grants
+  task automatic policy_changes();
+    for (int from_policy = 0; from_policy < 2; from_policy++)
+      for (int offset = 1; offset <= 2; offset++)
+        policy_switch(from_policy, offset);
+    write_register(ADDR_SELECT_POLICY, 0);
+    drain();
+  endtask
+
+  // Select policy changes alone, for short runs and the bench's fault cases
+  task automatic test_policy();
+    watchdog_cycles = 3000;
+    power_on();
+    policy_changes();
   endtask
 
   // ------------------------------------------------------------------
@@ -3083,11 +3186,7 @@ module slice_tb;
 
     $display("select policy change in mid-traffic");
     generator_on = 0;
-    for (int from_policy = 0; from_policy < 2; from_policy++)
-      for (int offset = 1; offset <= 2; offset++)
-        policy_switch(from_policy, offset);
-    write_register(ADDR_SELECT_POLICY, 0);
-    drain();
+    policy_changes();
   endtask
 
   // ------------------------------------------------------------------
@@ -4043,6 +4142,7 @@ module slice_tb;
       "random": test_random();
       "boot": test_boot();
       "reuse": test_reuse();
+      "policy": test_policy();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

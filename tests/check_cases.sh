@@ -47,6 +47,12 @@ expect_failure bench_rob_reuse "monitor: reorder-buffer index sent again before 
     bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=rob_reuse"
 expect_failure bench_unannounced "monitor: destination-only tag never announced" \
     bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=unannounced"
+expect_failure bench_lane_prio_swap "res_bus differs from the model (test policy" \
+    bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_prio_swap.sed
+expect_failure bench_lane_policy_early "res_bus differs from the model (test policy" \
+    bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_policy_early.sed
+expect_failure bench_lane_policy_late "res_bus differs from the model (test policy" \
+    bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_policy_late.sed
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
