@@ -54,5 +54,22 @@ expect_failure bench_lane_policy_early "res_bus differs from the model (test pol
 expect_failure bench_lane_policy_late "res_bus differs from the model (test policy" \
     bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_policy_late.sed
 
+# Build release 1.1's sources for its BLOCK_ID cases
+echo "== release-source"
+if ! make --no-print-directory release-source > $log_dir/release_source.log 2>&1; then
+    echo "   release-source failed, see $log_dir/release_source.log"
+    failed=$((failed + 1))
+fi
+release_design=build/release-1.1/designs/issue_slice.json
+expect_failure bench_block_id_core_reset "s_axi_rdata is 00000000, the model expects 53510101 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=$release_design \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_core_reset.sed
+expect_failure bench_block_id_write_alias "disp_credit is 4, the model expects 2 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=$release_design \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_write_alias.sed
+expect_failure bench_block_id_minor "s_axi_rdata is 53510100, the model expects 53510101 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=$release_design \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_minor.sed
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
