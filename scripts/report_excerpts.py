@@ -7,6 +7,8 @@ import json
 import os
 import sys
 
+LEVELS = ("issue_lane", "exec_unit", "issue_slice")
+
 # Figures kept from each run, in this order
 FIGURES = (
     "bench_uops_per_kcycle", "bench_cycles", "lines_percent", "branches_percent", "mutants_percent",
@@ -89,8 +91,8 @@ def main():
 
     failed = 0
     for config in arguments.configs:
-        revision = "_833" if config.endswith("_833") else ""
-        level = config[: -len(revision)] if revision else config
+        level = next((name for name in LEVELS if config.startswith(name)), config)
+        revision = config[len(level):]
         run = os.path.join(arguments.signoff, config)
         out = os.path.join(arguments.out, config)
         os.makedirs(out, exist_ok=True)
@@ -112,11 +114,15 @@ def main():
                 path = os.path.join(run, "timing", mode, corner, f"{check}.rpt")
                 write(os.path.join(out, f"{check}_{mode}_{corner}.txt"), path, worst_path(path))
 
-            # Copy the SLVT count of the level's last stage
-            stage = "eco" if revision else "final"
+            # Copy the SLVT count of the level's last stage, and what a release ECO changed
+            stage = "release" if "_r11" in revision else "eco" if revision else "final"
             path = os.path.join(arguments.build, config, "reports", f"{stage}.slvt.rpt")
             with open(path) as source:
                 write(os.path.join(out, f"{stage}.slvt.rpt"), path, source.read())
+            if stage == "release":
+                path = os.path.join(arguments.build, config, "reports", "release.touched.rpt")
+                with open(path) as source:
+                    write(os.path.join(out, "release.touched.rpt"), path, source.read())
 
             # Copy the top's own checks
             if level == arguments.top:
