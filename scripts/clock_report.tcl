@@ -161,6 +161,7 @@ if {[catch {
     set core_area [expr {[$core dx] * 1.0 * [$core dy] / $dbu2}]
     set areas [dict create cells 0.0 taps 0.0 macros 0.0]
     set registers {}
+    set spare_registers {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * 1.0 * [$master getHeight] / $dbu2}]
@@ -173,7 +174,9 @@ if {[catch {
         } else {
             dict set areas cells [expr {[dict get $areas cells] + $area}]
         }
-        if {[is_register $master]} {
+        if {[is_register $master] && [string match spare_* [$inst getName]]} {
+            lappend spare_registers [$inst getName]
+        } elseif {[is_register $master]} {
             lappend registers [$inst getName]
         }
     }
@@ -199,7 +202,9 @@ if {[catch {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {[is_register $master]} {
+            if {[is_register $master] && [string match spare_* [$inst getName]]} {
+                fail "spare flip-flop [$inst getName] is on the clock net [$net getName]"
+            } elseif {[is_register $master]} {
                 dict lappend clocked $clock "[$inst getName]/[[$iterm getMTerm] getName]"
             } elseif {[$master isBlock]} {
                 dict lappend block_pins $clock "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -212,6 +217,9 @@ if {[catch {
     }
     if {$reached != [llength $registers]} {
         fail "[expr {[llength $registers] - $reached}] of [llength $registers] registers get no clock"
+    }
+    if {[llength $spare_registers]} {
+        puts "clock_report: $level: [llength $spare_registers] spare flip-flops left out, each off every clock net"
     }
 
     # Time the tree on the given or estimated wires

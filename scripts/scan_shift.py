@@ -148,10 +148,17 @@ def trace_level(level, module, directions, partitions):
         log(f"{level} chain {chain} through {through} on {clock}: {len(flops)} flops, "
             f"{inversions} inversions, polarity {'inverting' if inversions % 2 else 'true'}")
 
-    # Refuse registers left off every chain
-    missing = [instance.name for instance in registers_of(module) if instance.name not in on_chain]
+    # Refuse registers left off every chain, and spare flip-flops on one
+    registers = registers_of(module)
+    spares = [instance.name for instance in registers if instance.name.startswith("spare_")]
+    stitched = [name for name in spares if name in on_chain]
+    if stitched:
+        raise ChainError(f"{level}: {len(stitched)} spare flip-flops on a chain, first {stitched[:3]}")
+    missing = [instance.name for instance in registers if instance.name not in on_chain and instance.name not in spares]
     if missing:
         raise ChainError(f"{level}: {len(missing)} registers on no chain, first {missing[:3]}")
+    if spares:
+        print(f"scan_shift: {level}: {len(spares)} spare flip-flops left out, on no chain")
     return chains
 
 

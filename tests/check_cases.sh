@@ -33,6 +33,8 @@ expect_failure slvt "slvt: FAIL issue_lane: SLVT share" \
     slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
 expect_failure clock_report "registers get no clock" \
     clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
+expect_failure clock_report_spare "spare flip-flop spare_0_dff_0 is on the clock net" \
+    clock-report LEVEL=issue_lane REVISION=_r11 CLOCK_EDIT=tests/cases/clock_report_bad/spare_on_clock.tcl
 expect_failure flat_timing "could not finish: missing parasitics of issue_lane at slow" \
     flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 expect_failure macro_pin_markers "1 of 4 markers of M4.W.3 lie off the macros' supply pins" \
