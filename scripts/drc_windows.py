@@ -7,36 +7,36 @@ import glob
 import json
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
 
 
 # Find the window that a clipped GDS covers
-# A clip keeps whole shapes that cross it, so a layer's extent can run past the window. The median of the layers'
-# centres names the window on a grid of the die cut into windows of about the given size.
+# A clip keeps whole shapes that cross it, so a layer's extent can run past the window, far past for long straps.
+# The die is cut into a grid of windows of about the given size, and the window that holds the most shape centres
+# of the clip's three fullest layers is the clip's.
 def window_of(path, size):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = top.dbbox()
-    centres_x = []
-    centres_y = []
-    for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if box.empty() or box == die:
-            continue
-        centres_x.append(box.center().x)
-        centres_y.append(box.center().y)
-    if not centres_x:
-        raise ValueError(f"{path} holds no shape")
     columns = math.ceil(die.width() / size)
     rows = math.ceil(die.height() / size)
-    x = statistics.median(centres_x) - die.left
-    y = statistics.median(centres_y) - die.bottom
-    return (min(columns - 1, math.floor(x / (die.width() / columns))),
-            min(rows - 1, math.floor(y / (die.height() / rows)))), columns * rows
+    width = die.width() / columns
+    height = die.height() / rows
+    layers = sorted(layout.layer_indexes(), key=lambda index: top.shapes(index).size(), reverse=True)[:3]
+    counts = collections.Counter()
+    for index in layers:
+        for shape in top.shapes(index).each():
+            centre = shape.dbbox().center()
+            column = math.floor((centre.x - die.left) / width)
+            row = math.floor((centre.y - die.bottom) / height)
+            if 0 <= column < columns and 0 <= row < rows:
+                counts[(column, row)] += 1
+    if not counts:
+        raise ValueError(f"{path} holds no shape inside the die")
+    return counts.most_common(1)[0][0], columns * rows
 
 
 def main():
@@ -55,7 +55,7 @@ def main():
             return 1
         with open(report_path) as source:
             drc = json.load(source)["checks"].get("drc")
-        if not drc or drc.get("status") not in ("pass", "fail"):
+        if not drc or drc.get("status") not in ("pass", "fail", "open"):
             print(f"drc_windows: FAIL {name}, the drc check did not run in {folder}")
             return 1
         found = [window_of(path, arguments.window_um) for path in paths]
