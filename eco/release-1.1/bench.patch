@@ -102,9 +102,9 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
      x = axi_write(addr, data, strobe);
      x.not_before = edge_number - 2;
 +    x.data_not_before = edge_number - 2;
-     return x;
-   endfunction
- 
++    return x;
++  endfunction
++
 +  // Write whose address and data handshakes fall at two chosen edges
 +  function automatic axi_transfer axi_write_split(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe,
 +                                                  int address_edge, int data_edge);
@@ -112,9 +112,9 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
 +    x = axi_write(addr, data, strobe);
 +    x.not_before = address_edge - 2;
 +    x.data_not_before = data_edge - 2;
-+    return x;
-+  endfunction
-+
+     return x;
+   endfunction
+ 
 +  // First AXI edge at least the given number of cycles ahead
 +  function automatic int axi_edge_ahead(int cycles);
 +    int edge_number;
@@ -136,7 +136,7 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
      foreach (unmapped[i]) begin
        read_register(unmapped[i], data, resp);
        expect_value($sformatf("read response at %h", unmapped[i]), resp, 2);
-@@ -3190,6 +3215,232 @@
+@@ -3190,6 +3215,254 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -183,6 +183,7 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
 +    int release_edge;
 +    int low_edge;
 +    int edge_number;
++    int start_cycle;
 +    axi_transfer w;
 +    axi_transfer r;
 +    axi_transfer reads[$];
@@ -195,30 +196,51 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
 +    expect_value("BLOCK_ID after power-on, response", resp, 0);
 +    expect_data("BLOCK_ID after power-on", data, slice_model::BLOCK_ID);
 +
-+    // Start traffic with loads
++    // Start the workload's traffic
 +    setup_constants();
 +    set_tags(0, 32);
++    generator_workload = 1;
++    generator_slots = 4;
 +    generator_percent_send = 100;
-+    generator_percent_load = 10;
-+    generator_percent_dependent = 60;
++    generator_percent_gap = 0;
++    generator_percent_load = 0;
++    generator_percent_dependent = 70;
++    generator_percent_dest_invalid = 3;
 +    generator_percent_prio = 20;
-+    lsu_random = 1;
-+    lsu_percent = 60;
 +    generator_on = 1;
-+    ticks(50);
++    ticks(150);
 +
-+    $display("BLOCK_ID reads during traffic");
++    $display("BLOCK_ID reads under the workload");
++    window_words = 0;
++    window_open = 1;
++    start_cycle = cycle;
 +    for (int i = 0; i < 24; i++) begin
 +      r = axi_read(ADDR_BLOCK_ID, $urandom % 3, $urandom % 4);
 +      if (i % 3 == 0)
 +        void'(axi_read(ADDR_ISSUE_COUNT + 4 * ($urandom % 8)));
 +      wait_axi(r);
-+      expect_block_id("BLOCK_ID during traffic", r);
++      expect_block_id("BLOCK_ID under the workload", r);
 +    end
 +    wait_axi_idle();
++    window_open = 0;
++    $display("%0d result words in the %0d cycles of the reads", window_words, cycle - start_cycle);
 +
-+    // Writes leave BLOCK_ID, the configuration and the counters as they were; the model
-+    // checks every counter read
++    // Go on with loads
++    generator_workload = 0;
++    generator_percent_gap = 10;
++    generator_percent_load = 10;
++    generator_percent_dependent = 60;
++    lsu_random = 1;
++    lsu_percent = 60;
++    for (int i = 0; i < 8; i++) begin
++      r = axi_read(ADDR_BLOCK_ID, 0, $urandom % 3);
++      wait_axi(r);
++      expect_block_id("BLOCK_ID during traffic with loads", r);
++      ticks($urandom % 20);
++    end
++
++    // Check that writes leave BLOCK_ID, the configuration and the counters as they were. The
++    // model checks every counter read.
 +    $display("BLOCK_ID writes with every data pattern and byte strobe");
 +    values = '{32'h0, 32'hFFFF_FFFF, ~slice_model::BLOCK_ID, slice_model::BLOCK_ID, 32'h0000_0009,
 +               32'h0000_0006, 32'hA5A5_5A5A, 32'h0};
@@ -323,7 +345,7 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
 +    read_register(ADDR_BLOCK_ID, data, resp);
 +    expect_data("BLOCK_ID after a write at the first edge", data, slice_model::BLOCK_ID);
 +
-+    // Reads and writes every four cycles from the assertion of a core reset to past edge 8
++    // Read and write BLOCK_ID every four cycles from a core reset's assertion to past edge 8
 +    $display("BLOCK_ID through a core reset");
 +    wait_axi_idle();
 +    generator_on = 0;
@@ -352,7 +374,7 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
 +    wait_sent();
 +    drain();
 +
-+    // Traffic again after the reset
++    // Restart traffic after the reset
 +    lsu_random = 1;
 +    generator_on = 1;
 +    for (int i = 0; i < 8; i++) begin
@@ -369,7 +391,7 @@ diff -ruN a/tb/slice_tb.sv b/tb/slice_tb.sv
    // Core reset alone
  
    // Queue constant writes without waiting for them
-@@ -4143,6 +4394,7 @@
+@@ -4143,6 +4416,7 @@
        "boot": test_boot();
        "reuse": test_reuse();
        "policy": test_policy();
