@@ -7,11 +7,16 @@ reorder buffer. These notes are for the core team that connects it and for the c
 that places it. The interface document (``doc/interface.rst``) specifies every port and
 register, and the plan (``doc/plan.rst``) explains how the slice is built.
 
-Figures below name the run that gave them. Runs are recorded in ``runs/``, and the sign-off
-figures of the release run (``runs/release-1.0.rst``, commit ``367e48e``) stand in
-``runs/signoff.csv`` and ``signoff/reports/``. Both partitions are signed off in both
-revisions. The top is not, since its DRC stays open on a fault of the sign-off command, and
-``signoff/pending`` lists it.
+These notes describe release 1.1, which adds the register ``BLOCK_ID`` and spare cells to
+release 1.0 by an ECO that moves no release 1.0 cell and changes no pin, outline, macro,
+power grid, clock tree or scan chain, so a floorplan or a timing budget made for release
+1.0 holds for release 1.1. Figures below name the run that gave them. Runs are recorded in
+``runs/``, and the sign-off figures of the release runs (``runs/release-1.0.rst``, commit
+``367e48e``, and ``runs/release-1.1.rst``) stand in ``runs/signoff.csv`` and
+``signoff/reports/``. Both partitions are signed off in both revisions of both releases.
+The top is not, since its DRC stays open on a fault of the sign-off command, and
+``signoff/pending`` lists it. Where a figure below is release 1.0's, release 1.1's differs
+by the amounts in ``runs/release-1.1.rst``.
 
 Instantiation
 -------------
@@ -192,7 +197,9 @@ Other neighbours
      - take the result bus in every cycle, since it has no back-pressure
    * - configuration master
      - use AXI4-Lite on ``axi_clk``, and expect SLVERR from the event counters around a
-       core reset
+       core reset. From release 1.1, read ``BLOCK_ID`` at 0x030 to find the block and its
+       release (0x5351_0101 for release 1.1); release 1.0 answers SLVERR there, so software
+       that must run on both takes SLVERR as release 1.0
 
 Port timing
 -----------

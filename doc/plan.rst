@@ -90,6 +90,12 @@ regions.
      - 36
      - 36
 
+Release 1.1 adds its spare cells and the top's patch to these layouts. Its final layouts
+hold 12,890 cells in a lane (240 spares), 21,843 in the execution partition (320 spares)
+and 21,087 of the top's own (384 spares, the patch's 229 cells and 227 taps, 152 cells
+fewer), as sign-off counts them in release 1.1's release run (``runs/release-1.1.rst``).
+The top's resynthesized netlist holds 10,703 cells.
+
 Lane
 ----
 
