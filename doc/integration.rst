@@ -457,11 +457,13 @@ stays in place with its output open.
 Hand-off
 --------
 
-``make handoff`` gathers the views of every level in ``build/handoff``, one folder for each
-level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for revision A, and
-the same names with ``_833`` for revision B. Each folder holds the same 15 files, named
-after the level, from that revision's final database. Revision B differs from revision A
-only by its timing ECO, and in the release run its abstracts were identical to revision A's.
+``make handoff`` gathers the views of release 1.1 for every level in ``build/handoff``, one
+folder for each level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for
+revision A, and the same names with ``_833`` for revision B. Each folder holds the same 15
+files, named after the level, from that revision's release 1.1 database. Revision B differs
+from revision A only by its timing ECO. In release 1.1's release run every level's abstract
+was byte for byte the same in both revisions and the same as release 1.0's, so a top-level
+floorplan made with release 1.0's abstracts takes release 1.1 unchanged.
 
 .. list-table::
    :header-rows: 1

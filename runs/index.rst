@@ -370,3 +370,48 @@ reports that the figures come from.
      -
      -
      - every exception carries its reason, 72 of 72 figures equal
+   * - release 1.1 ECO, first trial of the top without taps (``release-1.1-eco.rst``)
+     - top A
+     - patch routed
+     - +15.1 ps
+     - 0
+     - +11.7 ps
+     -
+     - 0
+     - an unchanged path lost 73 ps, so the boundary signals get taps
+   * - release 1.1 ECO, make release at ``a4aeb14`` (``release-1.1-eco.rst``)
+     - lane, exec, top
+     - release ECO, both revisions
+     - +23.7, +28.8, +88.4 ps (A)
+     - 0
+     - +8.3, +9.4, +11.6 ps (A)
+     -
+     - 0
+     - no release 1.0 cell moved or resized; top patch 229 cells, 227 taps, 152 removed
+   * - release run 1.1, revision A (``release-1.1.rst``)
+     - lane, exec, top
+     - sign-off
+     - +27.4, +50.1, +89.3 ps
+     - 0
+     - +8.0, +7.9, +12.1 ps
+     -
+     - 0
+     - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins)
+   * - release run 1.1, revision B at 1.20 ns (``release-1.1.rst``)
+     - lane, exec, top
+     - sign-off
+     - +13.4, +24.1, +38.9 ps
+     - 0
+     - +8.2, +7.9, +12.1 ps
+     -
+     - 0
+     - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins)
+   * - DRC draw of seed 2, release 1.1 revision A (``release-1.1.rst``)
+     - lane, exec, top
+     - DRC
+     -
+     -
+     -
+     -
+     - 0, 0, 3,917 (M4.W.3)
+     - windows with the release draw: 50 of 80, 44 of 54, 136 of 480
