@@ -415,3 +415,12 @@ reports that the figures come from.
      -
      - 0, 0, 3,917 (M4.W.3)
      - windows with the release draw: 50 of 80, 44 of 54, 136 of 480
+   * - bench B3, function checks with the bench of ``c42a3da`` (``release-1.1.rst``)
+     - top A, top B
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 checks pass; mutants 100%, control 100%

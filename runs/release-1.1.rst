@@ -155,9 +155,7 @@ release 1.0 (lane mutant 6, exec mutant 1). The standard draw puts six mutants i
 With the bench of ``c42a3da`` the top's function checks were run again on layouts with the
 release run's DEF digests (run B3, ``signoff run signoff/issue_slice_r11.toml --only
 design,bench,coverage,mutants,gatesim``, and the same for ``issue_slice_833_r11``).
-Revision A passed all five checks with the figures above. Revision B passed design,
-bench, coverage and gatesim; its mutant check had not finished when this record was
-written.
+Both revisions passed all five checks with the figures above.
 
 DRC draws
 ---------
