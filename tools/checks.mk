@@ -51,7 +51,7 @@ scan-shift-%: $(CELL_MODELS) FORCE
 
 # Reset with unknown inputs, on the RTL and on the netlists
 XPROP_BENCH := tests/reset_xprop/reset_xprop_tb.sv
-CHECK_DESIGN = $(if $(findstring _r11,$(REVISION)),$(RELEASE_DESIGN),designs/issue_slice.json)
+CHECK_DESIGN = $(or $(LATEST_DESIGN$(filter %_r12,$(REVISION))),$(if $(findstring _r11,$(REVISION)),$(RELEASE_DESIGN),$(BASE_DESIGN)))
 XPROP_RTL = $(call json_files,$(CHECK_DESIGN)) $(MACRO_MODELS)
 XPROP_NETLISTS = $(MACRO_MODELS) $(foreach level,$(LEVELS),$(call check_netlist,$(level)))
 
@@ -60,7 +60,8 @@ xprop: xprop-rtl xprop-netlist
 xprop-rtl: $(CELL_MODELS) FORCE
 	@echo "xprop: RTL from $(CHECK_DESIGN)"
 	@mkdir -p $(CHECK_DIR)/xprop
-	$(SIM) sim --threads $(THREADS) --top reset_xprop_tb $(CELL_MODELS) $(XPROP_RTL) $(XPROP_BENCH) \
+	$(SIM) sim --threads $(THREADS) --top reset_xprop_tb $(addprefix -D,$(call design_defines,$(CHECK_DESIGN))) \
+	    $(CELL_MODELS) $(XPROP_RTL) $(XPROP_BENCH) \
 	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/rtl.log
 	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/rtl.log || { echo "reset_xprop: FAIL RTL, no pass line"; exit 1; }
 
@@ -79,6 +80,8 @@ BENCH_DESIGN ?= designs/issue_slice.json
 BENCH_EDIT ?=
 BENCH_EDIT_DIR := $(CHECK_DIR)/bench/rtl
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+# Defines of a design description, the design's and then the bench's, as NAME=VALUE words
+json_defines = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f"{k}={v}" for t in (d, d.get("bench") or {}) for k, v in (t.get("defines") or {}).items()))' $(1))
 BENCH_RTL = $(call json_files,$(BENCH_DESIGN))
 BENCH_SOURCES = $(if $(BENCH_EDIT),$(addprefix $(BENCH_EDIT_DIR)/,$(notdir $(BENCH_RTL))),$(BENCH_RTL)) \
     $(MACRO_MODELS) $(call bench_files,$(BENCH_DESIGN))
@@ -98,7 +101,8 @@ bench-run: $(CELL_MODELS) FORCE
 	    done; \
 	    if [ $$changed -eq 0 ]; then echo "bench: FAIL, $(BENCH_EDIT) alters nothing"; exit 1; fi; \
 	fi
-	$(SIM) sim --threads $(THREADS) --top slice_tb $(CELL_MODELS) $(BENCH_SOURCES) $(BENCH_ARGS) 2>&1 \
+	$(SIM) sim --threads $(THREADS) --top slice_tb $(addprefix -D,$(call json_defines,$(BENCH_DESIGN))) \
+	    $(CELL_MODELS) $(BENCH_SOURCES) $(BENCH_ARGS) 2>&1 \
 	    | tee $(CHECK_DIR)/bench/run.log
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/bench/run.log || { echo "bench: FAIL, no pass line"; exit 1; }
 

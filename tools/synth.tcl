@@ -27,7 +27,13 @@ set blackboxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$blackboxes {*}$defines {*}$::env(SYNTH_FILES)
 
 # Keep registers as written
 # Registers that are constant or equal from reset would otherwise go or be joined,

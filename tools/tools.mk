@@ -19,7 +19,7 @@ LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
            $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_32x46.lib
 
 # Synthesis
-build/%/synth.inputs: $$(call rtl_files,$$*) $$(call level_constraints,$$*) tools/synth.tcl FORCE
+build/%/synth.inputs: $$(call rtl_inputs,$$*) $$(call level_constraints,$$*) tools/synth.tcl FORCE
 	$(call write_stamp,$(SYNTH_VERSION) blackboxes=$(BLACKBOXES_$*) liberty=$(notdir $(LIBERTY)))
 
 build/%/synth.v: build/%/synth.inputs
@@ -274,3 +274,53 @@ $(foreach level,$(LEVELS),\
 
 $(foreach level,$(LEVELS),$(foreach suffix,$(RELEASE_SUFFIXES),$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(eval $(call handoff_sdc,$(level),$(suffix),$(mode),$(corner),$(call release_partition_views,$(level),$(suffix))))))))
+
+# Release 1.2 synthesis of the top
+# Each revision's top is synthesized from the committed sources with its design description's defines, for
+# sign-off's comparison of the release 1.2 layout with its RTL.
+define latest_synth
+build/$(TOP)$(1)/synth.inputs: $(LATEST_DESIGN$(1)) $(SOURCE_FILES) $$(call level_constraints,$(TOP)) tools/synth.tcl FORCE
+	$$(call write_stamp,$(SYNTH_VERSION) blackboxes=$(BLACKBOXES_$(TOP)) liberty=$(notdir $(LIBERTY)))
+
+build/$(TOP)$(1)/synth.v: build/$(TOP)$(1)/synth.inputs
+	@echo "synth: $(TOP)$(1) from $(LATEST_DESIGN$(1)) with $$(call design_defines,$(LATEST_DESIGN$(1)))"
+	@rm -rf $$(@D)/stages
+	@SYNTH_TOP=$(TOP) SYNTH_OUT=$$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(LIBERTY)" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(TOP))" SYNTH_FILES="$$(filter-out models/%,$$(call json_files,$(LATEST_DESIGN$(1))))" \
+	SYNTH_DEFINES="$$(call design_defines,$(LATEST_DESIGN$(1)))" SYNTH_SDC=constraints/$(TOP).func.sdc \
+	    $(SYNTH) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
+	@echo "synth: $(TOP)$(1) done"
+	@cat $$(@D)/synth_cells.txt
+endef
+
+$(foreach suffix,$(LATEST_SUFFIXES),$(eval $(call latest_synth,$(suffix))))
+
+# Metal-only change of each revision's top
+# The stage runs on the top's release 1.1 database of the same revision and reads its partitions' release 1.2
+# views, which are their release 1.1 views.
+define latest_stage
+build/$(TOP)$(1)_r12/metal.inputs: build/$(TOP)$(1)_r11/6_final.odb build/$(TOP)$(1)_r11/6_final.spef \
+    build/$(TOP)$(1)_r11/synth.sdc flow/metal_eco.tcl $(call level_flow,$(TOP)) $(call level_constraints,$(TOP)) \
+    $(call release_partition_views,$(TOP),$(1)_r12) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$(PNR_VERSION) threads=$(THREADS) block_id=$(BLOCK_ID$(1)_r12))
+
+build/$(TOP)$(1)_r12/6_final.odb: build/$(TOP)$(1)_r12/metal.inputs
+	@echo "metal: $(TOP)$(1)_r12 from build/$(TOP)$(1)_r11, BLOCK_ID $(BLOCK_ID$(1)_r12)"
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP)$(1)_r12 START_DIR=build/$(TOP)$(1)_r11 PARTITION_SUFFIX=$(1)_r12 \
+	THREADS=$(THREADS) ECO_SDC=build/$(TOP)$(1)_r11/synth.sdc BLOCK_ID=$(BLOCK_ID$(1)_r12) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl 2>&1 | tee build/$(TOP)$(1)_r12/6_metal.log
+	@echo "metal: $(TOP)$(1)_r12 done"
+
+build/$(TOP)$(1)_r12/views.inputs: build/$(TOP)$(1)_r12/6_final.odb build/$(TOP)$(1)_r12/6_final.spef \
+    build/$(TOP)$(1)_r12/synth.sdc flow/views.tcl \
+    $(call level_flow,$(TOP)) $(call release_partition_views,$(TOP),$(1)_r12) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$(PNR_VERSION))
+endef
+
+$(eval $(call latest_stage,))
+$(eval $(call latest_stage,_$(ECO)))
+$(foreach suffix,$(LATEST_SUFFIXES),\
+    $(eval $(call release_view,$(TOP),$(suffix),lef,abstract))\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call release_view,$(TOP),$(suffix),$(corner).lib,$(corner))))\
+    $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
+        $(eval $(call handoff_sdc,$(TOP),$(suffix),$(mode),$(corner),$(call release_partition_views,$(TOP),$(suffix)))))))
