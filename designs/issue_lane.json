@@ -10,6 +10,9 @@
     "rtl/issue_lane.v"
   ],
   "inc": [],
+  "defines": {
+    "SLICE_REVISION": "10"
+  },
   "clocks": [
     {
       "port": "core_clk",
@@ -33,6 +36,7 @@
       "rtl/dispatch_buffer.v",
       "rtl/steering.v",
       "rtl/event_counters.v",
+      "rtl/release_id.v",
       "rtl/axi_regs.v",
       "rtl/issue_slice.v",
       "tb/slice_model.sv",
@@ -40,6 +44,9 @@
     ],
     "inc": [],
     "data": [],
+    "defines": {
+      "EXPECTED_REVISION": "10"
+    },
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",

@@ -16,10 +16,14 @@
     "rtl/dispatch_buffer.v",
     "rtl/steering.v",
     "rtl/event_counters.v",
+    "rtl/release_id.v",
     "rtl/axi_regs.v",
     "rtl/issue_slice.v"
   ],
   "inc": [],
+  "defines": {
+    "SLICE_REVISION": "10"
+  },
   "clocks": [
     {
       "port": "core_clk",
@@ -52,6 +56,9 @@
     ],
     "inc": [],
     "data": [],
+    "defines": {
+      "EXPECTED_REVISION": "10"
+    },
     "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
@@ -62,10 +69,10 @@
       "+test=axi +seed=1",
       "+test=core_reset +seed=1",
       "+test=axi_reset +seed=1",
-      "+test=random +seed=1 +seeds=2",
-      "+test=random +seed=3 +seeds=2",
+      "+test=random +seed=1 +seeds=4",
       "+test=boot +seed=1",
-      "+test=reuse +seed=1"
+      "+test=reuse +seed=1",
+      "+test=block_id +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,13 +36,29 @@ module axi_regs (
 );
 
     // Accept word addresses of the register map only
+    // Word 12 is BLOCK_ID, which reads its fixed value and ignores writes.
     function mapped;
         input [11:0] address;
         begin
             mapped = address[1:0] == 2'b0 && address[11:6] == 6'b0 &&
-                     (address[5:2] < 4'd2 || address[5] != address[4]);
+                     (address[5:2] < 4'd2 || address[5] != address[4] || address[5:2] == 4'd12);
         end
     endfunction
+
+    // Block code, layout revision and release of BLOCK_ID
+    localparam [15:0] BLOCK_CODE = 16'h5351;
+    wire [3:0]  release_revision;
+    wire [3:0]  release_major;
+    wire [7:0]  release_minor;
+    wire [31:0] block_id;
+
+    release_id u_release_id (
+        .revision (release_revision),
+        .major    (release_major),
+        .minor    (release_minor)
+    );
+
+    assign block_id = {BLOCK_CODE, release_revision, release_major, release_minor};
 
     // Hold the write address
     reg        aw_full;
@@ -153,7 +169,8 @@ module axi_regs (
     assign read_counter = read_word[3] ^ read_word[2];
     assign read_ok = mapped(s_axi_araddr) & (~read_counter | core_open);
     assign read_count = counter_value[32*{read_word[3], read_word[1:0]}+:32];
-    assign read_value = read_counter ? read_count : read_word[0] ? {31'b0, select_policy} : {28'b0, lane_disable};
+    assign read_value = read_counter ? read_count : read_word[3] ? block_id :
+                        read_word[0] ? {31'b0, select_policy} : {28'b0, lane_disable};
 
     clock_gate u_read_data_gate (
         .clk         (axi_clk),

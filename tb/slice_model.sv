@@ -51,6 +51,20 @@ class slice_model;
   localparam int COUNTER_LOAD = 5;
   localparam int COUNTER_CYCLE = 7;
 
+  // BLOCK_ID
+  // The layout revision comes from the bench's own define, not from the RTL's SLICE_REVISION, so
+  // that RTL built with the wrong revision fails. The bench stops any run without it.
+`ifdef EXPECTED_REVISION
+  localparam int REVISION = `EXPECTED_REVISION;
+`else
+  localparam int REVISION = 0;
+`endif
+  localparam bit [15:0] BLOCK_CODE = 16'h5351;
+  localparam bit [3:0] MAJOR = 4'd1;
+  localparam bit [7:0] MINOR = 8'd2;
+  localparam bit [31:0] BLOCK_ID = {BLOCK_CODE, 4'(REVISION), MAJOR, MINOR};
+  localparam int BLOCK_ID_WORD = 12;
+
   // Core reset tracking
   int  cycle;
   bit  started;
@@ -384,7 +398,7 @@ class slice_model;
     word = addr[11:2];
     if (addr[1:0] != 0)
       return 0;
-    return word == 0 || word == 1 || (word >= 4 && word <= 11);
+    return word == 0 || word == 1 || (word >= 4 && word <= 11) || word == BLOCK_ID_WORD;
   endfunction
 
   static function bit [31:0] merge(bit [31:0] old_value, bit [31:0] data, bit [3:0] strobe);
@@ -849,6 +863,8 @@ class slice_model;
         else
           r_resp = 2;
         r_free = (state == ACCESS_FREE);
+      end else if (araddr[11:2] == BLOCK_ID_WORD) begin
+        r_data = BLOCK_ID;
       end else if (araddr[11:2] == 0) begin
         r_data = {28'd0, lane_disable};
       end else begin
@@ -891,7 +907,7 @@ class slice_model;
       end else if (aw_addr[11:2] == 0) begin
         if (w_strobe[0])
           lane_disable = w_data[3:0];
-      end else begin
+      end else if (aw_addr[11:2] == 1) begin
         if (w_strobe[0])
           select_policy = w_data[0];
       end
