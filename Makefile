@@ -13,9 +13,10 @@ LEVEL ?= $(LEVELS)
 THREADS ?= 8
 
 # Revisions and releases
-# Revision B's builds take the suffix _833. Release 1.1's builds take _r11 after the revision's.
+# Revision B's builds take the suffix _833. Release 1.1's and 1.2's builds take _r11 and _r12 after the revision's.
 ECO := 833
 RELEASE_SUFFIXES := _r11 _$(ECO)_r11
+LATEST_SUFFIXES := _r12 _$(ECO)_r12
 
 # Clocks and black boxes of each level
 CLOCKS_issue_lane := core_clk
@@ -27,7 +28,7 @@ BLACKBOXES_issue_slice := issue_lane exec_unit
 # A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
 # scripts that run on their own.
 LAYOUT_STAGES := floorplan pdn place cts route final
-SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc release_eco spares
+SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc release_eco spares metal_eco
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS))) flow/gds_merge.py
 # The top's own scripts, flow/top_*, count for the top alone, so that they leave the partitions' stamps alone.
 TOP_FLOW := $(sort $(wildcard flow/top_*))
@@ -67,13 +68,18 @@ space := $(empty) $(empty)
 comma := ,
 
 # Source files
-# Each level reads the file list of designs/LEVEL.json, or every file in rtl/ until
-# that list exists. Macro models are left out, since synthesis takes the macros'
-# Liberty cells.
+# Each level reads the file list of designs/LEVEL.json. The partitions' files are the same in every release. The
+# top's release 1.0 layout is built from release 1.0's sources, which build/release-1.0 holds (see "Sources of
+# earlier releases"), so its list is read from there once the copy is made. Macro models are left out, since
+# synthesis takes the macros' Liberty cells.
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-$(foreach level,$(LEVELS),$(eval RTL_FILES_$(level) := $(filter-out models/%,\
-    $(if $(wildcard designs/$(level).json),$(call json_files,designs/$(level).json),$(sort $(wildcard rtl/*.v rtl/*.sv))))))
+design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(1))
+BASE_SOURCE := build/release-1.0
+BASE_DESIGN := $(BASE_SOURCE)/designs/$(TOP).json
+$(foreach level,$(PARTITIONS),$(eval RTL_FILES_$(level) := $(filter-out models/%,$(call json_files,designs/$(level).json))))
+RTL_FILES_$(TOP) = $(filter-out %/models/%,$(call json_files,$(BASE_DESIGN)))
 rtl_files = $(RTL_FILES_$(1))
+rtl_inputs = $(if $(filter $(TOP),$(1)),$(BASE_SOURCE)/source.inputs $(BASE_DESIGN),$(RTL_FILES_$(1)))
 
 # Constraint files of a level and those it shares
 SHARED_CONSTRAINTS := $(filter-out $(foreach level,$(LEVELS),constraints/$(level).%),$(wildcard constraints/*.sdc))
@@ -89,7 +95,7 @@ define write_stamp
 endef
 
 # Targets
-all: release handoff picture
+all: latest handoff picture
 synth: $(foreach level,$(LEVEL),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVEL),build/$(level)/1_floorplan.odb)
 pdn: $(foreach level,$(LEVEL),build/$(level)/2_pdn.odb)
@@ -108,7 +114,7 @@ FORCE:
 .PHONY: all synth floorplan pdn place cts route final views equiv clean FORCE
 
 # Hand-off views
-# Each level's release 1.1 database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode,
+# Each level's release 1.2 database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode,
 # gathered in one folder for chip integration, for revision A in LEVEL and for revision B in LEVEL_833. The
 # constraints are those that the committed ones give on the level's own database, written out with every port budget
 # as a number.
@@ -127,19 +133,19 @@ handoff_files = $(foreach suffix,$(LAYOUT_FILES),build/$(1)/6_final.$(suffix)) $
 
 handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed))
 
-handoff-%: $$(call handoff_files,$$*_r11,$$*) FORCE
+handoff-%: $$(call handoff_files,$$*_r12,$$*) FORCE
 	@rm -rf $(HANDOFF)/$*
 	@mkdir -p $(HANDOFF)/$*
-	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_r11/6_final.$(suffix) $(HANDOFF)/$*/$*.$(suffix);)
-	cp $(call handoff_views,$*_r11,$*) $(HANDOFF)/$*/
-	@echo "handoff: $* release 1.1 in $(HANDOFF)/$*, $$(ls $(HANDOFF)/$* | wc -l) files"
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_r12/6_final.$(suffix) $(HANDOFF)/$*/$*.$(suffix);)
+	cp $(call handoff_views,$*_r12,$*) $(HANDOFF)/$*/
+	@echo "handoff: $* release 1.2 in $(HANDOFF)/$*, $$(ls $(HANDOFF)/$* | wc -l) files"
 
-handoff-eco-%: $$(call handoff_files,$$*_$$(ECO)_r11,$$*) FORCE
+handoff-eco-%: $$(call handoff_files,$$*_$$(ECO)_r12,$$*) FORCE
 	@rm -rf $(HANDOFF)/$*_$(ECO)
 	@mkdir -p $(HANDOFF)/$*_$(ECO)
-	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(ECO)_r11/6_final.$(suffix) $(HANDOFF)/$*_$(ECO)/$*.$(suffix);)
-	cp $(call handoff_views,$*_$(ECO)_r11,$*) $(HANDOFF)/$*_$(ECO)/
-	@echo "handoff: $* release 1.1 revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(ECO)_r12/6_final.$(suffix) $(HANDOFF)/$*_$(ECO)/$*.$(suffix);)
+	cp $(call handoff_views,$*_$(ECO)_r12,$*) $(HANDOFF)/$*_$(ECO)/
+	@echo "handoff: $* release 1.2 revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
 
 # Reasons of the hand-off exceptions
 # The written constraints lose the committed files' comments. Each exception of a written file is therefore paired
@@ -162,28 +168,30 @@ sdc-reasons:
 
 .PHONY: sdc-reasons
 
-# Sign-off of every level of release 1.1, both revisions
+# Sign-off of every level of release 1.2, both revisions
 # Each configuration runs as a target of its own, so that make -j runs the partitions side by side. A top runs
 # after its partitions, since its check of its levels reads their reports. The own checks need only the
-# databases. SIGNOFF_FLAGS passes options to every run, such as --record. Release 1.0's configurations
-# (signoff/LEVEL.toml and LEVEL_833.toml) judge the databases that release 1.1 starts from, with
-# make signoff-base.
+# databases. SIGNOFF_FLAGS passes options to every run, such as --record. Release 1.1's and 1.0's configurations
+# (signoff/LEVEL_r11.toml, LEVEL_833_r11.toml, LEVEL.toml and LEVEL_833.toml) judge the databases that release
+# 1.2 and 1.1 start from, with make signoff-r11 and make signoff-base.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CONFIGS := $(foreach suffix,$(RELEASE_SUFFIXES),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
+SIGNOFF_CONFIGS := $(foreach suffix,$(LATEST_SUFFIXES),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
+R11_CONFIGS := $(foreach suffix,$(RELEASE_SUFFIXES),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
 BASE_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _$(ECO),$(PARTITIONS) $(TOP))
 SIGNOFF_FLAGS ?=
 
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks own-checks-eco marker-checks
+signoff-r11: $(addprefix signoff-,$(R11_CONFIGS))
 signoff-base: $(addprefix signoff-,$(BASE_CONFIGS))
 
-signoff-%: release-source final eco release FORCE
+signoff-%: release-source final eco release latest FORCE
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 # A top reads its partitions' layouts flat and needs most of the memory, so the tops take turns.
-SIGNOFF_TOPS := $(filter $(TOP)%,$(SIGNOFF_CONFIGS) $(BASE_CONFIGS))
+SIGNOFF_TOPS := $(filter $(TOP)%,$(SIGNOFF_CONFIGS) $(R11_CONFIGS) $(BASE_CONFIGS))
 
-$(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco release FORCE
+$(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco release latest FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $*, once no other top runs"
 	flock $(SIGNOFF_OUT)/top.lock signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
@@ -193,17 +201,17 @@ $(foreach config,$(SIGNOFF_TOPS),\
 
 # Each revision's own checks run on their own, so that a failure in one leaves the other to run. The marker
 # check reads the tops' DRC reports and waits for their runs.
-own-checks: release-source release
-	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack spare-check REVISION=_r11
+own-checks: release-source latest
+	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack spare-check REVISION=_r12
 
-own-checks-eco: release-source release
-	$(MAKE) -k scan-shift xprop-netlist flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(ECO)_r11
+own-checks-eco: release-source latest
+	$(MAKE) -k scan-shift xprop flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(ECO)_r12
 
-marker-checks: $(addprefix signoff-,$(filter $(TOP)%,$(SIGNOFF_CONFIGS)))
-	$(MAKE) -k macro-pin-markers REVISION=_r11
-	$(MAKE) -k macro-pin-markers REVISION=_$(ECO)_r11
+marker-checks: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+	$(MAKE) -k macro-pin-markers marker-cells REVISION=_r12
+	$(MAKE) -k macro-pin-markers marker-cells REVISION=_$(ECO)_r12
 
-.PHONY: handoff signoff signoff-base own-checks own-checks-eco marker-checks
+.PHONY: handoff signoff signoff-r11 signoff-base own-checks own-checks-eco marker-checks
 
 # Markers on the register-file macros' supply pins
 # The top's DRC reads the macros inside the lanes as empty cells, so the grid's via arrays on their M4 supply pins
@@ -219,13 +227,36 @@ macro-pin-markers:
 	    $(foreach partition,$(PARTITIONS),--partition $(partition)=build/$(partition)$(REVISION)/6_final.def) \
 	    | tee build/checks/macro_pin_markers$(REVISION).txt
 
-# Spare cells of a release 1.1 layout
+# Cells next to a stock rule's DRC markers
+# Each marker of the rule in a level's sign-off DRC report is classed by the cells within 0.25 um of it, spare cells
+# by kind first. The top's markers inside a partition are traced into the partition's layout. A draw may hold no
+# marker of the rule, which the check reports; a marker with no cell near it fails.
+MARKER_CELLS_RULE ?= V1.S.4
+MARKER_CELLS_REPORT ?=
+marker_cells_report = $(or $(MARKER_CELLS_REPORT),$(SIGNOFF_OUT)/$(1)$(REVISION)/drc/violations.txt)
+
+marker-cells: $(addprefix marker-cells-,$(LEVEL))
+
+marker-cells-%: FORCE
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/marker_cells.py --violations $(call marker_cells_report,$*) --rule $(MARKER_CELLS_RULE) \
+	    --def build/$*$(REVISION)/6_final.def $(addprefix --lef ,$(SPARE_LEFS)) --allow-none \
+	    $(foreach partition,$(BLACKBOXES_$*),--partition $(partition)=build/$(partition)$(REVISION)/6_final.def) \
+	    | tee $(CHECK_DIR)/marker_cells_$*$(REVISION).txt
+
+.PHONY: marker-cells
+
+# Spare cells of a release 1.1 or 1.2 layout
 # The check reads the final DEF of each level in SPARE_DIR and holds it to the plan of doc/plan.rst: the clusters,
 # the mix of each, the distance (um) from any row point to a cluster's centre and a cluster's spread. SPARE_EDIT
-# names a sed script that alters a copy of the DEF first, as the fault cases do.
+# names a sed script that alters a copy of the DEF first, as the fault cases do. SPARE_USED names the list of spare
+# pins that a metal-only change uses, and defaults to the level's reports/spares_used.rpt where that file exists.
+# Without a list, every spare must still be free.
 # make spare-check LEVEL=issue_lane SPARE_EDIT=tests/cases/spare_check_bad/drop_cluster.sed
+# make spare-check LEVEL=issue_slice REVISION=_r12
 SPARE_DIR ?= build
 SPARE_EDIT ?=
+SPARE_USED ?=
 SPARE_MIX := tie=TIELOx1_ASAP7_75t_L:1 inv=INVx1_ASAP7_75t_R:2 buf=BUFx2_ASAP7_75t_R:1 nand2=NAND2x1_ASAP7_75t_R:2 \
     nor2=NOR2x1_ASAP7_75t_R:2 aoi21=AOI21x1_ASAP7_75t_R:1 aoi22=AOI22x1_ASAP7_75t_R:1 oai21=OAI21x1_ASAP7_75t_R:1 \
     oai22=OAI22x1_ASAP7_75t_R:1 ao22=AO22x1_ASAP7_75t_R:1 dff=DFFHQNx1_ASAP7_75t_L:1 tiehi=TIEHIx1_ASAP7_75t_L:1 \
@@ -240,6 +271,7 @@ SPARE_MAX_SPREAD := 3
 SPARE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 spare_def = $(SPARE_DIR)/$(1)$(REVISION)/6_final.def
+spare_used = $(or $(SPARE_USED),$(wildcard $(SPARE_DIR)/$(1)$(REVISION)/reports/spares_used.rpt))
 
 spare-check: $(addprefix spare-check-,$(LEVEL))
 
@@ -258,7 +290,8 @@ spare-check-%: FORCE
 	    --def $(if $(SPARE_EDIT),$(CHECK_DIR)/spares/$*$(REVISION).def,$(call spare_def,$*)) \
 	    $(addprefix --lef ,$(SPARE_LEFS) $(foreach partition,$(BLACKBOXES_$*),$(SPARE_DIR)/$(partition)$(REVISION)/$(partition).lef)) \
 	    --mix "$(SPARE_MIX)" --clusters $(SPARE_CLUSTERS_$*) --distance $(SPARE_DISTANCE_$*) \
-	    --max-spread $(SPARE_MAX_SPREAD) | tee $(CHECK_DIR)/spares/$*$(REVISION).txt
+	    --max-spread $(SPARE_MAX_SPREAD) $(addprefix --used ,$(call spare_used,$*)) \
+	    | tee $(CHECK_DIR)/spares/$*$(REVISION).txt
 
 .PHONY: spare-check
 
@@ -323,7 +356,7 @@ build/$(TOP)/6_final.gds: build/$(TOP)/6_final.def flow/top_gds_merge.py $(PARTI
 	@test -f $@ || { echo "gds: $(TOP) wrote no $@"; exit 1; }
 
 # Layout pictures
-# openroad draws each release 1.1 final DEF, and a copy 800 pixels wide goes into the documents, with a yellow ring round each
+# openroad draws each release 1.2 final DEF, and a copy 800 pixels wide goes into the documents, with a yellow ring round each
 # spare cluster. The top is drawn without its power grid, so that the partitions and the top's cells show, and each
 # partition with it, so that the straps over its macros show.
 picture: doc/layout.png $(foreach partition,$(PARTITIONS),doc/layout_$(partition).png)
@@ -337,42 +370,51 @@ else \
 fi
 endef
 
-doc/layout.png: build/$(TOP)_r11/6_final.def flow/picture.tcl
-	@echo "picture: $(TOP) release 1.1"
-	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP)_r11 STAGE=6_final \
-	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)_r11/6_picture.log
-	@test -f build/$(TOP)_r11/reports/6_final.png || { echo "picture: $(TOP) drew no picture"; exit 1; }
-	$(call draw_picture,build/$(TOP)_r11/reports/6_final,$@)
+doc/layout.png: build/$(TOP)_r12/6_final.def flow/picture.tcl
+	@echo "picture: $(TOP) release 1.2"
+	QT_QPA_PLATFORM=offscreen LEVEL=$(TOP) BUILD_DIR=build/$(TOP)_r12 STAGE=6_final \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$(TOP)_r12/6_picture.log
+	@test -f build/$(TOP)_r12/reports/6_final.png || { echo "picture: $(TOP) drew no picture"; exit 1; }
+	$(call draw_picture,build/$(TOP)_r12/reports/6_final,$@)
 
-doc/layout_%.png: build/%_r11/6_final.def flow/picture.tcl
-	@echo "picture: $* release 1.1"
-	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$*_r11 STAGE=6_final SHOW_POWER=1 \
-	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$*_r11/6_picture.log
-	@test -f build/$*_r11/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
-	$(call draw_picture,build/$*_r11/reports/6_final,$@)
+doc/layout_%.png: build/%_r12/6_final.def flow/picture.tcl
+	@echo "picture: $* release 1.2"
+	QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=build/$*_r12 STAGE=6_final SHOW_POWER=1 \
+	    openroad -no_splash -exit flow/picture.tcl 2>&1 | tee build/$*_r12/6_picture.log
+	@test -f build/$*_r12/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
+	$(call draw_picture,build/$*_r12/reports/6_final,$@)
 
 .PHONY: picture
 
-# Release 1.1 sources
-# Release 1.1 changes the top's RTL and bench by the patches in eco/release-1.1, which are applied to a copy of the
-# sources in build/release-1.1. The copy's design descriptions name the copied files, so that sign-off and the
-# checks read them in place of the committed ones.
+# Sources of earlier releases
+# rtl/, tb/, models/ and designs/ hold release 1.2. Each release's changes to them stand as patches in
+# eco/release-N, and an earlier release's sources are made by taking the later patches off a copy of the
+# committed ones, in reverse order: build/release-1.1 without eco/release-1.2, build/release-1.0 without
+# eco/release-1.2 and eco/release-1.1. The copy's design descriptions name the copied files, so that synthesis,
+# sign-off and the checks of that release read them.
 RELEASE := release-1.1
 RELEASE_SOURCE := build/$(RELEASE)
-RELEASE_PATCHES := $(wildcard $(addprefix eco/$(RELEASE)/,rtl.patch bench.patch))
 SOURCE_DIRS := rtl tb models designs
+release_patches = $(wildcard $(addprefix eco/$(1)/,rtl.patch bench.patch))
+REVERSE_PATCHES_release-1.1 := $(call release_patches,release-1.2)
+REVERSE_PATCHES_release-1.0 := $(REVERSE_PATCHES_release-1.1) $(call release_patches,release-1.1)
+SOURCE_FILES := $(sort $(shell find $(SOURCE_DIRS) -type f))
 
-release-source: $(RELEASE_SOURCE)/designs/$(TOP).json
+release-source: $(RELEASE_SOURCE)/designs/$(TOP).json $(BASE_DESIGN)
 
-$(RELEASE_SOURCE)/source.inputs: $(sort $(shell find $(SOURCE_DIRS) -type f)) $(RELEASE_PATCHES) FORCE
-	$(call write_stamp,patches=$(RELEASE_PATCHES))
+define release_source
+build/$(1)/source.inputs: $(SOURCE_FILES) $(REVERSE_PATCHES_$(1)) FORCE
+	$$(call write_stamp,reverse=$(REVERSE_PATCHES_$(1)))
 
-$(RELEASE_SOURCE)/designs/$(TOP).json: $(RELEASE_SOURCE)/source.inputs
-	@echo "source: $(RELEASE) from $(notdir $(RELEASE_PATCHES))"
-	@rm -rf $(addprefix $(RELEASE_SOURCE)/,$(SOURCE_DIRS))
-	cp -r $(SOURCE_DIRS) $(RELEASE_SOURCE)/
-	$(foreach patch,$(RELEASE_PATCHES),patch -s -d $(RELEASE_SOURCE) -p1 --no-backup-if-mismatch < $(patch);)
-	sed -i -E 's#"(rtl|tb|models)/#"$(RELEASE_SOURCE)/\1/#g' $(RELEASE_SOURCE)/designs/*.json
+build/$(1)/designs/$(TOP).json: build/$(1)/source.inputs
+	@echo "source: $(1), the committed sources without $(REVERSE_PATCHES_$(1))"
+	@rm -rf $(addprefix build/$(1)/,$(SOURCE_DIRS))
+	cp -r $(SOURCE_DIRS) build/$(1)/
+	$(foreach patch,$(REVERSE_PATCHES_$(1)),patch -R -E -f -s -d build/$(1) -p1 --no-backup-if-mismatch < $(patch);)
+	sed -i -E 's#"(rtl|tb|models)/#"build/$(1)/\1/#g' build/$(1)/designs/*.json
+endef
+
+$(foreach release,release-1.1 release-1.0,$(eval $(call release_source,$(release))))
 
 .PHONY: release-source
 
@@ -400,10 +442,18 @@ $(RELEASE_PATCH): build/$(TOP)_r11/differences/report.json build/$(TOP)/synth.v 
 	    | tee $(@D)/patch.log
 	mv $@.new $@
 
-# Constraints of a release 1.1 build, those of its revision's functional mode
+# Constraints of a release 1.1 or 1.2 build, those of its revision's functional mode
 build/%_r11/synth.sdc: $$(call committed_sdc,$$(firstword $$(subst _$(ECO), ,$$*)),_r11$$(findstring _$(ECO),$$*),func)
 	@mkdir -p $(@D)
 	cp $< $@
+
+define latest_sdc
+build/$(TOP)$(1)/synth.sdc: $(call committed_sdc,$(TOP),$(1),func)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach suffix,$(LATEST_SUFFIXES),$(eval $(call latest_sdc,$(suffix))))
 
 # Frozen exceptions of the top
 # The cells that the functional patch removes and the spare cells are the only changes that the frozen comparison
@@ -433,5 +483,67 @@ endef
 $(foreach suffix,$(RELEASE_SUFFIXES),$(eval $(call release_top_gds,$(suffix))))
 
 .PHONY: release
+
+# Release 1.2 layouts
+# Release 1.2 changes only the top's wires. flow/metal_eco.tcl takes release 1.1's routed database of each
+# revision, moves the loads of every release bit of BLOCK_ID whose value changes to a spare tie cell of the new
+# value and routes those nets alone, writing build/TOP_r12 and build/TOP_833_r12. BLOCK_ID_r12 and BLOCK_ID_833_r12
+# give the register's value in each revision, which the design descriptions' RTL must give too. The partitions'
+# release 1.2 files are copies of their release 1.1 files.
+BLOCK_ID_r12 := 0x5351A102
+BLOCK_ID_$(ECO)_r12 := 0x5351B102
+LATEST_DESIGN_r12 := designs/$(TOP).json
+LATEST_DESIGN_$(ECO)_r12 := designs/$(TOP)_$(ECO).json
+LATEST_FILES := $(addprefix 6_final.,odb def gds v spef)
+
+latest: $(foreach level,$(routed),$(foreach suffix,$(LATEST_SUFFIXES),\
+    $(addprefix build/$(level)$(suffix)/,$(LATEST_FILES)) $(call release_views,$(level),$(suffix))))\
+    $(foreach suffix,$(LATEST_SUFFIXES),build/$(TOP)$(suffix)/synth.v)
+
+# Copy a partition's release 1.1 file of the same revision
+define latest_partition
+build/$(1)$(2)_r12/%: build/$(1)$(2)_r11/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach partition,$(PARTITIONS),\
+    $(eval $(call latest_partition,$(partition),))\
+    $(eval $(call latest_partition,$(partition),_$(ECO))))
+
+# Release 1.2 GDS of the top
+$(foreach suffix,$(LATEST_SUFFIXES),$(eval $(call release_top_gds,$(suffix))))
+
+# Digests of every release's final DEF and of the views that release 1.2 shares with release 1.1
+# Release 1.0's and 1.1's DEFs must keep the digests of their release runs, which runs/ records.
+RELEASE_BUILDS := $(foreach level,$(LEVELS),$(foreach suffix,$(empty) _$(ECO) $(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),$(level)$(suffix)))
+
+release-digests: $(foreach suffix,$(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),build/$(TOP)$(suffix)/$(TOP).lef)
+	@mkdir -p $(CHECK_DIR)
+	@for build in $(RELEASE_BUILDS); do \
+	    test -f build/$$build/6_final.def || { echo "release-digests: FAIL, no build/$$build/6_final.def"; exit 1; }; \
+	done
+	cd build && sha256sum $(addsuffix /6_final.def,$(RELEASE_BUILDS)) | tee $(CURDIR)/$(CHECK_DIR)/release_digests.txt
+	@failed=0; \
+	for level in $(PARTITIONS); do for revision in "" _$(ECO); do \
+	    for file in $(LATEST_FILES) $$level.lef $(addprefix $$level.,$(addsuffix .lib,$(VIEW_CORNERS))); do \
+	        if cmp -s build/$$level$${revision}_r11/$$file build/$$level$${revision}_r12/$$file; then \
+	            echo "release-digests: $$level$${revision}_r12/$$file equals release 1.1's"; \
+	        else \
+	            echo "release-digests: FAIL, $$level$${revision}_r12/$$file differs from release 1.1's"; failed=1; \
+	        fi; \
+	    done; \
+	done; done; \
+	for revision in "" _$(ECO); do \
+	    if cmp -s build/$(TOP)$${revision}_r11/$(TOP).lef build/$(TOP)$${revision}_r12/$(TOP).lef; then \
+	        echo "release-digests: $(TOP)$${revision}_r12 abstract equals release 1.1's"; \
+	    else \
+	        echo "release-digests: $(TOP)$${revision}_r12 abstract differs from release 1.1's:"; \
+	        diff build/$(TOP)$${revision}_r11/$(TOP).lef build/$(TOP)$${revision}_r12/$(TOP).lef | head -20; \
+	    fi; \
+	done; \
+	exit $$failed
+
+.PHONY: latest release-digests
 
 include tools/tools.mk

@@ -5,8 +5,9 @@
 
 # Cluster mix
 # Logic spares take RVT and the flop and tie cells LVT, as most of the design's cells of each kind do. The kit has
-# no 2:1 mux, so an AO22 with a spare inverter on its select stands in for one. The flop is the plain DFFHQNx1 and
-# not a scan flop, since a metal-only change cannot add it to a chain.
+# no 2:1 mux, so an AO22 with a spare inverter on its select stands in for one. The flop is the plain DFFHQNx1,
+# which has no scan pins: a metal-only change that uses it leaves a flop outside every scan chain and must list it
+# as a full-scan exception. A spare SDFHx1 with SE and SI tied could be stitched into a chain by metal alone.
 set spare_mix {
     inv   INVx1_ASAP7_75t_R    2
     buf   BUFx2_ASAP7_75t_R    1

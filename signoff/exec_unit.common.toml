@@ -1,5 +1,4 @@
 # Execution partition, shared by both revisions
-design = "designs/exec_unit.json"
 
 # Port drivers and loads
 [[timing.port]]

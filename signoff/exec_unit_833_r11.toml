@@ -1,5 +1,6 @@
 # Execution partition, release 1.1, revision B at 833 MHz
 include = ["signoff/exec_unit.limits.toml", "signoff/exec_unit.common.toml"]
+design = "build/release-1.0/designs/exec_unit.json"
 
 [files]
 synth = "build/exec_unit/synth.v"

@@ -1,5 +1,4 @@
 # Lane partition, shared by both revisions
-design = "designs/issue_lane.json"
 
 # Port drivers and loads
 [[timing.port]]

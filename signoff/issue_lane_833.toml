@@ -1,5 +1,6 @@
 # Lane partition, revision B at 833 MHz
 include = ["signoff/issue_lane.limits.toml", "signoff/issue_lane.common.toml"]
+design = "build/release-1.0/designs/issue_lane.json"
 
 [files]
 synth = "build/issue_lane/synth.v"

@@ -1,6 +1,6 @@
 # Slice top, revision B at 833 MHz
 include = ["signoff/issue_slice.limits.toml", "signoff/issue_slice.common.toml"]
-design = "designs/issue_slice.json"
+design = "build/release-1.0/designs/issue_slice.json"
 
 [files]
 synth = "build/issue_slice/synth.v"

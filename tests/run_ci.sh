@@ -29,11 +29,14 @@ signoff_step() {
 step "locked limits"
 signoff lock
 
-step "release 1.1 sources"
+step "sources of releases 1.0 and 1.1"
 make release-source
 
-step "testbench, coverage and mutants on the slice of release 1.1"
-signoff_step slice_function signoff/issue_slice_r11.toml --only lock,design,bench,coverage,mutants
+step "testbench, coverage and mutants on the slice of release 1.2, revision A"
+signoff_step slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants
+
+step "testbench on the slice of release 1.2, revision B"
+signoff_step slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench
 
 step "lane through global placement"
 make place LEVEL=issue_lane THREADS=$threads
