@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 
@@ -59,9 +60,9 @@ def read_lef(paths):
     return masters, sites
 
 
-# Read rows, components, placement blockages and the spares' nets
+# Read rows, components, placement blockages, ports and the spares' nets
 def read_def(path):
-    layout = {"units": None, "rows": [], "components": {}, "blockages": [], "nets": {}}
+    layout = {"units": None, "rows": [], "components": {}, "blockages": [], "ports": {}, "nets": {}}
     section = None
     statement = []
     with open(path) as source:
@@ -76,7 +77,7 @@ def read_def(path):
                         raise CheckError(f"cannot read row: {text}")
                     layout["rows"].append((fields[2], int(fields[3]), int(fields[4]), int(fields[7]),
                                            int(fields[11])))
-                elif text.startswith(("COMPONENTS ", "BLOCKAGES ", "NETS ")):
+                elif text.startswith(("COMPONENTS ", "BLOCKAGES ", "PINS ", "NETS ")):
                     section = text.split()[0]
                 continue
             if text.startswith("END " + section):
@@ -94,6 +95,10 @@ def read_def(path):
                 read_component(whole, layout)
             elif section == "BLOCKAGES":
                 read_blockage(whole, layout)
+            elif section == "PINS":
+                fields = whole.split()
+                direction = fields[fields.index("DIRECTION") + 1] if "DIRECTION" in fields else None
+                layout["ports"][fields[1]] = direction
             elif section == "NETS" and "spare_" in whole.split(" + ")[0]:
                 fields = whole.split()
                 layout["nets"][fields[1]] = CONNECTION.findall(whole.split(" + ")[0])
@@ -141,6 +146,34 @@ def read_mix(text):
     return mix
 
 
+# Read the change's list of used spare pins
+def read_used(path):
+    used = {}
+    if path is None:
+        return used
+    if not os.path.isfile(path):
+        raise CheckError(f"no list of used spares {path}")
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split()
+            if len(fields) != 3:
+                raise CheckError(f"cannot read line {number} of {path}: {text}")
+            name, pin, net = fields
+            pins = used.setdefault(name, {})
+            if pin in pins:
+                raise CheckError(f"line {number} of {path} lists {name}/{pin} a second time")
+            pins[pin] = net
+    return used
+
+
+# Compare net names whether or not their brackets are escaped
+def same_net(net, other):
+    return net is not None and other is not None and net.replace("\\", "") == other.replace("\\", "")
+
+
 def box_of(component, masters, units):
     master = masters.get(component["master"])
     if master is None or master["size"] is None:
@@ -162,6 +195,7 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="um from any row point to a cluster")
     parser.add_argument("--max-spread", type=float, required=True, help="um from a cluster's centre to its cells")
     parser.add_argument("--step", type=float, default=0.5, help="um between row samples")
+    parser.add_argument("--used", help="list of used spare pins, one 'INSTANCE PIN NET' a line")
     arguments = parser.parse_args()
     level = arguments.level
 
@@ -171,7 +205,12 @@ def main():
         masters, sites = read_lef(arguments.lef)
         log(f"reading {arguments.def_path}")
         layout = read_def(arguments.def_path)
-        failures = check(arguments, mix, masters, sites, layout)
+        used = read_used(arguments.used)
+        if arguments.used is None:
+            log("no list of used spares, so every spare is taken as free")
+        else:
+            log(f"{arguments.used} names {sum(len(pins) for pins in used.values())} pins of {len(used)} spares")
+        failures = check(arguments, mix, masters, sites, layout, used)
     except (CheckError, OSError, ValueError, IndexError, KeyError) as error:
         log(f"FAIL {level}: could not finish: {error}")
         return 1
@@ -187,7 +226,65 @@ def main():
     return 0
 
 
-def check(arguments, mix, masters, sites, layout):
+def signal_pins(master):
+    return {pin: data["direction"] for pin, data in master["pins"].items() if data["use"] not in ("POWER", "GROUND")}
+
+
+def spare_order(name):
+    match = SPARE.match(name)
+    return int(match.group(1)), match.group(2), int(match.group(3))
+
+
+# Count the loads of a net other than its driver
+# An input port drives the net, so it is no load.
+def loads_on(net, driver, layout, masters):
+    loads = 0
+    for component, pin in layout["nets"][net]:
+        if (component, pin) == driver:
+            continue
+        if component == "PIN":
+            if layout["ports"].get(pin) != "INPUT":
+                loads += 1
+            continue
+        instance = layout["components"].get(component)
+        if instance is None:
+            raise CheckError(f"net {net} reaches {component}, which is no component")
+        if masters[instance["master"]]["pins"].get(pin, {}).get("direction") != "OUTPUT":
+            loads += 1
+    return loads
+
+
+# Hold a used spare to its lines in the list
+def check_used(name, pins, listed, tie_net, pins_on, layout, masters, failures):
+    notes = []
+    for pin, direction in sorted(pins.items()):
+        net = pins_on.get((name, pin))
+        wanted = listed.get(pin)
+        if wanted is not None and not same_net(net, wanted):
+            failures.append(f"{name}/{pin} is on {net or 'no net'}, the list has {wanted}")
+        if direction == "INPUT":
+            if wanted is not None:
+                notes.append(f"{pin} on {net or 'no net'} (listed)")
+            elif net == tie_net:
+                notes.append(f"{pin} on the tie net")
+            else:
+                failures.append(f"{name}/{pin} is on {net or 'no net'}, "
+                                f"neither in the list nor on the tie net {tie_net}")
+        elif direction == "OUTPUT":
+            if net is None:
+                failures.append(f"{name} is used, but its output {pin} is left open")
+                notes.append(f"{pin} open")
+                continue
+            if wanted is None:
+                failures.append(f"{name}/{pin} drives {net}, which the list does not name")
+            loads = loads_on(net, (name, pin), layout, masters)
+            if loads == 0:
+                failures.append(f"{name}/{pin} drives {net}, which has no load")
+            notes.append(f"{pin} drives {net} ({loads} load{'s' if loads != 1 else ''})")
+    return notes
+
+
+def check(arguments, mix, masters, sites, layout, used):
     units = layout["units"]
     failures = []
     components = layout["components"]
@@ -219,6 +316,7 @@ def check(arguments, mix, masters, sites, layout):
         f"{cells} other standard cells")
 
     # Check the count and mix
+    # Used spares stay in the mix, the spread and the reach, because a metal-only change leaves every cell in place.
     if len(clusters) != arguments.clusters:
         failures.append(f"{len(clusters)} clusters, the plan has {arguments.clusters}")
     if sorted(clusters) != list(range(len(clusters))):
@@ -284,11 +382,30 @@ def check(arguments, mix, masters, sites, layout):
         if value > arguments.max_spread:
             failures.append(f"cluster {cluster} spreads {value:.2f} um from its centre, over {arguments.max_spread} um")
 
-    # Check the ties and the open outputs
+    # Map the spares' pins to their nets
     pins_on = {}
     for net, connections in layout["nets"].items():
         for component, pin in connections:
             pins_on[(component, pin)] = net
+
+    # Check the names in the list
+    kind_of = {name: kind for kinds in clusters.values() for kind, items in kinds.items() for _, name, _ in items}
+    listed = {}
+    for name, pins in sorted(used.items()):
+        if name not in components:
+            failures.append(f"the list names {name}, which the layout does not hold")
+        elif name not in kind_of:
+            failures.append(f"the list names {name}, which is not a spare")
+        elif kind_of[name] == "tie":
+            failures.append(f"the list names {name}, which ties its cluster's inputs")
+        else:
+            master = components[name]["master"]
+            for pin in sorted(set(pins) - set(signal_pins(masters[master]))):
+                failures.append(f"the list names {name}/{pin}, which a {master} does not have")
+            listed[name] = pins
+
+    # Check the ties, the open outputs and the used spares
+    usage = {}
     for cluster in sorted(clusters):
         tie_name = f"spare_{cluster}_tie_0"
         tie = components.get(tie_name)
@@ -306,14 +423,32 @@ def check(arguments, mix, masters, sites, layout):
             if kind == "tie":
                 continue
             for _, name, component in items:
-                for pin, data in masters[component["master"]]["pins"].items():
-                    if data["use"] in ("POWER", "GROUND"):
-                        continue
+                pins = signal_pins(masters[component["master"]])
+                if name in listed:
+                    usage[name] = check_used(name, pins, listed[name], tie_net, pins_on, layout, masters, failures)
+                    continue
+                connected = []
+                for pin, direction in pins.items():
                     net = pins_on.get((name, pin))
-                    if data["direction"] == "INPUT" and net != tie_net:
-                        failures.append(f"{name}/{pin} is on {net or 'no net'}, not on the tie net {tie_net}")
-                    elif data["direction"] == "OUTPUT" and net is not None:
-                        failures.append(f"{name}/{pin} drives {net}, not left open")
+                    if direction == "INPUT" and net is None:
+                        failures.append(f"{name}/{pin} is on no net, not on the tie net {tie_net}")
+                    elif direction == "INPUT" and net != tie_net or direction == "OUTPUT" and net is not None:
+                        connected.append(f"{pin} on {net}")
+                if connected:
+                    failures.append(f"{name} is used in the layout ({', '.join(connected)}), "
+                                    f"but the list does not name it")
+                    usage[name] = connected + ["not in the list"]
+
+    # List the free and used spares by kind
+    log(f"{arguments.level}: spares by kind, free and used, without the tie cells")
+    for kind, (master, _) in mix.items():
+        if kind == "tie":
+            continue
+        names = [name for name in kind_of if kind_of[name] == kind]
+        taken = sum(1 for name in names if name in usage)
+        log(f"{arguments.level}:   {kind:<6} {master:<22} {len(names) - taken:>4} free {taken:>3} used")
+    for name in sorted(usage, key=spare_order):
+        log(f"{arguments.level}: used {name}: {', '.join(usage[name])}")
 
     # Sample the rows and measure the reach
     step = round(arguments.step * units)

@@ -25,6 +25,13 @@ expect_failure() {
     fi
 }
 
+# Build the earlier releases' sources, which the checks of release 1.0 and 1.1 read
+echo "== release-source"
+if ! make --no-print-directory release-source > $log_dir/release_source.log 2>&1; then
+    echo "   release-source failed, see $log_dir/release_source.log"
+    failed=$((failed + 1))
+fi
+
 expect_failure scan_shift "scan_shift: FAIL issue_lane, 1 of 1 chains wrong" \
     scan-shift LEVEL=issue_lane SCAN_EDITS=tests/cases/scan_shift_bad/issue_lane.edits
 expect_failure xprop "reset_xprop: FAIL" \
@@ -62,6 +69,22 @@ expect_failure spare_under_macro "spare_0_inv_0 stands under u_regfile.u_copy_r0
     spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/under_macro.sed
 expect_failure spare_tie_open "spare_0_inv_0/A is on no net, not on the tie net spare_0_tie" \
     spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/tie_open.sed
+
+# The used-spare cases give the list of used spare pins that a metal-only change writes.
+expect_failure spare_used_output_open "spare_9_inv_0 is used, but its output Y is left open" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/inv_output_open.sed \
+    SPARE_USED=tests/cases/spare_check_bad/inv_output_open.rpt
+expect_failure spare_used_unlisted "spare_9_tiehi_0 is used in the layout (H on net1), but the list does not name it" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/tiehi_used.sed
+expect_failure spare_used_wrong_net "spare_9_tiehi_0/H is on net1, the list has net2" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_EDIT=tests/cases/spare_check_bad/tiehi_used.sed \
+    SPARE_USED=tests/cases/spare_check_bad/tiehi_wrong_net.rpt
+expect_failure spare_used_no_list "could not finish: no list of used spares tests/cases/spare_check_bad/absent.rpt" \
+    spare-check LEVEL=issue_lane REVISION=_r11 SPARE_USED=tests/cases/spare_check_bad/absent.rpt
+
+# The marker case holds a V1.S.4 marker in the die margin, where no cell stands.
+expect_failure marker_cells "1 of 3 markers of V1.S.4 have no cell within 0.25 um" \
+    marker-cells LEVEL=issue_lane REVISION=_r11 MARKER_CELLS_REPORT=tests/cases/marker_cells_bad/violations.txt
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
@@ -77,22 +100,24 @@ expect_failure bench_lane_policy_early "res_bus differs from the model (test pol
 expect_failure bench_lane_policy_late "res_bus differs from the model (test policy" \
     bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_policy_late.sed
 
-# Build release 1.1's sources for its BLOCK_ID cases
-echo "== release-source"
-if ! make --no-print-directory release-source > $log_dir/release_source.log 2>&1; then
-    echo "   release-source failed, see $log_dir/release_source.log"
-    failed=$((failed + 1))
-fi
-release_design=build/release-1.1/designs/issue_slice.json
-expect_failure bench_block_id_core_reset "s_axi_rdata is 00000000, the model expects 53510101 (test block_id" \
-    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=$release_design \
+expect_failure bench_block_id_core_reset "s_axi_rdata is 00000000, the model expects 5351a102 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice.json \
     BENCH_EDIT=tests/cases/bench_bad/block_id_core_reset.sed
 expect_failure bench_block_id_write_alias "disp_credit is 4, the model expects 2 (test block_id" \
-    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=$release_design \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice.json \
     BENCH_EDIT=tests/cases/bench_bad/block_id_write_alias.sed
-expect_failure bench_block_id_minor "s_axi_rdata is 53510100, the model expects 53510101 (test block_id" \
-    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=$release_design \
-    BENCH_EDIT=tests/cases/bench_bad/block_id_minor.sed
+expect_failure bench_block_id_revision_a "s_axi_rdata is 5351a102, the model expects 5351b102 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_833.json \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_revision_a.sed
+expect_failure bench_block_id_major_minor_swap "s_axi_rdata is 5351a201, the model expects 5351a102 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice.json \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_major_minor_swap.sed
+expect_failure bench_block_id_minor_left_at_1 "s_axi_rdata is 5351a101, the model expects 5351a102 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice.json \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_minor_left_at_1.sed
+expect_failure bench_block_id_minor_bit0 "s_axi_rdata is 5351a103, the model expects 5351a102 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice.json \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_minor_bit0.sed
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
