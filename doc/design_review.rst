@@ -6,8 +6,10 @@ had no part in the plan and worked concrete cases through it: areas and pin coun
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each fault below was shown with a failing case, and the plan was
 fixed. The last column names the test or run that covers the fix. DR-10 to DR-12 came from a
-second reading of the plan against the requirements, after the first layouts, and DR-13
-from the gate-level runs of the test that covers DR-11.
+second reading of the plan against the requirements, after the first layouts, DR-13 from
+the gate-level runs of the test that covers DR-11, and DR-14 to DR-18 from a reading of
+release 1.1 (release commit ``e6c2987``), its layout pictures and one run of ``make
+signoff`` on it.
 
 .. list-table::
    :header-rows: 1
@@ -140,4 +142,58 @@ from the gate-level runs of the test that covers DR-11.
      - Gate-level runs of ``test=boot`` from random start states (sign-off gatesim), which
        failed while the testbench expected 0; the reference model now gives the two
        sources different unknown values.
-
+   * - DR-14
+     - ``BLOCK_ID`` reads 0x5351_0101 in both revisions of release 1.1, yet revision B's
+       timing ECO resized and added cells, so the two layouts differ in their base layers.
+       Software and production test cannot tell which layout a part carries.
+     - medium
+     - Release 1.2 adds ``REVISION`` (bits 15:12), 0xA in revision A's layout and 0xB in
+       revision B's, by a metal-only change that moves the release bits' loads to spare tie
+       cells.
+     - Testbench run ``test=block_id`` on each revision's RTL and sign-off ``equiv`` and
+       ``rtl`` of each revision's 1.2 layout against its own RTL (``runs/release-1.2.rst``);
+       fault cases ``block_id_revision_a`` (revision B's RTL giving revision A's value),
+       ``block_id_major_minor_swap`` and ``block_id_minor_left_at_1``.
+   * - DR-15
+     - ``rtl/`` and ``tb/`` held release 1.0, and release 1.1's RTL and bench stood only as
+       patches applied to a copy in ``build/``. A reader taking ``rtl/`` got a design
+       without ``BLOCK_ID``, which is not the layout handed off, and every later release
+       would stack one more patch.
+     - medium
+     - ``rtl/`` and ``tb/`` hold the latest release. Earlier releases' sources are made by
+       taking the later patches in ``eco/`` off a copy, in reverse order.
+     - ``make release-source`` and release run 1.2 from a fresh clone, whose release 1.0
+       and 1.1 DEFs keep the digests of their own release runs (``runs/release-1.2.rst``).
+   * - DR-16
+     - ``flow/spares.tcl`` said that a metal-only change cannot add a spare flip-flop to a
+       scan chain. It can stitch a spare scan flop (SI, SE and the next cell's SI are
+       metal), but the spare ``DFFHQNx1`` has no scan pins, so a change that uses one
+       leaves a flop outside every chain of a full-scan design.
+     - low
+     - The statement is corrected in ``flow/spares.tcl``, ``doc/plan.rst`` and
+       ``doc/integration.rst``: such a change must list the flop as a full-scan exception,
+       and a later base-layer release would use ``SDFHx1`` spares with SE and SI tied. No
+       base-layer change in release 1.2.
+     - Listed as a weakness of release 1.1's spare mix (``doc/plan.rst``, Spare cells).
+   * - DR-17
+     - The spares had never been used. ``make spare-check`` failed on any layout in which a
+       spare is used, and no metal-only change had been scripted, laid out or judged with
+       ``base_layers`` frozen.
+     - medium
+     - ``flow/metal_eco.tcl`` makes release 1.2 of each revision's top from release 1.1's
+       routed database, and ``make spare-check`` lists used and free spares and checks a
+       used spare's connections against the change's list.
+     - Sign-off ``frozen`` of each top's 1.2 configuration (``base_layers`` and every mesh
+       layer kept); ``make spare-check REVISION=_r12``; fault cases
+       ``spare_used_output_open``, ``spare_used_unlisted``, ``spare_used_wrong_net`` and
+       ``spare_used_no_list``.
+   * - DR-18
+     - Stock DRC rule V1.S.4 appeared in release 1.1's lane draws near spare flip-flops and
+       tie cells and was not traced at the other levels.
+     - low
+     - Every V1.S.4 marker of the draws lies on a spare ``DFFHQNx1``, whose own layout holds
+       a V1 pair 26.9 nm apart, corner to corner, where the rule wants 27 nm. A later
+       base-layer release would use a spare flop without that pair (``SDFHx1``, as for
+       DR-16).
+     - ``make marker-cells`` on every level's sign-off DRC draws of release 1.2
+       (``runs/release-1.2.rst``).

@@ -7,16 +7,20 @@ reorder buffer. These notes are for the core team that connects it and for the c
 that places it. The interface document (``doc/interface.rst``) specifies every port and
 register, and the plan (``doc/plan.rst``) explains how the slice is built.
 
-These notes describe release 1.1, which adds the register ``BLOCK_ID`` and spare cells to
-release 1.0 by an ECO that moves no release 1.0 cell and changes no pin, outline, macro,
-power grid, clock tree or scan chain, so a floorplan or a timing budget made for release
-1.0 holds for release 1.1. Figures below name the run that gave them. Runs are recorded in
-``runs/``, and the sign-off figures of the release runs (``runs/release-1.0.rst``, commit
-``367e48e``, and ``runs/release-1.1.rst``) stand in ``runs/signoff.csv`` and
-``signoff/reports/``. Both partitions are signed off in both revisions of both releases.
-The top is not, since its DRC stays open on a fault of the sign-off command, and
-``signoff/pending`` lists it. Where a figure below is release 1.0's, release 1.1's differs
-by the amounts in ``runs/release-1.1.rst``.
+These notes describe release 1.2. Release 1.1 added the register ``BLOCK_ID`` and spare
+cells to release 1.0 by an ECO that moves no release 1.0 cell and changes no pin, outline,
+macro, power grid, clock tree or scan chain. Release 1.2 is a metal-only change of the top
+that makes ``BLOCK_ID`` tell revision A's layout from revision B's. It keeps every cell
+and the fill of release 1.1 in place and changes only wires on M1 to M7 and vias V1 to V6,
+so a floorplan or a timing budget made for release 1.0 holds for release 1.2, and the
+partitions are release 1.1's. Figures below name the run that gave them. Runs are recorded
+in ``runs/``, and the sign-off figures of the release runs (``runs/release-1.0.rst``, commit
+``367e48e``, ``runs/release-1.1.rst`` and ``runs/release-1.2.rst``) stand in
+``runs/signoff.csv`` and ``signoff/reports/``. Both partitions are signed off in both
+revisions of every release. The top is not, since its DRC stays open on a fault of the
+sign-off command, and ``signoff/pending`` lists it. Where a figure below is release 1.0's,
+later releases differ by the amounts in ``runs/release-1.1.rst`` and
+``runs/release-1.2.rst``.
 
 Instantiation
 -------------
@@ -197,9 +201,12 @@ Other neighbours
      - take the result bus in every cycle, since it has no back-pressure
    * - configuration master
      - use AXI4-Lite on ``axi_clk``, and expect SLVERR from the event counters around a
-       core reset. From release 1.1, read ``BLOCK_ID`` at 0x030 to find the block and its
-       release (0x5351_0101 for release 1.1); release 1.0 answers SLVERR there, so software
-       that must run on both takes SLVERR as release 1.0
+       core reset. Read ``BLOCK_ID`` at 0x030 to find the block, its layout revision and
+       its release: 0x5351_A102 is release 1.2 in revision A's layout (800 MHz) and
+       0x5351_B102 in revision B's (833 MHz). Release 1.1 reads 0x5351_0101 in both
+       revisions, and release 1.0 answers SLVERR there, so software that must run on
+       every release takes SLVERR as release 1.0 and a ``REVISION`` of 0 as a release
+       that does not state its layout
 
 Port timing
 -----------
@@ -435,7 +442,12 @@ the same in both revisions. A spare is named ``spare_<cluster>_<kind>_<n>``, and
 input of its spares, the flop's clock and data included. Outputs are left open. Clusters
 are numbered from 0 row by row from the south-west corner, so neighbouring numbers are
 neighbours along x. Every spare and every tie net is dont_touch, so timing repair leaves
-them alone. The flop is a plain ``DFFHQNx1`` and stays out of the scan chains.
+them alone. The flop is a plain ``DFFHQNx1`` with no scan pins, so it is on no scan chain,
+and a metal-only change that uses it leaves a flop outside every chain. Such a change must
+list that flop, and the faults that production test then misses around it, as a
+full-scan exception. A spare scan flop could be stitched into a chain by metal alone, but
+the spare mix has none before a base-layer release adds them. Every spare flop of a drawn
+DRC window also gives one stock V1.S.4 marker from its own layout (``runs/release-1.2.rst``).
 
 To make a fix with spares in a metal-only change, follow these steps:
 
@@ -447,20 +459,25 @@ To make a fix with spares in a metal-only change, follow these steps:
 #. Route only the changed nets, with the cells, their places and the fill left as they are,
    so that the base layers do not change.
 
-The release fields of BLOCK_ID come from tie cells at the top, one for each bit:
-``u_axi_regs.u_release_id.u_major_N`` and ``u_minor_N`` for bit N of each field, a
-``TIEHIx1_ASAP7_75t_R`` for a 1 and a ``TIELOx1_ASAP7_75t_R`` for a 0. A metal-only release
-changes a bit by moving its net from the output of its tie cell to the output of a spare
-``tiehi`` or ``tielo`` of the top, from the cluster nearest the tie cell. The old tie cell
-stays in place with its output open.
+The release bits of BLOCK_ID (bits 15:0) come from tie cells at the top, one for each bit:
+``u_axi_regs.u_release_id.u_minor_N`` for bit N below 8 and ``u_major_(N-8)`` above, a
+``TIEHIx1_ASAP7_75t_R`` for a 1 and a ``TIELOx1_ASAP7_75t_R`` for a 0, under the names that
+release 1.1 gave them. A metal-only release changes a bit by moving its loads from its tie
+cell to a spare ``tiehi`` or ``tielo`` of the top, which ``flow/metal_eco.tcl`` does by
+query. Release 1.2 uses ``spare_8_tiehi_0`` and ``spare_8_tielo_0`` in each revision, on the
+nets ``release_tiehi`` and ``release_tielo``, and leaves the old tie cells in place with
+their outputs on nets without loads. ``make spare-check`` reads the change's list of used
+spare pins (``reports/spares_used.rpt``) and checks the used spares against it and the
+free ones as before.
 
 Hand-off
 --------
 
-``make handoff`` gathers the views of release 1.1 for every level in ``build/handoff``, one
+``make handoff`` gathers the views of release 1.2 for every level in ``build/handoff``, one
 folder for each level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for
 revision A, and the same names with ``_833`` for revision B. Each folder holds the same 15
-files, named after the level, from that revision's release 1.1 database. Revision B differs
+files, named after the level, from that revision's release 1.2 database. The partitions'
+files are their release 1.1 files. Revision B differs
 from revision A only by its timing ECO. In release 1.1's release run every level's abstract
 was byte for byte the same in both revisions and the same as release 1.0's, so a top-level
 floorplan made with release 1.0's abstracts takes release 1.1 unchanged.

@@ -529,18 +529,43 @@ signals. Registers are 32 bits wide at word addresses.
    * - 0x030
      - ``BLOCK_ID``
      - RO
-     - 0x5351_0101
-     - bits 31:16 block code 0x5351, bits 15:8 major release 1, bits 7:0 minor release 1;
-       from release 1.1 on
+     - 0x5351_A102 (revision A), 0x5351_B102 (revision B)
+     - block code, layout revision, major and minor release (table below); from release 1.1 on
 
-``BLOCK_ID`` tells software which block and which release it talks to. Its value is fixed
-in the layout: it holds 0x5351_0101 whenever the AXI domain is out of reset, and neither a
-reset nor a write changes it. A read of it completes with OKAY and returns all 32 bits,
-also while the core domain is in reset. A write to it completes with OKAY and changes
-nothing, whatever its data and byte strobes. The minor and major fields are those of the
-release whose layout is read; a later release made by a metal-only change changes them in
-the same way. Release 1.0 has no register at 0x030, and an access to it there completes
-with SLVERR as below.
+``BLOCK_ID`` tells software which block, which layout and which release it talks to.
+
+.. list-table:: BLOCK_ID fields, release 1.2
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - block code
+     - 0x5351
+   * - 15:12
+     - ``REVISION``
+     - 0xA in revision A's layout (800 MHz), 0xB in revision B's layout (833 MHz)
+   * - 11:8
+     - ``MAJOR``
+     - 1
+   * - 7:0
+     - ``MINOR``
+     - 2
+
+Its value is fixed in the layout: it holds the table's value whenever the AXI domain is
+out of reset, and neither a reset nor a write changes it. A read of it completes with
+OKAY and returns all 32 bits, also while the core domain is in reset. A write to it
+completes with OKAY and changes nothing, whatever its data and byte strobes.
+
+Software and production test may infer from ``REVISION`` which layout, and so which speed
+bin, the part carries: 0xA is the 800 MHz layout and 0xB the 833 MHz layout. A value of 0
+means a release before 1.2, which does not state the layout. ``MAJOR`` and ``MINOR`` name
+the release whose layout is read; a later metal-only release changes them in the same way.
+They say nothing about the function beyond the register map of this document, and no other
+field may be inferred from them. Release 1.1 reads 0x5351_0101 in both revisions, with
+bits 15:8 as one major field. Release 1.0 has no register at 0x030, and an access to it
+there completes with SLVERR as below.
 
 Any other address, and any address whose bits 1:0 are not zero, completes with SLVERR;
 reads return 0 and writes change nothing. Byte strobes apply to every register: a byte
@@ -822,8 +847,8 @@ Requests that meet
    * - an AXI read and write of one register at one edge
      - the read returns the old value, the write takes effect
    * - an AXI read and write of ``BLOCK_ID`` at one edge
-     - the read returns 0x5351_0101 with OKAY, the write completes with OKAY and changes
-       nothing
+     - the read returns the register's value with OKAY, the write completes with OKAY and
+       changes nothing
    * - a write to ``BLOCK_ID`` and a read of another register at one edge
      - the read returns that register's value as without the write
    * - a counter write and an increment at one core edge

@@ -440,9 +440,11 @@ Release 1.1
 Release 1.1 adds the read-only register ``BLOCK_ID`` and spare cells by a scripted ECO on
 release 1.0's routed databases. It keeps release 1.0's outlines, pins, macros, power grid,
 clock trees and scan chains, and every release 1.0 cell stays where it was. Release 1.0's
-RTL and scripts stay as they are, so that make still builds its databases, and the RTL and
-bench changes stand as patches in ``eco/release-1.1`` that make applies to a copy of the
-sources in ``build/release-1.1``.
+scripts stay as they are, so that make still builds its databases. Its RTL and bench
+changes stand as the patches in ``eco/release-1.1``. Since release 1.2, ``rtl/`` and
+``tb/`` hold the latest release, and make takes the later releases' patches off a copy of
+them in reverse order to give ``build/release-1.1`` and ``build/release-1.0`` (see Release
+1.2), from which each earlier release is built and signed off.
 
 The RTL was frozen at commit ``65d49dc``. The changes since are:
 
@@ -460,6 +462,11 @@ The RTL was frozen at commit ``65d49dc``. The changes since are:
    * - 1.1
      - ``BLOCK_ID`` at 0x030 in ``axi_regs``, its release fields from ``release_id``
      - software must be able to tell which block and which release it talks to
+   * - 1.2
+     - ``BLOCK_ID`` gains ``REVISION`` in bits 15:12 and reads minor release 2; ``release_id``
+       takes the revision from the define ``SLICE_REVISION``
+     - software and production test must be able to tell revision A's layout from revision
+       B's
 
 The release fields come from ``release_id``, a module of one tie cell a bit
 (``u_major_N`` and ``u_minor_N``), which synthesis keeps as instantiated. The block code is a
@@ -550,10 +557,17 @@ gates and buffers are RVT, the flip-flops and tie cells LVT. The one exception i
 AOI22, of which the three netlists hold 29, 15 LVT and 14 RVT, and which is RVT like the
 other gates. No spare is SLVT, so the spares lower each level's SLVT share a little. The
 spare flop is the plain ``DFFHQNx1`` and not the scan flip-flop ``SDFHx1`` that layout puts
-in place of every register. A metal-only change cannot stitch a new flop into a chain, so a
-used spare flop stays out of the scan chains whatever cell it is, and a scan flop would
-only add tied pins. Its clock pin is on the tie net, which keeps it off the clock trees
-until it is used.
+in place of every register. Its clock pin is on the tie net, which keeps it off the clock
+trees until it is used.
+
+The spare flop has no scan pins, so a metal-only change that uses it leaves a flip-flop
+outside every scan chain of a full-scan design. Such a change must list that flop as a
+full-scan exception, with the faults in its fan-in and fan-out that production test then
+misses. A metal-only change can stitch a spare scan flip-flop into a chain, since its SI
+and SE and the next cell's SI are metal connections, so this is a weakness of release
+1.1's spare mix. A later base-layer release would make the spare flop an ``SDFHx1`` with SE
+and SI tied, which a metal-only change joins to a chain by breaking one link and wiring
+SI, SE and the next flop's SI.
 
 The clusters stand on a grid of squares over each level's core. A cluster stands in the
 middle of the free rows of each square, so every row point of a whole square lies within
@@ -610,8 +624,120 @@ numbered from 0 row by row: by squares from the south-west corner eastward and t
 row of squares north, and within a square by y and then x. The squares of the top count
 the whole core, partitions included.
 
-``make spare-check`` holds a layout to this plan: cluster count, mix, ties, open outputs,
+``make spare-check`` holds a layout to this plan: cluster count, mix, ties, open outputs of the spares that are free,
 every spare in a row and clear of macros, partitions, halos and placement blockages, the
 3 um spread, and D, measured from every point of the rows every 0.5 um to the nearest
 cluster centre. It reads ``SPARE_DIR/LEVEL/6_final.def`` (``LEVEL_833`` with
 ``REVISION=_833``), and the plan's figures stand in the Makefile beside it.
+
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change of each revision's top. ``BLOCK_ID`` gains the field
+``REVISION`` (bits 15:12), which reads 0xA in revision A's layout and 0xB in revision B's,
+and names minor release 2 (``doc/interface.rst``). Every cell, every cell's place and
+orientation, the fill and the taps of release 1.1 stay as they are at every level, and
+only wires and vias change. The partitions do not change at all, so their release 1.2
+files are copies of their release 1.1 files.
+
+Sources
+~~~~~~~
+
+``rtl/``, ``tb/`` and ``designs/`` hold release 1.2. ``release_id`` ties each of the 16
+release bits with a cell of its own, and takes ``REVISION`` from the define
+``SLICE_REVISION``, which each revision's design description sets (10 in
+``designs/issue_slice.json`` for revision A, 11 in ``designs/issue_slice_833.json`` for
+revision B). Each revision's top is synthesized from its own description, and sign-off
+compares each revision's layout with that netlist and that RTL. The bench takes the
+revision that it expects from a define of its own in the same description, so a
+description whose RTL gives the other revision's value fails the bench.
+
+Release 1.2's changes stand as the patches in ``eco/release-1.2``. Make builds release
+1.1's sources in ``build/release-1.1`` by taking those patches off a copy of the
+committed files, and release 1.0's in ``build/release-1.0`` by taking off
+``eco/release-1.1``'s as well. Release 1.0's top and release 1.1's top are synthesized
+from those copies, so make rebuilds the databases of every release. ``make
+release-digests`` lists the digest of every release's final DEF, and
+``runs/release-1.2.rst`` compares them with the release runs of 1.0 and 1.1.
+
+Release bits in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the layouts of release 1.1 and 1.2 the tie cell of bit N of ``BLOCK_ID``'s low half is
+``u_axi_regs.u_release_id.u_minor_N`` for N below 8 and ``u_major_(N-8)`` above, under the
+names that release 1.1's RTL gave them. Bits 15:12, the old upper half of release 1.1's
+major field, are now ``REVISION``. Release 1.2's RTL names them ``g_bit[N]`` instead, and
+the comparison of layout and RTL goes by function, so the names need not match.
+
+Bits that change, from release 1.1's 0x0101:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 16 34
+
+   * - bit
+     - tie cell in release 1.1
+     - revision A
+     - revision B
+     - change
+   * - 0
+     - ``u_minor_0`` (TIEHI)
+     - 0
+     - 0
+     - loads to a spare TIELO
+   * - 1
+     - ``u_minor_1`` (TIELO)
+     - 1
+     - 1
+     - loads to a spare TIEHI
+   * - 12
+     - ``u_major_4`` (TIELO)
+     - 0
+     - 1
+     - revision B only: loads to a spare TIEHI
+   * - 13
+     - ``u_major_5`` (TIELO)
+     - 1
+     - 1
+     - loads to a spare TIEHI
+   * - 15
+     - ``u_major_7`` (TIELO)
+     - 1
+     - 1
+     - loads to a spare TIEHI
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` runs on each revision's release 1.1 routed top. It reads the value
+that ``BLOCK_ID`` must have from the Makefile (``BLOCK_ID_r12`` and
+``BLOCK_ID_833_r12``), finds each release bit's tie cell by name and its value by the
+cell's master, and moves the loads of every bit whose value changes to a spare tie cell of
+the new value. The bits that take one value share one spare, the free one (whose output is
+on no net) nearest to the first of them, since a cluster holds one spare of each value and
+the next cluster's would need wires of 40 to 90 um. The old net's wire is taken off, and
+the old tie cell stays in place with its output on a net that has no load. Only the
+touched nets lose their wires. The detailed router's repair then routes a few neighbours
+again where a new wire leaves a marker, and the stage lists them. It fails if a cell is
+added, removed, resized or moved, if a wire changes more than 30 um from the release
+bits, if a changed wire lies on a layer outside those below, or if a router marker is
+left. It writes ``reports/spares_used.rpt`` for ``make spare-check``,
+``reports/metal.touched.rpt`` and ``reports/metal.rerouted.rpt`` (each changed net with
+the layers on which its wire changed).
+
+Masks that a metal-only change may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change of this block may change the signal layers M1 to M7 and the vias V1
+to V6. Every base layer, V0, V7, M8, V8, M9 and V9 must stay, so the power mesh and its
+feed are never remade. The release bits' nets of release 1.1 run on M2 to M6 (bit 0's
+wire reaches M6), so taking them off changes those layers, and the tie cells' pins on M1
+are reached through V1. The router's repair around the new wires moves neighbours whose
+wires reach M7, such as the tap nets of release 1.1's patch. The router cannot be held
+below M7 for a few nets alone: with M6 as its top layer it routes again every net that
+has wire above it (over 1,200 nets at the top), so M7 and V6 are among the masks that a
+change of this top's signals needs. Each top's 1.2 sign-off configuration holds this as
+``[frozen]`` against release 1.1's database of the same revision, keeping
+``base_layers``, ports, pins, pin order, outline and clock tree, with ``layers`` naming
+every layer that must stay. The partitions' 1.2 configurations keep every layer and the
+netlist against release 1.1.
