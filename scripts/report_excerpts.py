@@ -115,14 +115,21 @@ def main():
                 write(os.path.join(out, f"{check}_{mode}_{corner}.txt"), path, worst_path(path))
 
             # Copy the SLVT count of the level's last stage, and what a release ECO changed
-            stage = "release" if "_r11" in revision else "eco" if revision else "final"
-            path = os.path.join(arguments.build, config, "reports", f"{stage}.slvt.rpt")
+            # Release 1.2 keeps every cell of release 1.1, so its SLVT count is release 1.1's.
+            stage = "release" if "_r1" in revision else "eco" if revision else "final"
+            cells_from = config.replace("_r12", "_r11")
+            path = os.path.join(arguments.build, cells_from, "reports", f"{stage}.slvt.rpt")
             with open(path) as source:
                 write(os.path.join(out, f"{stage}.slvt.rpt"), path, source.read())
-            if stage == "release":
+            if "_r11" in revision:
                 path = os.path.join(arguments.build, config, "reports", "release.touched.rpt")
                 with open(path) as source:
                     write(os.path.join(out, "release.touched.rpt"), path, source.read())
+            if "_r12" in revision and level == arguments.top:
+                for name in ("metal.touched.rpt", "metal.moves.rpt", "spares_used.rpt"):
+                    path = os.path.join(arguments.build, config, "reports", name)
+                    with open(path) as source:
+                        write(os.path.join(out, name), path, source.read())
 
             # Copy the top's own checks
             if level == arguments.top:
