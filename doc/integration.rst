@@ -477,10 +477,12 @@ Hand-off
 folder for each level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for
 revision A, and the same names with ``_833`` for revision B. Each folder holds the same 15
 files, named after the level, from that revision's release 1.2 database. The partitions'
-files are their release 1.1 files. Revision B differs
-from revision A only by its timing ECO. In release 1.1's release run every level's abstract
-was byte for byte the same in both revisions and the same as release 1.0's, so a top-level
-floorplan made with release 1.0's abstracts takes release 1.1 unchanged.
+files are their release 1.1 files. Revision B differs from revision A by its timing ECO
+and by the value of ``BLOCK_ID``'s ``REVISION``. In release 1.1's release run every
+level's abstract was byte for byte the same in both revisions and the same as release
+1.0's, and in release 1.2's it was the same as release 1.1's at every level
+(``runs/release-1.2.rst``), so a top-level floorplan made with release 1.0's abstracts
+takes release 1.2 unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -569,6 +569,14 @@ and SE and the next cell's SI are metal connections, so this is a weakness of re
 and SI tied, which a metal-only change joins to a chain by breaking one link and wiring
 SI, SE and the next flop's SI.
 
+The spare flop also brings one marker of the stock DRC rule V1.S.4 into every DRC window
+that holds it. The cell's own layout has two V1 vias 26.9 nm apart, corner to corner, one
+of them with its M2 ending exactly 5 nm past it, which the deck does not take as an end
+cap, so it applies the 27 nm spacing of uncapped vias. Sign-off does not judge the rule,
+since stock blocks break it too, and ``make marker-cells`` places every V1.S.4 marker of
+release 1.2's draws on a spare flop (``runs/release-1.2.rst``). An ``SDFHx1`` spare, as
+above, has no such pair.
+
 The clusters stand on a grid of squares over each level's core. A cluster stands in the
 middle of the free rows of each square, so every row point of a whole square lies within
 half the square's diagonal of it. The reach D adds 2 um for the shift of the cluster's

@@ -424,3 +424,62 @@ reports that the figures come from.
      -
      -
      - 5 of 5 checks pass; mutants 100%, control 100%
+   * - release 1.2 metal-only stage, first trial (``release-1.2-eco.rst``)
+     - top A, top B
+     - metal-only change
+     -
+     -
+     -
+     -
+     -
+     - a spare tie cell a bit, 39 to 92 um away; the router's top layer at M6 routed 1,246
+       nets anew, stopped
+   * - release 1.2 metal-only stage, ``make latest`` at ``010624c`` (``release-1.2-eco.rst``)
+     - top A, top B
+     - metal-only change
+     - +88.4, +38.0 ps
+     - 0
+     - +11.6, +10.2 ps
+     -
+     - 0
+     - 0 cells changed; 4 and 5 bits moved to 2 spare ties; 19 and 87 nets with new wires, M1
+       to M7 and V1 to V6
+   * - DRC draws of seed 3, release 1.1 and 1.2 tops (``release-1.2.rst``)
+     - top A, top B
+     - DRC
+     -
+     -
+     -
+     -
+     - 4,300 (M4.W.3) in each
+     - markers that differ between 1.1 and 1.2 lie within 5 um of the changed nets, stock
+       rules only
+   * - release run 1.2, first pass at ``010624c`` (``release-1.2.rst``)
+     - lane, exec, A and B
+     - sign-off
+     - +27.4, +50.1, +13.4, +24.1 ps
+     - 0
+     -
+     -
+     - 0
+     - FAIL in ``frozen`` (start is the final layout itself) and the goal on its figures; the
+       tops did not run
+   * - release run 1.2, revision A (``release-1.2.rst``)
+     - lane, exec, top
+     - sign-off
+     - +27.4, +50.1, +89.3 ps
+     - 0
+     - +8.0, +7.9, +12.1 ps
+     -
+     - 0
+     - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins); top nets rerouted 24
+   * - release run 1.2, revision B at 1.20 ns (``release-1.2.rst``)
+     - lane, exec, top
+     - sign-off
+     - +13.4, +24.1, +38.9 ps
+     - 0
+     - +8.2, +7.9, +12.1 ps
+     -
+     - 0
+     - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins); top nets rerouted 111
+

@@ -43,6 +43,20 @@ exec_unit_833_r11,spare_share,0.0128182
 exec_unit_833_r11,synth_cells,17549
 exec_unit_833_r11,timed_endpoints,9714
 exec_unit_833_r11,wire_length_um,210641
+exec_unit_833_r12,bench_cycles,2251
+exec_unit_833_r12,bench_uops_per_kcycle,4000
+exec_unit_833_r12,cell_area_um2,2687.12
+exec_unit_833_r12,core_area_um2,4395.87
+exec_unit_833_r12,die_area_um2,4692.72
+exec_unit_833_r12,excepted_endpoints,0
+exec_unit_833_r12,exceptions,2
+exec_unit_833_r12,hold_slack_ns,0.007902
+exec_unit_833_r12,period_ns,1.2
+exec_unit_833_r12,power_mw,10.1822
+exec_unit_833_r12,setup_slack_ns,0.024055
+exec_unit_833_r12,synth_cells,17549
+exec_unit_833_r12,timed_endpoints,9714
+exec_unit_833_r12,wire_length_um,210641
 exec_unit_r11,bench_cycles,2251
 exec_unit_r11,bench_uops_per_kcycle,4000
 exec_unit_r11,cell_area_um2,2687.05
@@ -58,6 +72,20 @@ exec_unit_r11,spare_share,0.0128188
 exec_unit_r11,synth_cells,17549
 exec_unit_r11,timed_endpoints,9714
 exec_unit_r11,wire_length_um,210639
+exec_unit_r12,bench_cycles,2251
+exec_unit_r12,bench_uops_per_kcycle,4000
+exec_unit_r12,cell_area_um2,2687.05
+exec_unit_r12,core_area_um2,4395.87
+exec_unit_r12,die_area_um2,4692.72
+exec_unit_r12,excepted_endpoints,0
+exec_unit_r12,exceptions,2
+exec_unit_r12,hold_slack_ns,0.007902
+exec_unit_r12,period_ns,1.25
+exec_unit_r12,power_mw,9.77565
+exec_unit_r12,setup_slack_ns,0.05013
+exec_unit_r12,synth_cells,17549
+exec_unit_r12,timed_endpoints,9714
+exec_unit_r12,wire_length_um,210639
 issue_lane,bench_cycles,2251
 issue_lane,bench_uops_per_kcycle,4000
 issue_lane,cell_area_um2,1742
@@ -102,6 +130,20 @@ issue_lane_833_r11,spare_share,0.0162778
 issue_lane_833_r11,synth_cells,9258
 issue_lane_833_r11,timed_endpoints,9406
 issue_lane_833_r11,wire_length_um,132133
+issue_lane_833_r12,bench_cycles,2251
+issue_lane_833_r12,bench_uops_per_kcycle,4000
+issue_lane_833_r12,cell_area_um2,1766.64
+issue_lane_833_r12,core_area_um2,6877.09
+issue_lane_833_r12,die_area_um2,7243.34
+issue_lane_833_r12,excepted_endpoints,0
+issue_lane_833_r12,exceptions,2
+issue_lane_833_r12,hold_slack_ns,0.008198
+issue_lane_833_r12,period_ns,1.2
+issue_lane_833_r12,power_mw,56.9377
+issue_lane_833_r12,setup_slack_ns,0.013427
+issue_lane_833_r12,synth_cells,9258
+issue_lane_833_r12,timed_endpoints,9406
+issue_lane_833_r12,wire_length_um,132133
 issue_lane_r11,bench_cycles,2251
 issue_lane_r11,bench_uops_per_kcycle,4000
 issue_lane_r11,cell_area_um2,1765.84
@@ -117,6 +159,20 @@ issue_lane_r11,spare_share,0.0162917
 issue_lane_r11,synth_cells,9258
 issue_lane_r11,timed_endpoints,9406
 issue_lane_r11,wire_length_um,132118
+issue_lane_r12,bench_cycles,2251
+issue_lane_r12,bench_uops_per_kcycle,4000
+issue_lane_r12,cell_area_um2,1765.84
+issue_lane_r12,core_area_um2,6877.09
+issue_lane_r12,die_area_um2,7243.34
+issue_lane_r12,excepted_endpoints,0
+issue_lane_r12,exceptions,2
+issue_lane_r12,hold_slack_ns,0.007962
+issue_lane_r12,period_ns,1.25
+issue_lane_r12,power_mw,55.1097
+issue_lane_r12,setup_slack_ns,0.027448
+issue_lane_r12,synth_cells,9258
+issue_lane_r12,timed_endpoints,9406
+issue_lane_r12,wire_length_um,132118
 issue_slice,bench_cycles,2251
 issue_slice,bench_uops_per_kcycle,4000
 issue_slice,cell_area_um2,2583.4
@@ -164,6 +220,23 @@ issue_slice_833_r11,setup_slack_ns,0.038887
 issue_slice_833_r11,synth_cells,10698
 issue_slice_833_r11,timed_endpoints,15030
 issue_slice_833_r11,wire_length_um,172683
+issue_slice_833_r12,bench_cycles,2251
+issue_slice_833_r12,bench_uops_per_kcycle,4000
+issue_slice_833_r12,cell_area_um2,2646.27
+issue_slice_833_r12,cells_changed,0
+issue_slice_833_r12,core_area_um2,46590.4
+issue_slice_833_r12,die_area_um2,47575.4
+issue_slice_833_r12,excepted_endpoints,8
+issue_slice_833_r12,exceptions,6
+issue_slice_833_r12,hold_slack_ns,0.012067
+issue_slice_833_r12,max_delays_ns,13.6
+issue_slice_833_r12,period_ns,1.2
+issue_slice_833_r12,power_mw,245.795
+issue_slice_833_r12,setup_slack_ns,0.038887
+issue_slice_833_r12,spare_ties_connected,2
+issue_slice_833_r12,synth_cells,10752
+issue_slice_833_r12,timed_endpoints,15030
+issue_slice_833_r12,wire_length_um,172686
 issue_slice_r11,bench_cycles,2251
 issue_slice_r11,bench_uops_per_kcycle,4000
 issue_slice_r11,cell_area_um2,2643.19
@@ -180,3 +253,20 @@ issue_slice_r11,setup_slack_ns,0.089297
 issue_slice_r11,synth_cells,10698
 issue_slice_r11,timed_endpoints,15030
 issue_slice_r11,wire_length_um,173314
+issue_slice_r12,bench_cycles,2251
+issue_slice_r12,bench_uops_per_kcycle,4000
+issue_slice_r12,cell_area_um2,2643.19
+issue_slice_r12,cells_changed,0
+issue_slice_r12,core_area_um2,46590.4
+issue_slice_r12,die_area_um2,47575.4
+issue_slice_r12,excepted_endpoints,8
+issue_slice_r12,exceptions,6
+issue_slice_r12,hold_slack_ns,0.012077
+issue_slice_r12,max_delays_ns,13.75
+issue_slice_r12,period_ns,1.25
+issue_slice_r12,power_mw,237.759
+issue_slice_r12,setup_slack_ns,0.089297
+issue_slice_r12,spare_ties_connected,2
+issue_slice_r12,synth_cells,10717
+issue_slice_r12,timed_endpoints,15030
+issue_slice_r12,wire_length_um,173318
