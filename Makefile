@@ -501,8 +501,11 @@ latest: $(foreach level,$(routed),$(foreach suffix,$(LATEST_SUFFIXES),\
     $(foreach suffix,$(LATEST_SUFFIXES),build/$(TOP)$(suffix)/synth.v)
 
 # Copy a partition's release 1.1 file of the same revision
+# The rule names its files, since as a pattern rule it lost to the final stage's rule for the DEF, whose database
+# make saw first, and a parallel make then looked for a DEF that no stage writes.
 define latest_partition
-build/$(1)$(2)_r12/%: build/$(1)$(2)_r11/%
+$(addprefix build/$(1)$(2)_r12/,$(LATEST_FILES) $(1).lef $(addprefix $(1).,$(addsuffix .lib,$(VIEW_CORNERS)))): \
+    build/$(1)$(2)_r12/%: build/$(1)$(2)_r11/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -516,7 +519,10 @@ $(foreach suffix,$(LATEST_SUFFIXES),$(eval $(call release_top_gds,$(suffix))))
 
 # Digests of every release's final DEF and of the views that release 1.2 shares with release 1.1
 # Release 1.0's and 1.1's DEFs must keep the digests of their release runs, which runs/ records.
-RELEASE_BUILDS := $(foreach level,$(LEVELS),$(foreach suffix,$(empty) _$(ECO) $(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),$(level)$(suffix)))
+# Each level's list starts with its release 1.0 revision A build, whose folder has no suffix.
+# RELEASE_DIGESTS holds the digests that release 1.2's release run gave, and every DEF must match its line.
+RELEASE_DIGESTS ?= runs/release-1.2.digests
+RELEASE_BUILDS := $(foreach level,$(LEVELS),$(level) $(foreach suffix,_$(ECO) $(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),$(level)$(suffix)))
 
 release-digests: $(foreach suffix,$(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),build/$(TOP)$(suffix)/$(TOP).lef)
 	@mkdir -p $(CHECK_DIR)
@@ -524,6 +530,19 @@ release-digests: $(foreach suffix,$(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),build/$
 	    test -f build/$$build/6_final.def || { echo "release-digests: FAIL, no build/$$build/6_final.def"; exit 1; }; \
 	done
 	cd build && sha256sum $(addsuffix /6_final.def,$(RELEASE_BUILDS)) | tee $(CURDIR)/$(CHECK_DIR)/release_digests.txt
+	@test -s $(RELEASE_DIGESTS) || { echo "release-digests: FAIL, no recorded digests $(RELEASE_DIGESTS)"; exit 1; }
+	@grep -v '^#' $(RELEASE_DIGESTS) > $(CHECK_DIR)/release_digests.expected
+	@recorded=$$(wc -l < $(CHECK_DIR)/release_digests.expected); \
+	if [ $$recorded -ne $(words $(RELEASE_BUILDS)) ]; then \
+	    echo "release-digests: FAIL, $(RELEASE_DIGESTS) records $$recorded DEFs, not $(words $(RELEASE_BUILDS))"; exit 1; \
+	fi; \
+	if (cd build && sha256sum --strict -c $(CURDIR)/$(CHECK_DIR)/release_digests.expected) \
+	    > $(CHECK_DIR)/release_digests.check 2>&1; then \
+	    echo "release-digests: all $$recorded DEFs have the digests of $(RELEASE_DIGESTS)"; \
+	else \
+	    grep -v ': OK$$' $(CHECK_DIR)/release_digests.check; \
+	    echo "release-digests: FAIL, DEFs differ from $(RELEASE_DIGESTS)"; exit 1; \
+	fi
 	@failed=0; \
 	for level in $(PARTITIONS); do for revision in "" _$(ECO); do \
 	    for file in $(LATEST_FILES) $$level.lef $(addprefix $$level.,$(addsuffix .lib,$(VIEW_CORNERS))); do \
