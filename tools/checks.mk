@@ -22,6 +22,7 @@ check_db = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).odb
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 # make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
 # make bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_prio_swap.sed
+# make bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DEFINES="EXPECTED_REVISION=13"
 # make sdc-slack LEVEL=issue_lane SDC_EDIT=tests/cases/sdc_slack_bad/lane_port_delay.sed
 SCAN_EDITS ?=
 XPROP_CASE ?=
@@ -74,20 +75,25 @@ xprop-netlist: $(CELL_MODELS) FORCE
 
 # One bench run on the RTL with chosen plusargs
 # BENCH_DESIGN names another design description, such as the release copy's in build/release-1.1. BENCH_EDIT
-# names a sed script that alters a copy of the RTL first, for the bench's fault cases.
+# names a sed script that alters a copy of the RTL first, for the bench's fault cases. BENCH_DEFINES holds
+# NAME=VALUE words that replace the description's defines of the same name, and a bare NAME drops that define.
 BENCH_ARGS ?= +test=workload +seed=1
 BENCH_DESIGN ?= designs/issue_slice.json
 BENCH_EDIT ?=
+BENCH_DEFINES ?=
 BENCH_EDIT_DIR := $(CHECK_DIR)/bench/rtl
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 # Defines of a design description, the design's and then the bench's, as NAME=VALUE words
 json_defines = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f"{k}={v}" for t in (d, d.get("bench") or {}) for k, v in (t.get("defines") or {}).items()))' $(1))
+# Take each overridden define out of the description's list, so that the simulator gets a single value of it
+bench_defines = $(filter-out $(foreach define,$(BENCH_DEFINES),$(firstword $(subst =, ,$(define)))=%),\
+    $(call json_defines,$(1))) $(foreach define,$(BENCH_DEFINES),$(if $(findstring =,$(define)),$(define)))
 BENCH_RTL = $(call json_files,$(BENCH_DESIGN))
 BENCH_SOURCES = $(if $(BENCH_EDIT),$(addprefix $(BENCH_EDIT_DIR)/,$(notdir $(BENCH_RTL))),$(BENCH_RTL)) \
     $(MACRO_MODELS) $(call bench_files,$(BENCH_DESIGN))
 
 bench-run: $(CELL_MODELS) FORCE
-	@echo "bench: $(BENCH_ARGS) on $(BENCH_DESIGN)"
+	@echo "bench: $(BENCH_ARGS) on $(BENCH_DESIGN)$(if $(BENCH_DEFINES), with $(BENCH_DEFINES))"
 	@mkdir -p $(CHECK_DIR)/bench
 	@if [ -n "$(BENCH_EDIT)" ]; then \
 	    rm -rf $(BENCH_EDIT_DIR); mkdir -p $(BENCH_EDIT_DIR); changed=0; \
@@ -101,7 +107,7 @@ bench-run: $(CELL_MODELS) FORCE
 	    done; \
 	    if [ $$changed -eq 0 ]; then echo "bench: FAIL, $(BENCH_EDIT) alters nothing"; exit 1; fi; \
 	fi
-	$(SIM) sim --threads $(THREADS) --top slice_tb $(addprefix -D,$(call json_defines,$(BENCH_DESIGN))) \
+	$(SIM) sim --threads $(THREADS) --top slice_tb $(addprefix -D,$(call bench_defines,$(BENCH_DESIGN))) \
 	    $(CELL_MODELS) $(BENCH_SOURCES) $(BENCH_ARGS) 2>&1 \
 	    | tee $(CHECK_DIR)/bench/run.log
 	@grep -q '^BENCH PASS' $(CHECK_DIR)/bench/run.log || { echo "bench: FAIL, no pass line"; exit 1; }
@@ -231,3 +237,47 @@ check-cases:
 	bash tests/check_cases.sh
 
 .PHONY: scan-shift xprop xprop-rtl xprop-netlist bench-run slvt clock-report flat-timing sdc-slack check-cases
+
+# Revision B's release 1.2 layouts at revision C's period
+# Each level is timed alone in one session a corner with revision C's constraints, on sign-off's extraction from
+# the gap configuration's run (signoff run signoff/LEVEL_870_gap.toml --only timing), and the flat hierarchy with
+# every level's. GAP_SPEF=flow takes the flow's own extraction instead. scripts/gap_classes.py then sorts the
+# paths into classes.
+GAP_REVISION ?= _$(ECO)_r12
+GAP_SUFFIX ?= _870_gap
+GAP_PERIOD ?= 1150
+GAP_SDC_DIR ?= eco/constraints_870
+GAP_SPEF ?= signoff
+GAP_DIR = $(CHECK_DIR)/gap$(GAP_SUFFIX)
+gap_corner_tag = $(if $(filter slow,$(1)),SS,FF)
+gap_spef = $(if $(filter flow,$(GAP_SPEF)),build/$(1)$(GAP_REVISION)/6_final.spef,$(SIGNOFF_OUT)/$(1)$(GAP_SUFFIX)/parasitics/$(call gap_corner_tag,$(2)).spef)
+gap_cells = $(shell python3 scripts/slvt_share.py --level $(1) --netlist build/$(1)$(GAP_REVISION)/6_final.v --limit-pct 100 \
+    | sed -n 's/^slvt: $(1): \([0-9]*\) cells, .*SLVT \([0-9]*\)$$/--cells $(2)=\1 --slvt $(2)=\2/p')
+
+gap: $(addprefix gap-,$(LEVELS)) gap-flat
+
+gap-%: FORCE
+	@mkdir -p $(GAP_DIR)/$*
+	@rm -f $(GAP_DIR)/$*/*.json
+	@failed=0; \
+	for corner in slow fast; do \
+	    LEVEL=$* BUILD_DIR=build/$*$(GAP_REVISION) PARTITION_SUFFIX=$(GAP_REVISION) THREADS=$(THREADS) \
+	    GAP_SDC=$(GAP_SDC_DIR)/$*.func.sdc GAP_CORNER=$$corner GAP_OUT_DIR=$(GAP_DIR)/$* \
+	    GAP_SPEF=$$(if [ $$corner = slow ]; then echo $(call gap_spef,$*,slow); else echo $(call gap_spef,$*,fast); fi) \
+	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/gap_timing.tcl > $(GAP_DIR)/$*/$$corner.log 2>&1; \
+	    grep '^gap_timing: $* \(setup\|hold\)' $(GAP_DIR)/$*/$$corner.log || { tail -5 $(GAP_DIR)/$*/$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0 || { echo "gap: FAIL $*, a corner did not finish"; exit 1; }
+	python3 scripts/gap_classes.py --level $* --dump $(GAP_DIR)/$* --period-ps $(GAP_PERIOD) \
+	    $(call gap_cells,$*,$*) | tee $(GAP_DIR)/$*.classes.txt
+
+gap-flat: FORCE
+	@mkdir -p $(GAP_DIR)/flat
+	@rm -f $(GAP_DIR)/flat/*.json
+	$(MAKE) --no-print-directory flat-timing REVISION=$(GAP_REVISION) FLAT_RUNS=func:$(GAP_PERIOD) \
+	    FLAT_DUMP_DIR=$(CURDIR)/$(GAP_DIR)/flat \
+	    $(foreach level,$(LEVELS),$(foreach corner,slow fast,SPEF_$(level)_$(corner)=$(call gap_spef,$(level),$(corner)))) \
+	    || true
+	@test -s $(GAP_DIR)/flat/setup.slow.json || { echo "gap: FAIL flat, no path dump"; exit 1; }
+	python3 scripts/gap_classes.py --level $(TOP) --dump $(GAP_DIR)/flat --period-ps $(GAP_PERIOD) \
+	    $(foreach level,$(LEVELS),$(call gap_cells,$(level),$(level))) | tee $(GAP_DIR)/flat.classes.txt
