@@ -8,7 +8,8 @@
   ],
   "inc": [],
   "defines": {
-    "SLICE_REVISION": "10"
+    "SLICE_REVISION": "10",
+    "SLICE_MINOR": "2"
   },
   "clocks": [
     {
@@ -45,7 +46,8 @@
     "inc": [],
     "data": [],
     "defines": {
-      "EXPECTED_REVISION": "10"
+      "EXPECTED_REVISION": "10",
+      "EXPECTED_MINOR": "2"
     },
     "seconds": 10,
     "plusargs": [

@@ -22,7 +22,8 @@
   ],
   "inc": [],
   "defines": {
-    "SLICE_REVISION": "10"
+    "SLICE_REVISION": "10",
+    "SLICE_MINOR": "2"
   },
   "clocks": [
     {
@@ -57,7 +58,8 @@
     "inc": [],
     "data": [],
     "defines": {
-      "EXPECTED_REVISION": "10"
+      "EXPECTED_REVISION": "10",
+      "EXPECTED_MINOR": "2"
     },
     "seconds": 10,
     "plusargs": [

@@ -6,10 +6,10 @@ module release_id (
     output wire [7:0] minor
 );
 
-    // Release 1.2 of the layout revision that the design description names
+    // Layout revision and the release that made it, both from the design description
     localparam [3:0] REVISION = `SLICE_REVISION;
     localparam [3:0] MAJOR = 4'd1;
-    localparam [7:0] MINOR = 8'd2;
+    localparam [7:0] MINOR = `SLICE_MINOR;
     localparam [15:0] FIELDS = {REVISION, MAJOR, MINOR};
 
     wire [15:0] bits;

@@ -52,17 +52,22 @@ class slice_model;
   localparam int COUNTER_CYCLE = 7;
 
   // BLOCK_ID
-  // The layout revision comes from the bench's own define, not from the RTL's SLICE_REVISION, so
-  // that RTL built with the wrong revision fails. The bench stops any run without it.
+  // The layout revision and the minor release come from the bench's own defines, not from the RTL's
+  // SLICE_REVISION and SLICE_MINOR, so that RTL built with a wrong field fails. The bench stops any run
+  // without both defines or with a pair that names no layout.
 `ifdef EXPECTED_REVISION
   localparam int REVISION = `EXPECTED_REVISION;
 `else
   localparam int REVISION = 0;
 `endif
+`ifdef EXPECTED_MINOR
+  localparam int MINOR = `EXPECTED_MINOR;
+`else
+  localparam int MINOR = 0;
+`endif
   localparam bit [15:0] BLOCK_CODE = 16'h5351;
   localparam bit [3:0] MAJOR = 4'd1;
-  localparam bit [7:0] MINOR = 8'd2;
-  localparam bit [31:0] BLOCK_ID = {BLOCK_CODE, 4'(REVISION), MAJOR, MINOR};
+  localparam bit [31:0] BLOCK_ID = {BLOCK_CODE, 4'(REVISION), MAJOR, 8'(MINOR)};
   localparam int BLOCK_ID_WORD = 12;
 
   // Core reset tracking

@@ -3227,7 +3227,9 @@ module slice_tb;
       return "A";
     if (revision == 11)
       return "B";
-    return $sformatf("%0h (neither A nor B)", revision);
+    if (revision == 12)
+      return "C";
+    return $sformatf("%0h (not A, B or C)", revision);
   endfunction
 
   function automatic string block_id_text(bit [31:0] value);
@@ -3284,8 +3286,8 @@ module slice_tb;
     watchdog_cycles = 9000;
     power_on();
 
-    $display("BLOCK_ID after power-on, expecting %h for revision %s", slice_model::BLOCK_ID,
-             revision_text(slice_model::REVISION));
+    $display("BLOCK_ID after power-on, expecting %h for revision %s, minor %0d", slice_model::BLOCK_ID,
+             revision_text(slice_model::REVISION), slice_model::MINOR);
     read_register(ADDR_BLOCK_ID, data, resp);
     $display("BLOCK_ID reads %h: %s", data, block_id_text(data));
     expect_value("BLOCK_ID after power-on, response", resp, 0);
@@ -4568,10 +4570,19 @@ module slice_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
 
-    // Stop a run whose design description names no layout revision for the bench
-    if (slice_model::REVISION != 10 && slice_model::REVISION != 11)
-      fail($sformatf("expected layout revision %0d is neither 10 (A) nor 11 (B), see the bench's EXPECTED_REVISION",
-                     slice_model::REVISION));
+    // Stop a run whose bench defines name no layout
+`ifndef EXPECTED_REVISION
+    fail("the design description gives the bench no EXPECTED_REVISION");
+`endif
+`ifndef EXPECTED_MINOR
+    fail("the design description gives the bench no EXPECTED_MINOR");
+`endif
+    if (!(slice_model::REVISION == 10 && slice_model::MINOR == 2) &&
+        !(slice_model::REVISION == 11 && slice_model::MINOR == 2) &&
+        !(slice_model::REVISION == 12 && slice_model::MINOR == 3))
+      fail({$sformatf("expected layout revision %0d with minor %0d is none of A (10, 2), B (11, 2) or C (12, 3)",
+                      slice_model::REVISION, slice_model::MINOR),
+            ", see the bench's EXPECTED_REVISION and EXPECTED_MINOR"});
     if (violation != "")
       $display("the stimulus breaks the %s rule on purpose", violation);
     bench_running = 1;

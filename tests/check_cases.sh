@@ -85,6 +85,9 @@ expect_failure spare_used_no_list "could not finish: no list of used spares test
 # The marker case holds a V1.S.4 marker in the die margin, where no cell stands.
 expect_failure marker_cells "1 of 3 markers of V1.S.4 have no cell within 0.25 um" \
     marker-cells LEVEL=issue_lane REVISION=_r11 MARKER_CELLS_REPORT=tests/cases/marker_cells_bad/violations.txt
+# The digest case records one DEF with a changed digit, so the rebuilt layouts must fail it.
+expect_failure release_digests "release-digests: FAIL, DEFs differ from tests/cases/release_digests_bad/lane_digit.digests" \
+    release-digests RELEASE_DIGESTS=tests/cases/release_digests_bad/lane_digit.digests
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
     bench-run BENCH_ARGS="+test=boot +seed=1 +violate=early_send"
 expect_failure bench_tag_reuse "monitor: destination tag sent again before its producer is done" \
@@ -118,6 +121,23 @@ expect_failure bench_block_id_minor_left_at_1 "s_axi_rdata is 5351a101, the mode
 expect_failure bench_block_id_minor_bit0 "s_axi_rdata is 5351a103, the model expects 5351a102 (test block_id" \
     bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice.json \
     BENCH_EDIT=tests/cases/bench_bad/block_id_minor_bit0.sed
+expect_failure bench_block_id_revision_b "s_axi_rdata is 5351b103, the model expects 5351c103 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_870.json \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_revision_b.sed
+expect_failure bench_block_id_minor_left_at_2 "s_axi_rdata is 5351c102, the model expects 5351c103 (test block_id" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_870.json \
+    BENCH_EDIT=tests/cases/bench_bad/block_id_minor_left_at_2.sed
+
+# The define cases give the bench a revision and minor that name no layout, or no minor, which the bench must refuse.
+expect_failure bench_block_id_define_revision_d "expected layout revision 13 with minor 3 is none of A (10, 2), B (11, 2) or C (12, 3)" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_870.json \
+    BENCH_DEFINES="EXPECTED_REVISION=13"
+expect_failure bench_block_id_define_c_minor_2 "expected layout revision 12 with minor 2 is none of A (10, 2), B (11, 2) or C (12, 3)" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_870.json \
+    BENCH_DEFINES="EXPECTED_MINOR=2"
+expect_failure bench_block_id_define_no_minor "the design description gives the bench no EXPECTED_MINOR" \
+    bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_870.json \
+    BENCH_DEFINES="EXPECTED_MINOR"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -60,10 +60,10 @@ diff -ruN a/rtl/release_id.v b/rtl/release_id.v
 -    TIELOx1_ASAP7_75t_R u_minor_5 (.L(minor[5]));
 -    TIELOx1_ASAP7_75t_R u_minor_6 (.L(minor[6]));
 -    TIELOx1_ASAP7_75t_R u_minor_7 (.L(minor[7]));
-+    // Release 1.2 of the layout revision that the design description names
++    // Layout revision and the release that made it, both from the design description
 +    localparam [3:0] REVISION = `SLICE_REVISION;
 +    localparam [3:0] MAJOR = 4'd1;
-+    localparam [7:0] MINOR = 8'd2;
++    localparam [7:0] MINOR = `SLICE_MINOR;
 +    localparam [15:0] FIELDS = {REVISION, MAJOR, MINOR};
 +
 +    wire [15:0] bits;
@@ -90,17 +90,18 @@ diff -ruN a/rtl/release_id.v b/rtl/release_id.v
 diff -ruN a/designs/exec_unit.json b/designs/exec_unit.json
 --- a/designs/exec_unit.json
 +++ b/designs/exec_unit.json
-@@ -7,6 +7,9 @@
+@@ -7,6 +7,10 @@
      "rtl/exec_unit.v"
    ],
    "inc": [],
 +  "defines": {
-+    "SLICE_REVISION": "10"
++    "SLICE_REVISION": "10",
++    "SLICE_MINOR": "2"
 +  },
    "clocks": [
      {
        "port": "core_clk",
-@@ -33,6 +36,7 @@
+@@ -33,6 +37,7 @@
        "rtl/dispatch_buffer.v",
        "rtl/steering.v",
        "rtl/event_counters.v",
@@ -108,30 +109,123 @@ diff -ruN a/designs/exec_unit.json b/designs/exec_unit.json
        "rtl/axi_regs.v",
        "rtl/issue_slice.v",
        "tb/slice_model.sv",
-@@ -40,6 +44,9 @@
+@@ -40,6 +45,10 @@
      ],
      "inc": [],
      "data": [],
 +    "defines": {
-+      "EXPECTED_REVISION": "10"
++      "EXPECTED_REVISION": "10",
++      "EXPECTED_MINOR": "2"
 +    },
      "seconds": 10,
      "plusargs": [
        "+test=workload +seed=1",
+diff -ruN a/designs/exec_unit_870.json b/designs/exec_unit_870.json
+--- a/designs/exec_unit_870.json
++++ b/designs/exec_unit_870.json
+@@ -0,0 +1,87 @@
++{
++  "top": "exec_unit",
++  "files": [
++    "rtl/clock_gate.v",
++    "rtl/alu.v",
++    "rtl/operand_select.v",
++    "rtl/exec_unit.v"
++  ],
++  "inc": [],
++  "defines": {
++    "SLICE_REVISION": "12",
++    "SLICE_MINOR": "3"
++  },
++  "clocks": [
++    {
++      "port": "core_clk",
++      "period_ns": 1.15,
++      "target_ns": 1.15
++    }
++  ],
++  "reset": {
++    "port": "rst_n",
++    "active": "low",
++    "sync": true
++  },
++  "bench": {
++    "top": "slice_tb",
++    "files": [
++      "rtl/reset_sync.v",
++      "rtl/regfile_copy.v",
++      "rtl/payload_ram.v",
++      "rtl/live_value_table.v",
++      "rtl/lane_regfile.v",
++      "rtl/issue_queue.v",
++      "rtl/issue_lane.v",
++      "rtl/ready_table.v",
++      "rtl/dispatch_buffer.v",
++      "rtl/steering.v",
++      "rtl/event_counters.v",
++      "rtl/release_id.v",
++      "rtl/axi_regs.v",
++      "rtl/issue_slice.v",
++      "tb/slice_model.sv",
++      "tb/slice_tb.sv"
++    ],
++    "inc": [],
++    "data": [],
++    "defines": {
++      "EXPECTED_REVISION": "12",
++      "EXPECTED_MINOR": "3"
++    },
++    "seconds": 10,
++    "plusargs": [
++      "+test=workload +seed=1",
++      "+test=chains +seed=1",
++      "+test=loads +seed=1",
++      "+test=queue +seed=1",
++      "+test=lanes +seed=1",
++      "+test=axi +seed=1",
++      "+test=core_reset +seed=1",
++      "+test=axi_reset +seed=1",
++      "+test=random +seed=1",
++      "+test=random +seed=2",
++      "+test=random +seed=3",
++      "+test=random +seed=4"
++    ],
++    "instance": "dut.u_exec"
++  },
++  "spec": "doc/interface.rst",
++  "model": "tb/slice_model.sv",
++  "macros": [],
++  "platform": "asap7",
++  "flow": {
++    "config": "flow/exec_unit.tcl",
++    "sdc": [
++      "eco/constraints_870/exec_unit.func.sdc"
++    ]
++  },
++  "goal": {
++    "figure": null,
++    "claimed": null
++  },
++  "lineage": {
++    "kind": "own",
++    "documents": []
++  }
++}
 diff -ruN a/designs/issue_lane.json b/designs/issue_lane.json
 --- a/designs/issue_lane.json
 +++ b/designs/issue_lane.json
-@@ -10,6 +10,9 @@
+@@ -10,6 +10,10 @@
      "rtl/issue_lane.v"
    ],
    "inc": [],
 +  "defines": {
-+    "SLICE_REVISION": "10"
++    "SLICE_REVISION": "10",
++    "SLICE_MINOR": "2"
 +  },
    "clocks": [
      {
        "port": "core_clk",
-@@ -33,6 +36,7 @@
+@@ -33,6 +37,7 @@
        "rtl/dispatch_buffer.v",
        "rtl/steering.v",
        "rtl/event_counters.v",
@@ -139,35 +233,132 @@ diff -ruN a/designs/issue_lane.json b/designs/issue_lane.json
        "rtl/axi_regs.v",
        "rtl/issue_slice.v",
        "tb/slice_model.sv",
-@@ -40,6 +44,9 @@
+@@ -40,6 +45,10 @@
      ],
      "inc": [],
      "data": [],
 +    "defines": {
-+      "EXPECTED_REVISION": "10"
++      "EXPECTED_REVISION": "10",
++      "EXPECTED_MINOR": "2"
 +    },
      "seconds": 10,
      "plusargs": [
        "+test=workload +seed=1",
+diff -ruN a/designs/issue_lane_870.json b/designs/issue_lane_870.json
+--- a/designs/issue_lane_870.json
++++ b/designs/issue_lane_870.json
+@@ -0,0 +1,90 @@
++{
++  "top": "issue_lane",
++  "files": [
++    "rtl/clock_gate.v",
++    "rtl/regfile_copy.v",
++    "rtl/payload_ram.v",
++    "rtl/live_value_table.v",
++    "rtl/lane_regfile.v",
++    "rtl/issue_queue.v",
++    "rtl/issue_lane.v"
++  ],
++  "inc": [],
++  "defines": {
++    "SLICE_REVISION": "12",
++    "SLICE_MINOR": "3"
++  },
++  "clocks": [
++    {
++      "port": "core_clk",
++      "period_ns": 1.15,
++      "target_ns": 1.15
++    }
++  ],
++  "reset": {
++    "port": "rst_n",
++    "active": "low",
++    "sync": true
++  },
++  "bench": {
++    "top": "slice_tb",
++    "files": [
++      "rtl/reset_sync.v",
++      "rtl/alu.v",
++      "rtl/operand_select.v",
++      "rtl/exec_unit.v",
++      "rtl/ready_table.v",
++      "rtl/dispatch_buffer.v",
++      "rtl/steering.v",
++      "rtl/event_counters.v",
++      "rtl/release_id.v",
++      "rtl/axi_regs.v",
++      "rtl/issue_slice.v",
++      "tb/slice_model.sv",
++      "tb/slice_tb.sv"
++    ],
++    "inc": [],
++    "data": [],
++    "defines": {
++      "EXPECTED_REVISION": "12",
++      "EXPECTED_MINOR": "3"
++    },
++    "seconds": 10,
++    "plusargs": [
++      "+test=workload +seed=1",
++      "+test=chains +seed=1",
++      "+test=loads +seed=1",
++      "+test=queue +seed=1",
++      "+test=lanes +seed=1",
++      "+test=axi +seed=1",
++      "+test=core_reset +seed=1",
++      "+test=axi_reset +seed=1",
++      "+test=random +seed=1",
++      "+test=random +seed=2",
++      "+test=random +seed=3",
++      "+test=random +seed=4"
++    ],
++    "instance": "dut.u_lane0"
++  },
++  "spec": "doc/interface.rst",
++  "model": "tb/slice_model.sv",
++  "macros": [
++    "fakeregfile_128x64",
++    "fakeregfile_32x46"
++  ],
++  "platform": "asap7",
++  "flow": {
++    "config": "flow/issue_lane.tcl",
++    "sdc": [
++      "eco/constraints_870/issue_lane.func.sdc"
++    ]
++  },
++  "goal": {
++    "figure": null,
++    "claimed": null
++  },
++  "lineage": {
++    "kind": "own",
++    "documents": []
++  }
++}
 diff -ruN a/designs/issue_slice.json b/designs/issue_slice.json
 --- a/designs/issue_slice.json
 +++ b/designs/issue_slice.json
-@@ -21,6 +21,9 @@
+@@ -21,6 +21,10 @@
      "rtl/issue_slice.v"
    ],
    "inc": [],
 +  "defines": {
-+    "SLICE_REVISION": "10"
++    "SLICE_REVISION": "10",
++    "SLICE_MINOR": "2"
 +  },
    "clocks": [
      {
        "port": "core_clk",
-@@ -53,6 +56,9 @@
+@@ -53,6 +57,10 @@
      ],
      "inc": [],
      "data": [],
 +    "defines": {
-+      "EXPECTED_REVISION": "10"
++      "EXPECTED_REVISION": "10",
++      "EXPECTED_MINOR": "2"
 +    },
      "seconds": 10,
      "plusargs": [
@@ -175,7 +366,7 @@ diff -ruN a/designs/issue_slice.json b/designs/issue_slice.json
 diff -ruN a/designs/issue_slice_833.json b/designs/issue_slice_833.json
 --- a/designs/issue_slice_833.json
 +++ b/designs/issue_slice_833.json
-@@ -0,0 +1,101 @@
+@@ -0,0 +1,103 @@
 +{
 +  "top": "issue_slice",
 +  "files": [
@@ -200,7 +391,8 @@ diff -ruN a/designs/issue_slice_833.json b/designs/issue_slice_833.json
 +  ],
 +  "inc": [],
 +  "defines": {
-+    "SLICE_REVISION": "11"
++    "SLICE_REVISION": "11",
++    "SLICE_MINOR": "2"
 +  },
 +  "clocks": [
 +    {
@@ -235,7 +427,8 @@ diff -ruN a/designs/issue_slice_833.json b/designs/issue_slice_833.json
 +    "inc": [],
 +    "data": [],
 +    "defines": {
-+      "EXPECTED_REVISION": "11"
++      "EXPECTED_REVISION": "11",
++      "EXPECTED_MINOR": "2"
 +    },
 +    "seconds": 10,
 +    "plusargs": [
@@ -266,6 +459,113 @@ diff -ruN a/designs/issue_slice_833.json b/designs/issue_slice_833.json
 +    "config": "flow/issue_slice.tcl",
 +    "sdc": [
 +      "constraints/issue_slice.func.sdc"
++    ]
++  },
++  "goal": {
++    "figure": "bench_uops_per_kcycle",
++    "claimed": null
++  },
++  "lineage": {
++    "kind": "own",
++    "documents": []
++  }
++}
+diff -ruN a/designs/issue_slice_870.json b/designs/issue_slice_870.json
+--- a/designs/issue_slice_870.json
++++ b/designs/issue_slice_870.json
+@@ -0,0 +1,103 @@
++{
++  "top": "issue_slice",
++  "files": [
++    "rtl/clock_gate.v",
++    "rtl/reset_sync.v",
++    "rtl/regfile_copy.v",
++    "rtl/payload_ram.v",
++    "rtl/live_value_table.v",
++    "rtl/lane_regfile.v",
++    "rtl/issue_queue.v",
++    "rtl/issue_lane.v",
++    "rtl/alu.v",
++    "rtl/operand_select.v",
++    "rtl/exec_unit.v",
++    "rtl/ready_table.v",
++    "rtl/dispatch_buffer.v",
++    "rtl/steering.v",
++    "rtl/event_counters.v",
++    "rtl/release_id.v",
++    "rtl/axi_regs.v",
++    "rtl/issue_slice.v"
++  ],
++  "inc": [],
++  "defines": {
++    "SLICE_REVISION": "12",
++    "SLICE_MINOR": "3"
++  },
++  "clocks": [
++    {
++      "port": "core_clk",
++      "period_ns": 1.15,
++      "target_ns": 1.15
++    },
++    {
++      "port": "axi_clk",
++      "period_ns": 2.3,
++      "target_ns": 2.3
++    }
++  ],
++  "reset": {
++    "port": "core_rst_n",
++    "active": "low",
++    "sync": false
++  },
++  "more_resets": [
++    {
++      "port": "axi_rst_n",
++      "active": "low",
++      "sync": false
++    }
++  ],
++  "bench": {
++    "top": "slice_tb",
++    "files": [
++      "tb/slice_model.sv",
++      "tb/slice_tb.sv"
++    ],
++    "inc": [],
++    "data": [],
++    "defines": {
++      "EXPECTED_REVISION": "12",
++      "EXPECTED_MINOR": "3"
++    },
++    "seconds": 10,
++    "plusargs": [
++      "+test=workload +seed=1",
++      "+test=chains +seed=1",
++      "+test=loads +seed=1",
++      "+test=queue +seed=1",
++      "+test=lanes +seed=1",
++      "+test=axi +seed=1",
++      "+test=core_reset +seed=1",
++      "+test=axi_reset +seed=1",
++      "+test=random +seed=1 +seeds=4",
++      "+test=boot +seed=1",
++      "+test=reuse +seed=1",
++      "+test=block_id +seed=1"
++    ]
++  },
++  "spec": "doc/interface.rst",
++  "model": "tb/slice_model.sv",
++  "macros": [
++    "fakeregfile_128x64",
++    "fakeregfile_32x46",
++    "issue_lane",
++    "exec_unit"
++  ],
++  "platform": "asap7",
++  "flow": {
++    "config": "flow/issue_slice.tcl",
++    "sdc": [
++      "eco/constraints_870/issue_slice.func.sdc"
 +    ]
 +  },
 +  "goal": {

@@ -1,0 +1,87 @@
+{
+  "top": "exec_unit",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/alu.v",
+    "rtl/operand_select.v",
+    "rtl/exec_unit.v"
+  ],
+  "inc": [],
+  "defines": {
+    "SLICE_REVISION": "12",
+    "SLICE_MINOR": "3"
+  },
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.15,
+      "target_ns": 1.15
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "slice_tb",
+    "files": [
+      "rtl/reset_sync.v",
+      "rtl/regfile_copy.v",
+      "rtl/payload_ram.v",
+      "rtl/live_value_table.v",
+      "rtl/lane_regfile.v",
+      "rtl/issue_queue.v",
+      "rtl/issue_lane.v",
+      "rtl/ready_table.v",
+      "rtl/dispatch_buffer.v",
+      "rtl/steering.v",
+      "rtl/event_counters.v",
+      "rtl/release_id.v",
+      "rtl/axi_regs.v",
+      "rtl/issue_slice.v",
+      "tb/slice_model.sv",
+      "tb/slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "defines": {
+      "EXPECTED_REVISION": "12",
+      "EXPECTED_MINOR": "3"
+    },
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=chains +seed=1",
+      "+test=loads +seed=1",
+      "+test=queue +seed=1",
+      "+test=lanes +seed=1",
+      "+test=axi +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=axi_reset +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ],
+    "instance": "dut.u_exec"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/slice_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/exec_unit.tcl",
+    "sdc": [
+      "eco/constraints_870/exec_unit.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
