@@ -269,7 +269,7 @@ gap-%: FORCE
 	done; \
 	test $$failed -eq 0 || { echo "gap: FAIL $*, a corner did not finish"; exit 1; }
 	python3 scripts/gap_classes.py --level $* --dump $(GAP_DIR)/$* --period-ps $(GAP_PERIOD) \
-	    $(call gap_cells,$*,$*) | tee $(GAP_DIR)/$*.classes.txt
+	    --places $(GAP_DIR)/$*.places $(call gap_cells,$*,$*) | tee $(GAP_DIR)/$*.classes.txt
 
 gap-flat: FORCE
 	@mkdir -p $(GAP_DIR)/flat
