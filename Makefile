@@ -384,7 +384,27 @@ doc/layout_%.png: build/%_r12/6_final.def flow/picture.tcl
 	@test -f build/$*_r12/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
 	$(call draw_picture,build/$*_r12/reports/6_final,$@)
 
-.PHONY: picture
+# Pictures of the worst paths at revision C's period
+# make gap draws no picture, so this takes the worst path of a class from its places file and draws the layout
+# round it with the path in red: the execution partition's ALU plus bypass, the lane's wakeup input and the top's
+# wakeup wire between lanes, on revision B's release 1.2 layouts.
+GAP_PICTURES := exec_unit:ALU_plus_bypass issue_lane:wakeup_select_loop issue_slice:wakeup_select_loop
+
+gap-pictures:
+	@mkdir -p runs/pictures
+	@for picture in $(GAP_PICTURES); do \
+	    level=$${picture%%:*}; class=$${picture##*:}; \
+	    places=$(GAP_DIR)/$$level.places/$$class.path; \
+	    test -s $$places || { echo "gap-pictures: FAIL, no $$places: run make gap first"; exit 1; }; \
+	    out=$(GAP_DIR)/$${level}_$$class; \
+	    QT_QPA_PLATFORM=offscreen LEVEL=$$level BUILD_DIR=build/$$level$(GAP_REVISION) STAGE=6_final \
+	        PICTURE_PATH=$$places PICTURE_OUT=$$out openroad -no_splash -exit flow/picture.tcl > $$out.log 2>&1; \
+	    test -f $$out.png || { echo "gap-pictures: FAIL, $$level drew no picture"; tail -5 $$out.log; exit 1; }; \
+	    convert $$out.png -draw "$$(cat $$out.path.mvg)" -resize 480x -colors 64 runs/pictures/gap_$${level}_$$class.png; \
+	    echo "gap-pictures: runs/pictures/gap_$${level}_$$class.png"; \
+	done
+
+.PHONY: picture gap-pictures
 
 # Sources of earlier releases
 # rtl/, tb/, models/ and designs/ hold release 1.2. Each release's changes to them stand as patches in

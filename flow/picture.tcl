@@ -34,8 +34,45 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Draw the die with a margin for the pin marks
+# Draw the area round one timing path, with its stages joined in red
+# PICTURE_PATH lists the stages' places as 'x y name' in microns, one a line, from scripts/gap_classes.py.
 set block [ord::get_db_block]
+if {[info exists ::env(PICTURE_PATH)]} {
+    set source [open $::env(PICTURE_PATH)]
+    set places {}
+    foreach line [split [read $source] "\n"] {
+        if {[llength $line] >= 2} {
+            lappend places [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $source
+    if {[llength $places] < 4} {
+        error "fewer than two stages in $::env(PICTURE_PATH)"
+    }
+    set xs [lmap {x y} $places {set x}]
+    set ys [lmap {x y} $places {set y}]
+    set margin 6.0
+    set left [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+    set top [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+    set right [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+    set bottom [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+    set resolution 0.02
+    save_image -area [list $left $bottom $right $top] -resolution $resolution $::env(PICTURE_OUT).png
+    set draw "fill none stroke red stroke-width 3 polyline"
+    foreach {x y} $places {
+        append draw [format " %.0f,%.0f" [expr {($x - $left) / $resolution}] [expr {($top - $y) / $resolution}]]
+    }
+    lassign [lrange $places 0 1] x y
+    append draw [format " fill red circle %.0f,%.0f %.0f,%.0f" [expr {($x - $left) / $resolution}] \
+        [expr {($top - $y) / $resolution}] [expr {($x - $left) / $resolution + 8}] [expr {($top - $y) / $resolution}]]
+    set file [open $::env(PICTURE_OUT).path.mvg w]
+    puts $file $draw
+    close $file
+    puts "Picture: $::env(PICTURE_OUT).png with [expr {[llength $places] / 2}] stages"
+    exit
+}
+
+# Draw the die with a margin for the pin marks
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set resolution 0.05

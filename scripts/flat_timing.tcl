@@ -203,6 +203,17 @@ if {[catch {
         report_checks -path_delay min -corner $corner -format full_clock_expanded -digits 1
     }
 
+    # Dump every failing endpoint's worst path, for the gap to a shorter period
+    if {[info exists ::env(FLAT_DUMP_DIR)] && $::env(FLAT_DUMP_DIR) ne ""} {
+        source [file join [file dirname [file normalize [info script]]] path_dump.tcl]
+        file mkdir $::env(FLAT_DUMP_DIR)
+        foreach {check corner} {setup slow hold slow hold fast} {
+            set failing [dump_failing_paths $::env(FLAT_DUMP_DIR)/$check.$corner.json $check $corner]
+            note [format "%s %s %s_%s_failing_endpoints %d tns_ps %.1f" $top $mode $check $corner $failing \
+                [total_negative_slack -[expr {$check eq "setup" ? "max" : "min"}] -corner $corner]]
+        }
+    }
+
     # Time the wakeup loops and the load return
     if {$mode eq "func"} {
         foreach {from to} {u_lane1 u_lane2 u_lane0 u_lane3} {

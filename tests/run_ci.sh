@@ -13,11 +13,10 @@ step() {
     echo "== ci: $* ($(( $(date +%s) - started )) s)"
 }
 
-# Fail on any sign-off verdict but PASS, OPEN or PARTIAL
-signoff_step() {
+# Judge a sign-off log's verdict: PASS, OPEN and PARTIAL go on, anything else fails
+judge() {
     local out=$1
-    shift
-    signoff run "$@" --out "build/ci/$out" 2>&1 | tee "build/ci/$out.log" | tail -25
+    tail -25 "build/ci/$out.log"
     local verdict
     verdict=$(tail -1 "build/ci/$out.log")
     case "$verdict" in
@@ -26,17 +25,34 @@ signoff_step() {
     esac
 }
 
+signoff_step() {
+    local out=$1
+    shift
+    signoff run "$@" --out "build/ci/$out" > "build/ci/$out.log" 2>&1 || true
+    judge "$out"
+}
+
+# Start a sign-off run in the background and remember it
+# The benches run one simulation at a time, so the three of them go side by side with the flow steps.
+background=()
+signoff_background() {
+    local out=$1
+    shift
+    signoff run "$@" --out "build/ci/$out" > "build/ci/$out.log" 2>&1 &
+    background+=("$out:$!")
+    echo "ci: $out started"
+}
+
 step "locked limits"
 signoff lock
 
 step "sources of releases 1.0 and 1.1"
 make release-source
 
-step "testbench, coverage and mutants on the slice of release 1.2, revision A"
-signoff_step slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants
-
-step "testbench on the slice of release 1.2, revision B"
-signoff_step slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench
+step "testbenches of release 1.2's revisions A and B and of revision C, in the background"
+signoff_background slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants
+signoff_background slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench
+signoff_background slice_bench_c signoff/issue_slice_870_gap.toml --only design,bench
 
 step "lane through global placement"
 make place LEVEL=issue_lane THREADS=$threads
@@ -57,5 +73,12 @@ signoff_step early_slice signoff/issue_slice.toml --early build/issue_slice/synt
 
 step "floorplan and scan targets"
 bash tests/check_floorplan.sh
+
+step "testbenches"
+for run in "${background[@]}"; do
+    out=${run%%:*}
+    wait "${run##*:}" || true
+    judge "$out"
+done
 
 step "done"
