@@ -384,6 +384,16 @@ doc/layout_%.png: build/%_r12/6_final.def flow/picture.tcl
 	@test -f build/$*_r12/reports/6_final.png || { echo "picture: $* drew no picture"; exit 1; }
 	$(call draw_picture,build/$*_r12/reports/6_final,$@)
 
+# Layout revision of every design description
+# Each description's RTL and bench defines must name the layout revision that its core clock period belongs to,
+# since the bench compares BLOCK_ID with the bench's own pair and would pass a description wrong in both.
+REVISION_DESIGNS ?= $(wildcard designs/*.json)
+
+revision-table:
+	python3 scripts/revision_table.py $(REVISION_DESIGNS)
+
+.PHONY: revision-table
+
 # Pictures of the worst paths at revision C's period
 # make gap draws no picture, so this takes the worst path of a class from its places file and draws the layout
 # round it with the path in red: the execution partition's ALU plus bypass, the lane's wakeup input and the top's

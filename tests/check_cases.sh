@@ -85,6 +85,9 @@ expect_failure spare_used_no_list "could not finish: no list of used spares test
 # The marker case holds a V1.S.4 marker in the die margin, where no cell stands.
 expect_failure marker_cells "1 of 3 markers of V1.S.4 have no cell within 0.25 um" \
     marker-cells LEVEL=issue_lane REVISION=_r11 MARKER_CELLS_REPORT=tests/cases/marker_cells_bad/violations.txt
+# The revision case gives revision C's period with revision B's pair in both the RTL's and the bench's defines.
+expect_failure revision_table "c_as_b.json: SLICE_REVISION is 11, revision C at 1.15 ns needs 12" \
+    revision-table REVISION_DESIGNS=tests/cases/revision_table_bad/c_as_b.json
 # The digest case records one DEF with a changed digit, so the rebuilt layouts must fail it.
 expect_failure release_digests "release-digests: FAIL, DEFs differ from tests/cases/release_digests_bad/lane_digit.digests" \
     release-digests RELEASE_DIGESTS=tests/cases/release_digests_bad/lane_digit.digests

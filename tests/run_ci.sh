@@ -46,6 +46,9 @@ signoff_background() {
 step "locked limits"
 signoff lock
 
+step "layout revision of every design description"
+make revision-table
+
 step "sources of releases 1.0 and 1.1"
 make release-source
 
