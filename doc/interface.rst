@@ -529,12 +529,12 @@ signals. Registers are 32 bits wide at word addresses.
    * - 0x030
      - ``BLOCK_ID``
      - RO
-     - 0x5351_A102 (revision A), 0x5351_B102 (revision B)
-     - block code, layout revision, major and minor release (table below); from release 1.1 on
+     - 0x5351_A102 (revision A), 0x5351_B102 (revision B), 0x5351_C103 (revision C)
+     - block code, layout revision, major and minor release (tables below); from release 1.1 on
 
 ``BLOCK_ID`` tells software which block, which layout and which release it talks to.
 
-.. list-table:: BLOCK_ID fields, release 1.2
+.. list-table:: BLOCK_ID fields
    :header-rows: 1
 
    * - bits
@@ -545,13 +545,40 @@ signals. Registers are 32 bits wide at word addresses.
      - 0x5351
    * - 15:12
      - ``REVISION``
-     - 0xA in revision A's layout (800 MHz), 0xB in revision B's layout (833 MHz)
+     - the layout revision (table below)
    * - 11:8
      - ``MAJOR``
      - 1
    * - 7:0
      - ``MINOR``
+     - the release in which that layout was made (table below)
+
+Each layout revision carries its own pair of ``REVISION`` and ``MINOR``. Revisions A and
+B keep release 1.2's layouts in release 1.3, so they keep ``MINOR`` 2.
+
+.. list-table:: Layout revisions
+   :header-rows: 1
+
+   * - layout
+     - core clock at SS
+     - ``REVISION``
+     - ``MINOR``
+     - ``BLOCK_ID``
+   * - revision A
+     - 800 MHz (1.25 ns)
+     - 0xA
      - 2
+     - 0x5351_A102
+   * - revision B
+     - 833 MHz (1.20 ns)
+     - 0xB
+     - 2
+     - 0x5351_B102
+   * - revision C
+     - 870 MHz (1.15 ns)
+     - 0xC
+     - 3
+     - 0x5351_C103
 
 Its value is fixed in the layout: it holds the table's value whenever the AXI domain is
 out of reset, and neither a reset nor a write changes it. A read of it completes with
@@ -559,13 +586,16 @@ OKAY and returns all 32 bits, also while the core domain is in reset. A write to
 completes with OKAY and changes nothing, whatever its data and byte strobes.
 
 Software and production test may infer from ``REVISION`` which layout, and so which speed
-bin, the part carries: 0xA is the 800 MHz layout and 0xB the 833 MHz layout. A value of 0
-means a release before 1.2, which does not state the layout. ``MAJOR`` and ``MINOR`` name
-the release whose layout is read; a later metal-only release changes them in the same way.
-They say nothing about the function beyond the register map of this document, and no other
-field may be inferred from them. Release 1.1 reads 0x5351_0101 in both revisions, with
-bits 15:8 as one major field. Release 1.0 has no register at 0x030, and an access to it
-there completes with SLVERR as below.
+bin, the part carries: 0xA is the 800 MHz layout, 0xB the 833 MHz layout and 0xC the
+870 MHz layout. A value of 0 means a release before 1.2, which does not state the layout.
+Any other value is not a layout of this block, and a test program should stop on it.
+``MAJOR`` and ``MINOR`` name the release whose layout is read, so two parts of one revision
+read the same value, and a later release that changes a revision's layout changes its
+``MINOR``. They say nothing about the function beyond the register map of this document,
+and no other field may be inferred from them. In particular a higher ``MINOR`` does not
+mean a faster part: only ``REVISION`` gives the speed bin. Release 1.1 reads 0x5351_0101
+in both revisions, with bits 15:8 as one major field. Release 1.0 has no register at
+0x030, and an access to it there completes with SLVERR as below.
 
 Any other address, and any address whose bits 1:0 are not zero, completes with SLVERR;
 reads return 0 and writes change nothing. Byte strobes apply to every register: a byte

@@ -69,9 +69,10 @@ def stages(check):
     """Each data stage as instance, cell, cell delay, wire delay ahead of it, arrival and place, in ps and um."""
     result = []
     previous_arrival = None
-    input_arrival = None
     wire = 0.0
     points = check["source_path"]
+    # A register's clock pin may be left out of the data path: count its clock-to-output from the launch clock.
+    input_arrival = clock_arrival(check.get("source_clock_path", [])) or None
     for point in points:
         arrival = point["arrival"] * 1e12
         pin = point["pin"]
