@@ -12,11 +12,10 @@ source constraints/common.sdc
 source constraints/macros.sdc
 source constraints/issue_lane.ports.sdc
 
-# Wakeup port budgets
+# Wakeup output budget
 # The wires between lanes 1 and 2 and between lanes 0 and 3 run round the execution partition and take 14% of
-# 1.15 ns, so the loop adds up to the period only if the lane's wakeup inputs and outputs together leave more
-# than 111.7% outside. Each side gets one point more than revision B's 60% and 50%.
-set wake_inputs [get_ports wake_in_*]
-set_input_delay {*}$outside -max [expr {0.61 * $core_period}] $wake_inputs
+# 1.15 ns, so the loop adds up to the period only if the lane's wakeup inputs and outputs together leave about
+# 112% outside. The outputs take the two points beyond revision B's 60% and 50%, since a faster lane output also
+# shortens the top's part of the loop.
 set wake_outputs [get_ports {wake_valid wake_tag}]
-set_output_delay {*}$outside -max [expr {0.51 * $core_period}] $wake_outputs
+set_output_delay {*}$outside -max [expr {0.52 * $core_period}] $wake_outputs
