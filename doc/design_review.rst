@@ -9,7 +9,9 @@ fixed. The last column names the test or run that covers the fix. DR-10 to DR-12
 second reading of the plan against the requirements, after the first layouts, DR-13 from
 the gate-level runs of the test that covers DR-11, and DR-14 to DR-18 from a reading of
 release 1.1 (release commit ``e6c2987``), its layout pictures and one run of ``make
-signoff`` on it.
+signoff`` on it. DR-19 to DR-24 came from preparing revision C: making the bench and the
+identification ready for a third layout, and timing revision B's release 1.2 layouts at
+1.15 ns (``runs/revision-c-gap.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +199,58 @@ signoff`` on it.
        DR-16).
      - ``make marker-cells`` on every level's sign-off DRC draws of release 1.2
        (``runs/release-1.2.rst``).
+   * - DR-19
+     - The model fixed ``MINOR`` at 2 and the bench accepted only revisions 0xA and 0xB, so
+       no later layout could be identified without a bench change.
+     - medium
+     - ``release_id`` takes ``MINOR`` from the design description as it takes
+       ``REVISION``. The model takes both from the bench's own defines, and the bench stops
+       any run whose pair is not a row of the specification's table (A 0xA and 2, B 0xB and
+       2, C 0xC and 3).
+     - ``+test=block_id`` on revisions A, B and C (CI runs each revision's bench); fault
+       cases ``block_id_revision_b``, ``block_id_minor_left_at_2`` and the define cases
+       0xD with 3, 0xC with 2 and no ``MINOR``.
+   * - DR-20
+     - The wakeup loop's split gave the top's wire 10% of the period. The wires from lane 1
+       to lane 2 and from lane 0 to lane 3 run round the execution partition and take
+       161 ps, 14% of 1.15 ns. With the lane's 60% in and 50% out, each lane could meet its
+       budgets while the loop missed, since the loop needs about 111.7% in all at 1.15 ns
+       (111.3% at 1.20 ns). Revision B's loop passed on the lanes' own margins.
+     - medium
+     - Revision C gives the lane's wakeup outputs 52%, 112% in all (``doc/plan.rst``,
+       Revision C). Revisions A and B keep their budgets, and their flat timing holds.
+     - ``make gap`` and flat timing at 1.15 ns (``runs/revision-c-gap.rst``); the rounds of
+       revision C must pass flat timing.
+   * - DR-21
+     - ``make release-digests`` left release 1.0's revision A DEFs out of its list (the
+       suffix list began with an empty word, which make drops) and only printed the digests,
+       which were compared with the records by hand.
+     - low
+     - The list names each level's revision A build, and the target compares all 18 DEFs
+       with ``runs/release-1.2.digests`` and fails on any that differs or is missing.
+     - Fault case ``release_digests_bad/lane_digit``; ``make release-digests`` after the
+       ``MINOR`` change, 18 of 18 equal.
+   * - DR-22
+     - Release 1.2's partition files are copies of release 1.1's by a pattern rule, which
+       lost to the final stage's rule for the DEF. A parallel ``make latest`` from an empty
+       folder then stopped, since no stage writes release 1.2's DEF.
+     - low
+     - The copy rule names its files.
+     - ``make -j2 latest`` from an empty build folder at commit ``cefa9c3``.
+   * - DR-23
+     - The RTL's and the bench's pairs come from the same design description, so a
+       description wrong in both (revision C's file giving 0xB and 2 twice) passes the bench.
+     - low
+     - ``make revision-table`` holds each description's pairs to its core clock period.
+     - CI; fault case ``revision_table_bad/c_as_b``.
+   * - DR-24
+     - Three weaknesses of the bench remain. It runs at 1.25 ns unless ``+period_ns`` is
+       given, so the logs of revisions B and C print 1.25 ns. The fault case
+       ``block_id_minor_bit0`` (bit 0 left on a tie-high cell) means nothing on revision C,
+       whose ``MINOR`` of 3 has bit 0 set. Two ``make bench-run`` calls at once share
+       ``build/checks/bench``.
+     - low
+     - None in this release. The RTL runs without delays, so the period does not change the
+       function; ``block_id_revision_b`` and ``block_id_minor_left_at_2`` cover revision
+       C's own bits.
+     - None; listed here.

@@ -651,22 +651,28 @@ files are copies of their release 1.1 files.
 Sources
 ~~~~~~~
 
-``rtl/``, ``tb/`` and ``designs/`` hold release 1.2. ``release_id`` ties each of the 16
-release bits with a cell of its own, and takes ``REVISION`` from the define
-``SLICE_REVISION``, which each revision's design description sets (10 in
-``designs/issue_slice.json`` for revision A, 11 in ``designs/issue_slice_833.json`` for
-revision B). Each revision's top is synthesized from its own description, and sign-off
-compares each revision's layout with that netlist and that RTL. The bench takes the
-revision that it expects from a define of its own in the same description, so a
-description whose RTL gives the other revision's value fails the bench.
+``rtl/``, ``tb/`` and ``designs/`` hold release 1.2, with revision C's identification.
+``release_id`` ties each of the 16 release bits with a cell of its own, and takes
+``REVISION`` and ``MINOR`` from the defines ``SLICE_REVISION`` and ``SLICE_MINOR``, which
+each revision's design description sets (10 and 2 in ``designs/issue_slice.json`` for
+revision A, 11 and 2 in ``designs/issue_slice_833.json`` for revision B, 12 and 3 in
+``designs/issue_slice_870.json`` for revision C). Each revision's top is synthesized from
+its own description, and sign-off compares each revision's layout with that netlist and
+that RTL. Taking ``MINOR`` from the description left revision A's and B's netlists of
+release 1.2 unchanged. The bench takes the pair that it expects from defines of its own in
+the same description (``EXPECTED_REVISION``, ``EXPECTED_MINOR``) and stops a run whose pair
+is not a row of the table in ``doc/interface.rst``, so a description whose RTL gives
+another revision's value fails the bench. ``make revision-table`` holds each description's
+pairs to its core clock period, which catches a description that is wrong in both.
 
 Release 1.2's changes stand as the patches in ``eco/release-1.2``. Make builds release
 1.1's sources in ``build/release-1.1`` by taking those patches off a copy of the
 committed files, and release 1.0's in ``build/release-1.0`` by taking off
 ``eco/release-1.1``'s as well. Release 1.0's top and release 1.1's top are synthesized
 from those copies, so make rebuilds the databases of every release. ``make
-release-digests`` lists the digest of every release's final DEF, and
-``runs/release-1.2.rst`` compares them with the release runs of 1.0 and 1.1.
+release-digests`` compares the digest of every release's final DEF with
+``runs/release-1.2.digests``, the digests of release 1.2's release run, and fails on any
+that differs.
 
 Release bits in the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -749,3 +755,110 @@ change of this top's signals needs. Each top's 1.2 sign-off configuration holds 
 ``base_layers``, ports, pins, pin order, outline and clock tree, with ``layers`` naming
 every layer that must stay. The partitions' 1.2 configurations keep every layer and the
 netlist against release 1.1.
+
+Revision C
+----------
+
+Revision C is an 870 MHz speed bin: ``core_clk`` at 1.15 ns (869.6 MHz) at SS, 0.63 V,
+100 C, and ``axi_clk`` at 2.30 ns, synchronous and at half rate. It will be made by timing
+ECO rounds on revision B's release 1.2 routed databases, and revisions A and B stay as
+they are. Its layout reads ``BLOCK_ID`` 0x5351_C103 (``doc/interface.rst``).
+
+Targets and rules
+~~~~~~~~~~~~~~~~~
+
+Revision C keeps revision B's rules, one bin faster:
+
+- uncertainty of 35 ps for setup and 10 ps for hold, with hold checked at SS and FF;
+- the specification's I/O delays in percent of the period: dispatch in and credits out
+  45%, result bus out 50%, load return in 55%, AXI4-Lite 40% of ``axi_clk``;
+- frozen against revision B's release 1.2 layout of the same level: the RTL (the
+  ``REVISION`` and ``MINOR`` ties aside), outlines, pins, macros, power grid, clock-tree
+  topology and scan chains;
+- allowed: sizing, threshold swaps, buffering, cell moves and sizing of leaf clock
+  buffers;
+- at most 5% of a level's standard cells touched against revision B's release 1.2
+  database, with the share against revision A's release 1.0 database stated as well;
+- SLVT at most 35% of the cells of each level, and the static drop within each level's
+  share of 3% (1% in each partition, 2% at the top);
+- flat timing across the hierarchy at 1.15 ns, setup and hold;
+- each round a script on the previous routed database, with WNS, TNS and the cells
+  touched recorded per level and round.
+
+The identification changes bits 0, 12, 13 and 14 of ``BLOCK_ID`` against revision B's
+0x5351_B102. It is a metal-only change of the top as in release 1.2, to free spare tie
+cells (23 of each value are free in revision B's release 1.2 top).
+
+Constraints
+~~~~~~~~~~~
+
+The constraints for 1.15 ns stand in ``eco/constraints_870``, beside revision B's in
+``eco/constraints``. Each level's functional mode sets the period and sources the same
+shared constraints, port budgets and exceptions as revisions A and B, each with its
+reason. The scan shift mode stays at 10 ns in ``constraints``. The design descriptions
+are ``designs/LEVEL_870.json``.
+
+Port budgets at 1.15 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of the partitions are derived from where revision B's release 1.2 boundary
+paths arrive at 1.15 ns (``runs/revision-c-gap.rst``). The worst wakeup loop runs from
+lane 1 to lane 2 (lane 0 to lane 3 is next), and flat timing on sign-off's extraction
+splits it as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part of the loop
+     - measured
+     - share of 1.15 ns
+   * - lane 1: clock to ``wake_tag`` pin, from its request flop
+     - 522 ps
+     - 45.4%
+   * - top: ``wake_tag`` to lane 2's ``wake_in_tag`` (six repeaters)
+     - 161 ps
+     - 14.0%
+   * - lane 2: ``wake_in_tag`` pin to its request flop
+     - 368 ps
+     - 32.0%
+   * - setup and uncertainty
+     - 58 ps
+     - 5.0%
+   * - capture clock before launch clock, less common path
+     - 40 ps
+     - 3.5%
+
+The top's share is 14%, not the 10% of the budget table above, because the wakeup pins
+of lanes 1 and 2 (and 0 and 3) face each other across the execution partition and their
+wires run round it (DR-20). Each lane alone is timed from its mean clock arrival with
+35 ps of uncertainty on each side of the loop, and its request flops are clocked 27 ps
+before that mean at capture and 4 ps after it at launch. If the lane meets an input
+budget of *in* and an output budget of *out*, the loop therefore holds in flat timing
+when
+
+  *in* + *out* >= 100% + (161 + 40 - 35 - 31) ps / 1,150 ps = 111.7%.
+
+Revision B's 60% and 50% add up to 110% and no longer hold the loop, so revision C gives
+the lane's ``wake_valid`` and ``wake_tag`` outputs 52% and keeps its wakeup inputs at 60%,
+112% in all. The two points go to the outputs because a faster lane output also shortens
+the top's part of the loop, which the top's own repeaters cannot. On revision B's layout
+the lane then misses its outputs by 12.3 ps and its inputs by 6.6 ps. The other
+boundaries keep revision B's shares: every other boundary path keeps more than 50 ps in
+flat timing at 1.15 ns, and each partition meets those budgets with at least 8 ps to
+spare.
+
+ALU plus bypass runs from R0 through the ALU and the operand muxes back to R0, inside the
+execution partition, so its budget is the whole period there and the top takes no share
+of it. The load return keeps 55% outside, 15% to the exec's edge and 30% inside the exec
+(DR-7), with 99 ps of slack in flat timing at 1.15 ns.
+
+Rounds
+~~~~~~
+
+``runs/revision-c-gap.rst`` records revision B's layouts at 1.15 ns and the order of the
+rounds that follows: the execution partition first (ALU plus bypass, -25.9 ps by
+sign-off), then the lane (its wakeup ports at the new budgets, -12.3 ps), then the top
+with the partitions' new views, then flat timing and hold. Each round times its level on
+sign-off's extraction, since the flow's own reads the exec's worst path 15 to 18 ps worse
+and the wakeup loop 12 ps worse.

@@ -483,3 +483,12 @@ reports that the figures come from.
      - 0
      - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins); top nets rerouted 111
 
+   * - revision C gap: revision B's release 1.2 layouts at 1.15 ns (``revision-c-gap.rst``)
+     - lane, exec, top, flat
+     - sign-off timing
+     - -12.3, -25.9, -11.1, -29.0 ps
+     - -67.1, -453.9, -49.1, -643.4 ps
+     - +8.2, +7.9, +12.1, +8.2 ps
+     -
+     -
+     - 16, 43, 7 and 51 failing endpoints; no round run; figures not in ``signoff.csv``
