@@ -10,7 +10,8 @@ rounds.
 The layouts were built by ``make latest`` from an empty build folder at commit ``cefa9c3``,
 and ``make release-digests`` found all 18 DEFs of releases 1.0 to 1.2 equal to
 ``runs/release-1.2.digests``. The figures come from these runs, with the constraints and
-scripts of commit ``e2c748e``::
+scripts of commit ``002834e``, and ``make gap`` gave the same figures again at
+``9ccc99b``::
 
     signoff run signoff/issue_lane_870_gap.toml --only timing --out build/signoff/issue_lane_870_gap
     signoff run signoff/exec_unit_870_gap.toml --only timing --out build/signoff/exec_unit_870_gap
@@ -68,8 +69,8 @@ The top's run also fails the execution partition's minimum period in its timing 
 (``min_period/func/SS``, -43.8 ps). That view was written from the flow's own extraction,
 which reads the exec's worst path at -43.8 ps where sign-off's extraction reads it at
 -25.9 ps. The flat row comes from ``make gap-flat`` (scripts/flat_timing.tcl), which finds
-no hold miss at either corner. With the flow's extraction in place of sign-off's, flat
-timing gives -43.8 ps, TNS -1,795.0 ps and 132 failing endpoints, and the wakeup loops
+no hold miss at either corner. With the flow's extraction in place of sign-off's (``make
+gap-flat GAP_SPEF=flow``), flat timing gives -43.8 ps, TNS -1,795.0 ps and 132 failing endpoints, and the wakeup loops
 lane 1 to lane 2 at -11.6 ps and lane 0 to lane 3 at -7.7 ps, where sign-off's extraction
 gives +0.5 and +1.2 ps. The rounds must therefore be judged on sign-off's extraction.
 
