@@ -203,10 +203,11 @@ Other neighbours
      - use AXI4-Lite on ``axi_clk``, and expect SLVERR from the event counters around a
        core reset. Read ``BLOCK_ID`` at 0x030 to find the block, its layout revision and
        its release: 0x5351_A102 is release 1.2 in revision A's layout (800 MHz) and
-       0x5351_B102 in revision B's (833 MHz). Release 1.1 reads 0x5351_0101 in both
+       0x5351_B102 in revision B's (833 MHz). Revision C's layout (870 MHz), not yet
+       handed off, will read 0x5351_C103. Release 1.1 reads 0x5351_0101 in both
        revisions, and release 1.0 answers SLVERR there, so software that must run on
        every release takes SLVERR as release 1.0 and a ``REVISION`` of 0 as a release
-       that does not state its layout
+       that does not state its layout. Take the speed bin from ``REVISION`` alone
 
 Port timing
 -----------
