@@ -289,8 +289,9 @@ Order of rounds
 Limits of the frozen set
 ------------------------
 
-No class is judged out of reach: at every level each failing endpoint can be lifted to
-5 ps by swaps alone, and the lane and exec to 20 ps. Three items cannot change within the
+No class is judged out of reach. In the partitions and in flat timing every failing
+endpoint can be lifted to 20 ps by swaps alone, and at the top alone every one but the 4
+that need the lane's faster views can be lifted to 5 ps. Three items cannot change within the
 frozen set, and the rounds must win their margin elsewhere:
 
 - The wakeup wires between lanes 1 and 2 and between lanes 0 and 3 run round the
