@@ -27,8 +27,9 @@ are measurements, not sign-off figures, and ``runs/signoff.csv`` does not list t
 Slack at 1.15 ns
 ----------------
 
-Sign-off's figures, with revision C's constraints. Endpoints are those that miss, out of
-those timed for setup.
+Sign-off's figures with revision C's constraints, and in the flat row the project's flat
+timing on sign-off's extraction. Endpoints are those that miss, out of those timed for
+setup.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +71,9 @@ The top's run also fails the execution partition's minimum period in its timing 
 which reads the exec's worst path at -43.8 ps where sign-off's extraction reads it at
 -25.9 ps. The flat row comes from ``make gap-flat`` (scripts/flat_timing.tcl), which finds
 no hold miss at either corner. With the flow's extraction in place of sign-off's (``make
-gap-flat GAP_SPEF=flow``), flat timing gives -43.8 ps, TNS -1,795.0 ps and 132 failing endpoints, and the wakeup loops
-lane 1 to lane 2 at -11.6 ps and lane 0 to lane 3 at -7.7 ps, where sign-off's extraction
-gives +0.5 and +1.2 ps. The rounds must therefore be judged on sign-off's extraction.
+gap-flat GAP_SPEF=flow``), flat timing gives -43.8 ps, TNS -1,795.0 ps and 132 failing
+endpoints, and the wakeup loops lane 1 to lane 2 at -11.6 ps and lane 0 to lane 3 at
+-7.7 ps, where sign-off's extraction gives +0.5 and +1.2 ps. The rounds must therefore be judged on sign-off's extraction.
 
 ``make gap`` reads the same wires in its own sessions. It comes within 3 ps of sign-off's
 worst slacks on register paths (exec -29.0, top -11.2 ps, lane inputs -6.9 ps), and reads
@@ -88,6 +89,8 @@ budgets no longer add up to the period once the top's share is measured
 
 Classes
 -------
+
+The counts and slacks of this table are ``make gap``'s.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +146,10 @@ No path of the writeback into the macros, the dispatch inputs, the load return, 
 result bus, AXI4-Lite or the clock gates is within 50 ps of failing in flat timing, and
 none fails at any level. The AXI4-Lite paths keep the margin of their 2.30 ns clock.
 
-ALU plus bypass, exec, -29.0 ps. ``r0_data[135]`` to ``r0_data[245]``: 25 stages, 1,087 ps
-in cells (81 ps of it the register's clock-to-output) and 14 ps in wires. The path leaves an R0 register at the partition's east side,
-crosses to the adder at the bottom edge, and ends at R0 slot 3 near the writeback pins
+ALU plus bypass, exec, -29.0 ps. ``r0_data[135]`` to ``r0_data[245]``: 25 stages,
+1,087 ps in cells (81 ps of it the register's clock-to-output) and 14 ps in wires. The
+path leaves an R0 register at the partition's east side, crosses to the adder at the
+bottom edge, and ends at R0 slot 3 there
 (``runs/pictures/gap_exec_unit_ALU_plus_bypass.png``). The capturing register is clocked
 26.7 ps before the launching one, less 6.9 ps of common path.
 
@@ -177,9 +181,10 @@ clock arrival, from which the port budget counts.
 Wakeup wire, top, -11.2 ps. ``u_lane1/wake_tag[0]`` to ``u_lane2/wake_in_tag[7]``: six
 BUFx6f_L repeaters and 16 ps of wire, 161 ps from lane 1's east edge at (98, 48) round the
 south side of the execution partition to lane 2's west edge at (201, 107)
-(``runs/pictures/gap_issue_slice_wakeup_select_loop.png``). Lane 1's registers are clocked
-about 12 ps after lane 2's, and the launch and capture clocks of the loop differ by 35.7 ps at the top
-and 53.8 ps at the flops in flat timing, with 13.7 ps of common path.
+(``runs/pictures/gap_issue_slice_wakeup_select_loop.png``), then north along its east
+side. Lane 1's registers are clocked about 12 ps after lane 2's, and the launch and
+capture clocks of the loop differ by 35.7 ps at the top and 53.8 ps at the flops in flat
+timing, with 13.7 ps of common path.
 
 Cells and wires on the failing paths
 ------------------------------------
@@ -207,7 +212,7 @@ Cells and wires on the failing paths
      - 37 and the lanes
      - LVT 16, SLVT 21
      - x6f 33, x12f 3, x3 1
-     - 2.1% (12.8% of the top's own)
+     - 2.1%
 
 Every failing path spends more than 97% of its delay in cells, so threshold swaps and
 sizing act on nearly all of it. The top's wakeup repeaters are already BUFx6f, and 21 of
@@ -267,7 +272,8 @@ that the lane's round gives.
 Order of rounds
 ---------------
 
-1. Execution partition. ALU plus bypass needs 29.0 ps and a margin. Swap the LVT and RVT
+1. Execution partition. ALU plus bypass needs 25.9 ps by sign-off (29.0 ps by ``make
+   gap``) and a margin. Swap the LVT and RVT
    cells of the adder and bypass chains (about 60 cells) and size the x1 cells that drive
    the long first wire, on sign-off's extraction. The worst path holds about 410 ps of
    RVT cells and 620 ps of LVT cells, which swaps could shorten by about 250 ps, so a
@@ -291,8 +297,8 @@ Limits of the frozen set
 
 No class is judged out of reach. In the partitions and in flat timing every failing
 endpoint can be lifted to 20 ps by swaps alone, and at the top alone every one but the 4
-that need the lane's faster views can be lifted to 5 ps. Three items cannot change within the
-frozen set, and the rounds must win their margin elsewhere:
+that need the lane's faster views can be lifted to 5 ps. Three items cannot change within
+the frozen set, and the rounds must win their margin elsewhere:
 
 - The wakeup wires between lanes 1 and 2 and between lanes 0 and 3 run round the
   execution partition, since the lanes' wakeup pins face it. They take 161 ps, 14% of
