@@ -100,6 +100,71 @@ global_route -start_incremental
 
 # Find the release bits
 # Bit N of BLOCK_ID's low half is tied by u_minor_N (N below 8) or u_major_(N-8), a TIEHI for 1 and a TIELO for 0.
+# A bit that an earlier metal-only change moved has its loads on a spare tie cell, and that change's report names
+# them, so its value is the spare's.
+set earlier_loads [dict create]
+if {[info exists ::env(EARLIER_MOVES)] && $::env(EARLIER_MOVES) ne ""} {
+    set source [open $::env(EARLIER_MOVES)]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^bit (\d+): .*, loads (.+)$} $line -> bit pins]} {
+            dict set earlier_loads $bit $pins
+        } elseif {[string trim $line] ne ""} {
+            error "metal: unread line in $::env(EARLIER_MOVES): $line"
+        }
+    }
+    close $source
+    if {[dict size $earlier_loads] == 0} {
+        error "metal: $::env(EARLIER_MOVES) names no moved bit"
+    }
+    puts "metal: [dict size $earlier_loads] bits moved earlier, by $::env(EARLIER_MOVES)"
+}
+
+# Take a bit's loads and the net and tie cell that drive them
+proc bit_loads {block tie bit earlier_loads} {
+    if {[dict exists $earlier_loads $bit]} {
+        set loads {}
+        foreach pin [dict get $earlier_loads $bit] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "metal: load $pin of bit $bit is not on a net"
+            }
+            lappend loads $iterm
+        }
+        set net [[lindex $loads 0] getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "metal: net [$net getName] of bit $bit has no driver"
+        }
+        foreach iterm $loads {
+            if {[$iterm getNet] ne $net} {
+                error "metal: the loads of bit $bit are on more than one net"
+            }
+        }
+        return [list $driver $net $loads]
+    }
+    set net NULL
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL"} {
+        error "metal: [$tie getName] drives no net"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $tie} {
+            lappend loads $iterm
+        }
+    }
+    return [list $tie $net $loads]
+}
+
 set block_id [expr {$::env(BLOCK_ID)}]
 set moves {}
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -108,18 +173,19 @@ for {set bit 0} {$bit < 16} {incr bit} {
     if {$tie eq "NULL"} {
         error "metal: no tie cell $name for bit $bit"
     }
-    set master [[$tie getMaster] getName]
+    lassign [bit_loads $block $tie $bit $earlier_loads] driver old_net loads
+    set master [[$driver getMaster] getName]
     if {[string match TIEHI* $master]} {
         set value 1
     } elseif {[string match TIELO* $master]} {
         set value 0
     } else {
-        error "metal: $name is a $master, not a tie cell"
+        error "metal: [$driver getName] is a $master, not a tie cell"
     }
     set wanted [expr {($block_id >> $bit) & 1}]
-    puts "metal: bit $bit on $name ($master) is $value, BLOCK_ID wants $wanted"
+    puts "metal: bit $bit on [$driver getName] ($master) is $value, BLOCK_ID wants $wanted"
     if {$value != $wanted} {
-        lappend moves [list $bit $tie $wanted]
+        lappend moves [list $bit $driver $wanted $old_net $loads]
     }
 }
 if {[llength $moves] == 0} {
@@ -127,12 +193,17 @@ if {[llength $moves] == 0} {
 }
 
 # Find the nearest free spare tie cell of a kind
-# A spare tie cell is free while its output is on no net.
+# A spare tie cell is free while its output drives no load. Where the neighbours must stay, a release bit's own tie
+# cell that an earlier change left with no load counts as a spare too, since the nearest spare cluster's ties may
+# lie 40 um off across crowded rows, where the router moves hundreds of neighbours to reach them.
+set leave_neighbours [expr {[info exists ::env(LEAVE_NEIGHBOURS)] && $::env(LEAVE_NEIGHBOURS)}]
 proc free_spare {block kind x y} {
     set best NULL
     set best_distance 0
     foreach inst [$block getInsts] {
-        if {![string match "spare_*_${kind}_*" [$inst getName]]} {
+        set freed [expr {$::leave_neighbours && [string match u_axi_regs.u_release_id.u_* [$inst getName]]
+            && [string match [string toupper $kind]* [[$inst getMaster] getName]]}]
+        if {![string match "spare_*_${kind}_*" [$inst getName]] && !$freed} {
             continue
         }
         set output [lindex [$inst getITerms] 0]
@@ -141,7 +212,7 @@ proc free_spare {block kind x y} {
                 set output $iterm
             }
         }
-        if {[$output getNet] ne "NULL"} {
+        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
             continue
         }
         lassign [$inst getLocation] spare_x spare_y
@@ -203,26 +274,13 @@ set touched_nets {}
 set used_spares {}
 set moved_report {}
 foreach move $moves {
-    lassign $move bit tie wanted
-    set old_net NULL
-    foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set old_net [$iterm getNet]
-        }
-    }
-    if {$old_net eq "NULL"} {
-        error "metal: [$tie getName] drives no net"
-    }
-    set loads {}
+    lassign $move bit tie wanted old_net loads
     set sum_x 0
     set sum_y 0
-    foreach iterm [$old_net getITerms] {
-        if {[$iterm getInst] ne $tie} {
-            lappend loads $iterm
-            lassign [[$iterm getInst] getLocation] load_x load_y
-            set sum_x [expr {$sum_x + $load_x}]
-            set sum_y [expr {$sum_y + $load_y}]
-        }
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
     }
     if {[llength $loads] == 0 || [llength [$old_net getBTerms]] > 0} {
         error "metal: net [$old_net getName] of bit $bit has no cell load or reaches a port"
@@ -242,10 +300,14 @@ foreach move $moves {
         }
 
         # Release the spare's dont_touch for the connection alone
-        set net [odb::dbNet_create $block release_$kind]
-        $spare setDoNotTouch 0
-        [$spare findITerm $output_pin] connect $net
-        $spare setDoNotTouch 1
+        # A tie cell that an earlier change freed keeps its net, which has no load left.
+        set net [[$spare findITerm $output_pin] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block release_$kind]
+            $spare setDoNotTouch 0
+            [$spare findITerm $output_pin] connect $net
+            $spare setDoNotTouch 1
+        }
         dict set spare_nets $kind [list $spare $net]
         lappend used_spares [list [$spare getName] $output_pin [$net getName]]
         lappend touched_nets $net
@@ -267,12 +329,39 @@ foreach move $moves {
     puts "metal: [lindex $moved_report end]"
 }
 
+# Free the spares that no load is left on
+# A spare tie cell that an earlier change used and whose loads all moved goes back to the free spares, so its
+# output leaves the net, which is removed.
+set freed_names {}
+foreach net [lsort -unique $touched_nets] {
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![string match spare_* [[[lindex $pins 0] getInst] getName]]} {
+        continue
+    }
+    set spare [[lindex $pins 0] getInst]
+    lappend freed_names [$net getName]
+    puts "metal: [$spare getName] drives no load now and is free again, net [$net getName] removed"
+    $spare setDoNotTouch 0
+    [lindex $pins 0] disconnect
+    $spare setDoNotTouch 1
+    odb::dbNet_destroy $net
+    set touched_nets [lsearch -all -inline -not -exact $touched_nets $net]
+}
+
 # Route the touched nets
 # Only the touched nets lose their wires, but the detailed router's repair routes a neighbour again where a new wire
 # leaves a marker. Such nets are listed, and their wires must stay on the change's layers. A lower top layer for
 # the detailed router would route again every net with wire above it.
 global_route -end_incremental
-detailed_route -output_drc $report_dir/metal.detail.drc.rpt -bottom_routing_layer $min_routing_layer \
+
+# Route without timing where the neighbours must stay
+# Routing for timing moves the wires of neighbours that the change does not touch, for their slack, and the new
+# wires tie constants, so such a change routes without it.
+set route_args {}
+if {$leave_neighbours} {
+    lappend route_args -no_timing
+}
+detailed_route {*}$route_args -output_drc $report_dir/metal.detail.drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
 
 # Check the routed layout
@@ -341,7 +430,7 @@ foreach name [lsort -unique [concat [dict keys $wires_before] [dict keys $wires_
     lappend rerouted_lines "$name [join $net_layers ,]"
     set changed_layers [lsort -unique [concat $changed_layers $net_layers]]
 }
-set touched_names {}
+set touched_names $freed_names
 foreach net $touched_nets {
     lappend touched_names [$net getName]
 }
@@ -382,9 +471,18 @@ report_worst_hold metal_shift
 write_top_parasitics
 
 # Write the change's reports
+# The list of used spares holds every spare that drives a load after the change, earlier changes' too, and leaves
+# out the tie cell that holds each cluster's inputs.
 set used_lines {}
-foreach used $used_spares {
-    lappend used_lines [join $used " "]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            lappend used_lines "[$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]"
+        }
+    }
 }
 write_report spares_used.rpt [join $used_lines "\n"]
 write_report metal.moves.rpt [join $moved_report "\n"]
