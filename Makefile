@@ -28,7 +28,8 @@ BLACKBOXES_issue_slice := issue_lane exec_unit
 # A stage also reads the level's settings in flow/LEVEL.tcl and the shared files in flow/, which are all but the
 # scripts that run on their own.
 LAYOUT_STAGES := floorplan pdn place cts route final
-SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc release_eco spares metal_eco
+SEPARATE_SCRIPTS := views report_loops picture check_floorplan eco handoff_sdc release_eco spares metal_eco eco_round \
+    extract round_report
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(SEPARATE_SCRIPTS))) flow/gds_merge.py
 # The top's own scripts, flow/top_*, count for the top alone, so that they leave the partitions' stamps alone.
 TOP_FLOW := $(sort $(wildcard flow/top_*))
@@ -123,8 +124,10 @@ MODES := func shift
 LAYOUT_FILES := odb def gds v spef
 
 # Committed constraints of a level, revision and mode
-# Revision B's functional mode has its own in eco/constraints, and its shift mode is revision A's.
-committed_sdc = $(if $(and $(findstring _$(ECO),$(2)),$(filter func,$(3))),eco/constraints/$(1).func.sdc,constraints/$(1).$(3).sdc)
+# Revision B's functional mode has its own in eco/constraints and revision C's in eco/constraints_870, and their
+# shift mode is revision A's.
+committed_sdc = $(if $(filter func,$(3)),$(if $(findstring _$(C_ECO),$(2)),eco/constraints_$(C_ECO)/$(1).func.sdc,\
+    $(if $(findstring _$(ECO),$(2)),eco/constraints/$(1).func.sdc,constraints/$(1).func.sdc)),constraints/$(1).$(3).sdc)
 
 # Views of a level in one build folder
 handoff_views = $(addprefix build/$(1)/$(2),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) \
@@ -175,23 +178,23 @@ sdc-reasons:
 # (signoff/LEVEL_r11.toml, LEVEL_833_r11.toml, LEVEL.toml and LEVEL_833.toml) judge the databases that release
 # 1.2 and 1.1 start from, with make signoff-r11 and make signoff-base.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CONFIGS := $(foreach suffix,$(LATEST_SUFFIXES),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
+SIGNOFF_CONFIGS := $(foreach suffix,$(LATEST_SUFFIXES) _$(C_ECO),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
 R11_CONFIGS := $(foreach suffix,$(RELEASE_SUFFIXES),$(addsuffix $(suffix),$(PARTITIONS) $(TOP)))
 BASE_CONFIGS := $(PARTITIONS) $(TOP) $(addsuffix _$(ECO),$(PARTITIONS) $(TOP))
 SIGNOFF_FLAGS ?=
 
-signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks own-checks-eco marker-checks
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) own-checks own-checks-eco own-checks-c marker-checks
 signoff-r11: $(addprefix signoff-,$(R11_CONFIGS))
 signoff-base: $(addprefix signoff-,$(BASE_CONFIGS))
 
-signoff-%: release-source final eco release latest FORCE
+signoff-%: release-source final eco release latest revision-c FORCE
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 # A top reads its partitions' layouts flat and needs most of the memory, so the tops take turns.
 SIGNOFF_TOPS := $(filter $(TOP)%,$(SIGNOFF_CONFIGS) $(R11_CONFIGS) $(BASE_CONFIGS))
 
-$(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco release latest FORCE
+$(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco release latest revision-c FORCE
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $*, once no other top runs"
 	flock $(SIGNOFF_OUT)/top.lock signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
@@ -199,19 +202,25 @@ $(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco relea
 $(foreach config,$(SIGNOFF_TOPS),\
     $(eval signoff-$(config): $(foreach partition,$(PARTITIONS),signoff-$(subst $(TOP),$(partition),$(config)))))
 
-# Each revision's own checks run on their own, so that a failure in one leaves the other to run. The marker
-# check reads the tops' DRC reports and waits for their runs.
+# Each revision's own checks run on their own, so that a failure in one leaves the others to run. They take
+# turns, since the simulator's runs of one check share a folder across revisions. The marker check reads the tops'
+# DRC reports and waits for their runs.
 own-checks: release-source latest
 	$(MAKE) -k scan-shift xprop slvt clock-report flat-timing sdc-slack spare-check REVISION=_r12
 
-own-checks-eco: release-source latest
+own-checks-eco: release-source latest | own-checks
 	$(MAKE) -k scan-shift xprop flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(ECO)_r12
+
+own-checks-c: release-source revision-c | own-checks-eco
+	$(MAKE) -k scan-shift xprop flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(C_ECO)
+	$(MAKE) -k cells-touched
 
 marker-checks: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 	$(MAKE) -k macro-pin-markers marker-cells REVISION=_r12
 	$(MAKE) -k macro-pin-markers marker-cells REVISION=_$(ECO)_r12
+	$(MAKE) -k macro-pin-markers marker-cells REVISION=_$(C_ECO)
 
-.PHONY: handoff signoff signoff-r11 signoff-base own-checks own-checks-eco marker-checks
+.PHONY: handoff signoff signoff-r11 signoff-base own-checks own-checks-eco own-checks-c marker-checks
 
 # Markers on the register-file macros' supply pins
 # The top's DRC reads the macros inside the lanes as empty cells, so the grid's via arrays on their M4 supply pins
@@ -329,6 +338,95 @@ build/$(TOP)_$(ECO)/6_final.gds: build/$(TOP)_$(ECO)/6_final.def flow/top_gds_me
 	@test -f $@ || { echo "gds: $(TOP) revision B wrote no $@"; exit 1; }
 
 .PHONY: eco
+
+# Revision C
+# Each level's timing ECO at 870 MHz is a series of rounds, each in build/LEVEL_870_N. Round 0 is revision B's
+# release 1.2 layout of the level with sign-off's extraction, and round N runs flow/eco_round.tcl with the settings
+# of eco/rounds_870/LEVEL.N.tcl on round N-1. Every round reads the parasitics that flow/extract.tcl gives in
+# openroad, which are sign-off's, and the top's rounds read the partitions' revision C views. A partition's last
+# round is copied to build/LEVEL_870, and the top's last round takes the identification change there.
+C_ECO := 870
+C_START := _$(ECO)_r12
+C_BLOCK_ID := 0x5351C103
+C_DESIGN := designs/$(TOP)_$(C_ECO).json
+C_MACROS := fakeregfile_128x64 fakeregfile_32x46
+round_numbers = $(sort $(patsubst eco/rounds_$(C_ECO)/$(1).%.tcl,%,$(wildcard eco/rounds_$(C_ECO)/$(1).*.tcl)))
+round_dir = build/$(1)_$(C_ECO)_$(2)
+last_round = $(call round_dir,$(1),$(lastword 0 $(call round_numbers,$(1))))
+c_views = $(if $(filter $(1),$(PARTITIONS)),\
+    $(addprefix build/$(1)_$(C_ECO)/$(1),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib)))
+c_partition_views = $(foreach partition,$(BLACKBOXES_$(1)),$(call c_views,$(partition)))
+c_partition_abstracts = $(foreach partition,$(BLACKBOXES_$(1)),build/$(partition)$(2)/$(partition).lef)
+C_FINAL_FILES := $(addprefix 6_final.,odb def v spef)
+
+revision-c: $(foreach level,$(routed),$(addprefix build/$(level)_$(C_ECO)/,$(C_FINAL_FILES) 6_final.gds) \
+    $(call c_views,$(level)) $(call last_round,$(level))/reports/round.figures.rpt) build/$(TOP)_$(C_ECO)/synth.v \
+    build/$(TOP)_$(C_ECO)/reports/round.figures.rpt
+
+rounds: $(foreach level,$(routed),$(foreach round,$(call round_numbers,$(level)),\
+    $(call round_dir,$(level),$(round))/reports/round.figures.rpt))
+
+# Cells touched by revision C's rounds
+# A level's revision C layout may touch at most 5% of the cells of revision B's release 1.2 layout, and the share
+# against revision A's release 1.0 layout is given too. TOUCHED_EDIT names a sed script that alters a copy of the
+# DEF first, as the fault case does.
+# make cells-touched LEVEL=issue_lane TOUCHED_EDIT=tests/cases/cells_touched_bad/all_rvt_to_lvt.sed
+TOUCHED_EDIT ?=
+touched_def = $(if $(TOUCHED_EDIT),$(CHECK_DIR)/cells_touched/$(1).def,build/$(1)_$(C_ECO)/6_final.def)
+
+cells-touched: $(addprefix cells-touched-,$(LEVEL))
+
+cells-touched-%: FORCE
+	@mkdir -p $(CHECK_DIR)/cells_touched
+	@if [ -n "$(TOUCHED_EDIT)" ]; then \
+	    sed -f $(TOUCHED_EDIT) build/$*_$(C_ECO)/6_final.def > $(call touched_def,$*) || exit 1; \
+	    if cmp -s build/$*_$(C_ECO)/6_final.def $(call touched_def,$*); then \
+	        echo "cells_touched: FAIL $*, $(TOUCHED_EDIT) alters nothing"; exit 1; \
+	    fi; \
+	fi
+	python3 scripts/cells_touched.py --def $(call touched_def,$*) \
+	    --start b12=build/$*$(C_START)/6_final.def --start a10=build/$*/6_final.def \
+	    $(addprefix --block ,$(C_MACROS) $(BLACKBOXES_$*)) --limit 0.05 --out $(CHECK_DIR)/cells_touched/$*.txt
+
+.PHONY: cells-touched
+
+# Sign-off's extraction of a layout, in openroad
+c_extract = LEVEL=$(1) BUILD_DIR=$(2) PARTITION_SUFFIX=$(3) openroad -no_splash -exit flow/extract.tcl 2>&1 \
+    | tee $(2)/6_extract.log
+
+# Round 0, revision B's release 1.2 layout
+define c_start
+$(call round_dir,$(1),0)/6_final.odb: build/$(1)$(C_START)/6_final.odb build/$(1)$(C_START)/6_final.def flow/extract.tcl \
+    $(call c_partition_abstracts,$(1),$(C_START))
+	@echo "round: $(1) 0, revision B's release 1.2 layout with sign-off's extraction"
+	@mkdir -p $$(@D)
+	cp build/$(1)$(C_START)/6_final.def $$(@D)/6_final.def
+	$$(call c_extract,$(1),$$(@D),$(C_START))
+	cp build/$(1)$(C_START)/6_final.odb $$@
+endef
+
+# Constraints of a round and of the final folder
+define c_sdc
+build/$(1)/synth.sdc: eco/constraints_$(C_ECO)/$(2).func.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Copy a partition's last round
+define c_partition
+$(addprefix build/$(1)_$(C_ECO)/,$(C_FINAL_FILES)): build/$(1)_$(C_ECO)/%: $(call last_round,$(1))/% \
+    $(call last_round,$(1))/reports/round.figures.rpt
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),\
+    $(eval $(call c_start,$(level)))\
+    $(eval $(call c_sdc,$(level)_$(C_ECO),$(level)))\
+    $(foreach round,$(call round_numbers,$(level)),$(eval $(call c_sdc,$(level)_$(C_ECO)_$(round),$(level)))))
+$(foreach partition,$(PARTITIONS),$(eval $(call c_partition,$(partition))))
+
+.PHONY: revision-c rounds
 
 # Final GDS
 # KLayout streams the final DEF with the platform's layer map and merges in the cells' own layout. The macros have
@@ -546,6 +644,9 @@ $(foreach partition,$(PARTITIONS),\
 
 # Release 1.2 GDS of the top
 $(foreach suffix,$(LATEST_SUFFIXES),$(eval $(call release_top_gds,$(suffix))))
+
+# Revision C's GDS of the top
+$(eval $(call release_top_gds,_$(C_ECO)))
 
 # Digests of every release's final DEF and of the views that release 1.2 shares with release 1.1
 # Release 1.0's and 1.1's DEFs must keep the digests of their release runs, which runs/ records.

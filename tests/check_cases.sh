@@ -89,6 +89,9 @@ expect_failure marker_cells "1 of 3 markers of V1.S.4 have no cell within 0.25 u
 expect_failure revision_table "c_as_b.json: SLICE_REVISION is 11, revision C at 1.15 ns needs 12" \
     revision-table REVISION_DESIGNS=tests/cases/revision_table_bad/c_as_b.json
 # The digest case records one DEF with a changed digit, so the rebuilt layouts must fail it.
+expect_failure cells_touched "of b12's cells touched, over 5%" \
+    cells-touched LEVEL=issue_lane TOUCHED_EDIT=tests/cases/cells_touched_bad/all_rvt_to_lvt.sed
+
 expect_failure release_digests "release-digests: FAIL, DEFs differ from tests/cases/release_digests_bad/lane_digit.digests" \
     release-digests RELEASE_DIGESTS=tests/cases/release_digests_bad/lane_digit.digests
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
