@@ -41,18 +41,18 @@ scan-shift: $(addprefix scan-shift-,$(LEVEL))
 
 scan-shift-%: $(CELL_MODELS) FORCE
 	@echo "scan-shift: $* on $(call check_netlist,$*)"
-	@rm -rf $(CHECK_DIR)/scan_shift/$*
+	@rm -rf $(CHECK_DIR)/scan_shift/$*$(REVISION)
 	python3 scripts/scan_shift.py --level $* --netlist $(call check_netlist,$*) \
 	    $(foreach partition,$(BLACKBOXES_$*),--partition $(partition)=$(call check_netlist,$(partition))) \
 	    --cells $(CELL_MODELS) $(addprefix --macro ,$(MACRO_MODELS)) $(if $(SCAN_EDITS),--edits $(SCAN_EDITS)) \
-	    --out $(CHECK_DIR)/scan_shift/$*
-	cd $(CHECK_DIR)/scan_shift/$* && $(SIM) sim -nospecify --threads $(THREADS) --top scan_shift_tb -f files.f 2>&1 \
+	    --out $(CHECK_DIR)/scan_shift/$*$(REVISION)
+	cd $(CHECK_DIR)/scan_shift/$*$(REVISION) && $(SIM) sim -nospecify --threads $(THREADS) --top scan_shift_tb -f files.f 2>&1 \
 	    | tee sim.log
-	@grep -q '^scan_shift: PASS' $(CHECK_DIR)/scan_shift/$*/sim.log || { echo "scan_shift: FAIL $*, no pass line"; exit 1; }
+	@grep -q '^scan_shift: PASS' $(CHECK_DIR)/scan_shift/$*$(REVISION)/sim.log || { echo "scan_shift: FAIL $*$(REVISION), no pass line"; exit 1; }
 
 # Reset with unknown inputs, on the RTL and on the netlists
 XPROP_BENCH := tests/reset_xprop/reset_xprop_tb.sv
-CHECK_DESIGN = $(or $(LATEST_DESIGN$(filter %_r12,$(REVISION))),$(if $(findstring _r11,$(REVISION)),$(RELEASE_DESIGN),$(BASE_DESIGN)))
+CHECK_DESIGN = $(or $(LATEST_DESIGN$(REVISION)),$(if $(findstring _r11,$(REVISION)),$(RELEASE_DESIGN),$(BASE_DESIGN)))
 XPROP_RTL = $(call json_files,$(CHECK_DESIGN)) $(MACRO_MODELS)
 XPROP_NETLISTS = $(MACRO_MODELS) $(foreach level,$(LEVELS),$(call check_netlist,$(level)))
 
@@ -60,18 +60,18 @@ xprop: xprop-rtl xprop-netlist
 
 xprop-rtl: $(CELL_MODELS) FORCE
 	@echo "xprop: RTL from $(CHECK_DESIGN)"
-	@mkdir -p $(CHECK_DIR)/xprop
+	@mkdir -p $(CHECK_DIR)/xprop$(REVISION)
 	$(SIM) sim --threads $(THREADS) --top reset_xprop_tb $(addprefix -D,$(call design_defines,$(CHECK_DESIGN))) \
 	    $(CELL_MODELS) $(XPROP_RTL) $(XPROP_BENCH) \
-	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/rtl.log
-	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/rtl.log || { echo "reset_xprop: FAIL RTL, no pass line"; exit 1; }
+	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop$(REVISION)/rtl.log
+	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop$(REVISION)/rtl.log || { echo "reset_xprop: FAIL RTL, no pass line"; exit 1; }
 
 xprop-netlist: $(CELL_MODELS) FORCE
 	@echo "xprop: netlists $(filter build/%,$(XPROP_NETLISTS))"
-	@mkdir -p $(CHECK_DIR)/xprop
+	@mkdir -p $(CHECK_DIR)/xprop$(REVISION)
 	$(SIM) sim -nospecify --threads $(THREADS) --top reset_xprop_tb $(CELL_MODELS) $(XPROP_NETLISTS) $(XPROP_BENCH) \
-	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop/netlist.log
-	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop/netlist.log || { echo "reset_xprop: FAIL netlists, no pass line"; exit 1; }
+	    $(if $(XPROP_CASE),-f $(XPROP_CASE)) 2>&1 | tee $(CHECK_DIR)/xprop$(REVISION)/netlist.log
+	@grep -q '^reset_xprop: PASS' $(CHECK_DIR)/xprop$(REVISION)/netlist.log || { echo "reset_xprop: FAIL netlists, no pass line"; exit 1; }
 
 # One bench run on the RTL with chosen plusargs
 # BENCH_DESIGN names another design description, such as the release copy's in build/release-1.1. BENCH_EDIT
@@ -160,7 +160,7 @@ $(CHECK_DIR)/parasitics/%.place.spef: FORCE
 # parasitics. REVISION=_833 times revision B's netlists at its own period.
 REVISION ?=
 FLAT_STAGE ?= $(if $(and $(wildcard build/issue_lane$(REVISION)/6_final.v),$(wildcard build/exec_unit$(REVISION)/6_final.v),$(wildcard build/issue_slice$(REVISION)/6_final.v)),6_final,3_place)
-FLAT_RUNS ?= $(if $(findstring _$(ECO),$(REVISION)),func:1200 shift:10000,func:1250 shift:10000)
+FLAT_RUNS ?= $(if $(findstring _$(C_ECO),$(REVISION)),func:1150,$(if $(findstring _$(ECO),$(REVISION)),func:1200,func:1250)) shift:10000
 FLAT_INPUTS := $(CHECK_DIR)/flat_timing$(REVISION)/inputs.tcl
 flat_spef = $(or $(SPEF_$(1)_$(2)),$(if $(filter 3_place,$(FLAT_STAGE)),$(CHECK_DIR)/parasitics/$(1).place.spef,build/$(1)$(REVISION)/6_final.spef))
 flat_estimates = $(if $(filter 3_place,$(FLAT_STAGE)),$(foreach level,$(LEVELS),$(CHECK_DIR)/parasitics/$(level).place.spef))

@@ -324,3 +324,83 @@ $(foreach suffix,$(LATEST_SUFFIXES),\
     $(foreach corner,$(VIEW_CORNERS),$(eval $(call release_view,$(TOP),$(suffix),$(corner).lib,$(corner))))\
     $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
         $(eval $(call handoff_sdc,$(TOP),$(suffix),$(mode),$(corner),$(call release_partition_views,$(TOP),$(suffix)))))))
+
+# Timing ECO rounds of revision C
+# A round runs on the previous round's database and sign-off's extraction of it. Its own DEF is then extracted in
+# openroad in the same recipe, since the router's extraction reads about 7% more capacitance than sign-off's.
+define c_round
+$(call round_dir,$(1),$(2))/round.inputs: $(call round_dir,$(1),$(3))/6_final.odb $(call round_dir,$(1),$(3))/6_final.spef \
+    $(call round_dir,$(1),$(2))/synth.sdc flow/eco_round.tcl flow/extract.tcl eco/rounds_$(C_ECO)/$(1).$(2).tcl \
+    $(call level_flow,$(1)) $(call level_constraints,$(1)) $(call c_partition_views,$(1)) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$(PNR_VERSION) threads=$(THREADS))
+
+$(call round_dir,$(1),$(2))/6_final.odb: $(call round_dir,$(1),$(2))/round.inputs
+	@echo "round: $(1) $(2) from $(call round_dir,$(1),$(3))"
+	LEVEL=$(1) BUILD_DIR=$(call round_dir,$(1),$(2)) START_ODB=$(call round_dir,$(1),$(3))/6_final.odb \
+	START_SPEF=$(call round_dir,$(1),$(3))/6_final.spef ROUND=$(2) ROUND_SETTINGS=eco/rounds_$(C_ECO)/$(1).$(2).tcl \
+	PARTITION_SUFFIX=_$(C_ECO) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/eco_round.tcl 2>&1 | tee $(call round_dir,$(1),$(2))/6_round.log
+	$$(call c_extract,$(1),$(call round_dir,$(1),$(2)),_$(C_ECO))
+	@touch $$@
+	@echo "round: $(1) $(2) done"
+
+$(call round_dir,$(1),$(2))/reports/round.figures.rpt: $(call round_dir,$(1),$(2))/6_final.odb flow/round_report.tcl \
+    scripts/cells_touched.py build/$(1)$(C_START)/6_final.def build/$(1)/6_final.def
+	LEVEL=$(1) BUILD_DIR=$(call round_dir,$(1),$(2)) PARTITION_SUFFIX=_$(C_ECO) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/round_report.tcl 2>&1 | tee $(call round_dir,$(1),$(2))/6_report.log
+	python3 scripts/cells_touched.py --def $(call round_dir,$(1),$(2))/6_final.def \
+	    --start b12=build/$(1)$(C_START)/6_final.def --start a10=build/$(1)/6_final.def \
+	    $(addprefix --block ,$(C_MACROS) $(BLACKBOXES_$(1))) --limit 0.05 \
+	    --out $(call round_dir,$(1),$(2))/reports/round.touched.rpt
+endef
+
+$(foreach level,$(LEVELS),$(foreach round,$(call round_numbers,$(level)),\
+    $(eval $(call c_round,$(level),$(round),$(shell expr $(round) - 1)))))
+
+# Identification change of revision C's top
+# The top's last round takes BLOCK_ID's new value by a metal-only change, and its DEF is extracted again.
+build/$(TOP)_$(C_ECO)/metal.inputs: $(call last_round,$(TOP))/6_final.odb $(call last_round,$(TOP))/6_final.spef \
+    $(call last_round,$(TOP))/reports/round.figures.rpt build/$(TOP)_$(C_ECO)/synth.sdc flow/metal_eco.tcl \
+    flow/extract.tcl $(call level_flow,$(TOP)) $(call level_constraints,$(TOP)) $(call c_partition_views,$(TOP)) \
+    build/$(TOP)$(C_START)/reports/metal.moves.rpt $(PNR_HOOKS) FORCE
+	$(call write_stamp,$(PNR_VERSION) threads=$(THREADS) block_id=$(C_BLOCK_ID))
+
+build/$(TOP)_$(C_ECO)/6_final.odb: build/$(TOP)_$(C_ECO)/metal.inputs
+	@echo "metal: $(TOP)_$(C_ECO) from $(call last_round,$(TOP)), BLOCK_ID $(C_BLOCK_ID)"
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP)_$(C_ECO) START_DIR=$(call last_round,$(TOP)) PARTITION_SUFFIX=_$(C_ECO) \
+	THREADS=$(THREADS) ECO_SDC=build/$(TOP)_$(C_ECO)/synth.sdc BLOCK_ID=$(C_BLOCK_ID) \
+	EARLIER_MOVES=build/$(TOP)$(C_START)/reports/metal.moves.rpt LEAVE_NEIGHBOURS=1 PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl 2>&1 | tee build/$(TOP)_$(C_ECO)/6_metal.log
+	$(call c_extract,$(TOP),build/$(TOP)_$(C_ECO),_$(C_ECO))
+	cp build/$(TOP)_$(C_ECO)/6_final.spef build/$(TOP)_$(C_ECO)/$(TOP).slow.spef
+	cp build/$(TOP)_$(C_ECO)/6_final.spef build/$(TOP)_$(C_ECO)/$(TOP).fast.spef
+	@touch $@
+	@echo "metal: $(TOP)_$(C_ECO) done"
+
+# Figures of revision C's top on sign-off's extraction, and its cells touched
+build/$(TOP)_$(C_ECO)/reports/round.figures.rpt: build/$(TOP)_$(C_ECO)/6_final.odb flow/round_report.tcl \
+    scripts/cells_touched.py build/$(TOP)$(C_START)/6_final.def build/$(TOP)/6_final.def
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP)_$(C_ECO) PARTITION_SUFFIX=_$(C_ECO) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/round_report.tcl 2>&1 | tee build/$(TOP)_$(C_ECO)/6_report.log
+	python3 scripts/cells_touched.py --def build/$(TOP)_$(C_ECO)/6_final.def \
+	    --start b12=build/$(TOP)$(C_START)/6_final.def --start a10=build/$(TOP)/6_final.def \
+	    $(addprefix --block ,$(C_MACROS) $(PARTITIONS)) --limit 0.05 --out build/$(TOP)_$(C_ECO)/reports/round.touched.rpt
+
+# Views of revision C
+# Each level's views are written from its final folder, whose parasitics are sign-off's extraction.
+define c_view_inputs
+build/$(1)_$(C_ECO)/views.inputs: build/$(1)_$(C_ECO)/6_final.odb build/$(1)_$(C_ECO)/6_final.spef \
+    build/$(1)_$(C_ECO)/synth.sdc flow/views.tcl $(call level_flow,$(1)) $(call c_partition_views,$(1)) $(PNR_HOOKS) FORCE
+	$$(call write_stamp,$(PNR_VERSION))
+endef
+
+$(foreach level,$(LEVELS),\
+    $(eval $(call c_view_inputs,$(level)))\
+    $(eval $(call release_view,$(level),_$(C_ECO),lef,abstract))\
+    $(foreach corner,$(VIEW_CORNERS),$(eval $(call release_view,$(level),_$(C_ECO),$(corner).lib,$(corner))))\
+    $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
+        $(eval $(call handoff_sdc,$(level),_$(C_ECO),$(mode),$(corner),$(call c_partition_views,$(level)))))))
+
+# Revision C's synthesis of the top, for sign-off's comparison of its layout with revision C's RTL
+LATEST_DESIGN_$(C_ECO) := $(C_DESIGN)
+$(eval $(call latest_synth,_$(C_ECO)))
