@@ -115,10 +115,10 @@ FORCE:
 .PHONY: all synth floorplan pdn place cts route final views equiv clean FORCE
 
 # Hand-off views
-# Each level's release 1.2 database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode,
-# gathered in one folder for chip integration, for revision A in LEVEL and for revision B in LEVEL_833. The
-# constraints are those that the committed ones give on the level's own database, written out with every port budget
-# as a number.
+# Each level's database, DEF, GDS, netlist, parasitics, abstract, timing views and constraints by mode, gathered in
+# one folder for chip integration: release 1.2's for revision A in LEVEL and for revision B in LEVEL_833, and
+# revision C's in LEVEL_870. The constraints are those that the committed ones give on the level's own database,
+# written out with every port budget as a number.
 HANDOFF := build/handoff
 MODES := func shift
 LAYOUT_FILES := odb def gds v spef
@@ -134,7 +134,7 @@ handoff_views = $(addprefix build/$(1)/$(2),.lef $(foreach corner,$(VIEW_CORNERS
     $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),.$(mode).$(corner).sdc)))
 handoff_files = $(foreach suffix,$(LAYOUT_FILES),build/$(1)/6_final.$(suffix)) $(call handoff_views,$(1),$(2))
 
-handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed))
+handoff: $(addprefix handoff-,$(routed)) $(addprefix handoff-eco-,$(routed)) $(addprefix handoff-c-,$(routed))
 
 handoff-%: $$(call handoff_files,$$*_r12,$$*) FORCE
 	@rm -rf $(HANDOFF)/$*
@@ -149,6 +149,13 @@ handoff-eco-%: $$(call handoff_files,$$*_$$(ECO)_r12,$$*) FORCE
 	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(ECO)_r12/6_final.$(suffix) $(HANDOFF)/$*_$(ECO)/$*.$(suffix);)
 	cp $(call handoff_views,$*_$(ECO)_r12,$*) $(HANDOFF)/$*_$(ECO)/
 	@echo "handoff: $* release 1.2 revision B in $(HANDOFF)/$*_$(ECO), $$(ls $(HANDOFF)/$*_$(ECO) | wc -l) files"
+
+handoff-c-%: $$(call handoff_files,$$*_$$(C_ECO),$$*) FORCE
+	@rm -rf $(HANDOFF)/$*_$(C_ECO)
+	@mkdir -p $(HANDOFF)/$*_$(C_ECO)
+	$(foreach suffix,$(LAYOUT_FILES),cp build/$*_$(C_ECO)/6_final.$(suffix) $(HANDOFF)/$*_$(C_ECO)/$*.$(suffix);)
+	cp $(call handoff_views,$*_$(C_ECO),$*) $(HANDOFF)/$*_$(C_ECO)/
+	@echo "handoff: $* revision C in $(HANDOFF)/$*_$(C_ECO), $$(ls $(HANDOFF)/$*_$(C_ECO) | wc -l) files"
 
 # Reasons of the hand-off exceptions
 # The written constraints lose the committed files' comments. Each exception of a written file is therefore paired
@@ -212,8 +219,12 @@ own-checks-eco: release-source latest | own-checks
 	$(MAKE) -k scan-shift xprop flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(ECO)_r12
 
 own-checks-c: release-source revision-c | own-checks-eco
-	$(MAKE) -k scan-shift xprop flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(C_ECO)
-	$(MAKE) -k cells-touched
+	@failed=0; \
+	$(MAKE) -k scan-shift xprop flat-timing slvt clock-report sdc-slack spare-check REVISION=_$(C_ECO) || failed=1; \
+	$(MAKE) -k cells-touched || failed=1; \
+	$(MAKE) mask-diff || failed=1; \
+	$(MAKE) mask-diff MASK_FROM=build/$(TOP)$(C_START)/6_final.def || failed=1; \
+	exit $$failed
 
 marker-checks: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
 	$(MAKE) -k macro-pin-markers marker-cells REVISION=_r12
@@ -389,6 +400,38 @@ cells-touched-%: FORCE
 	    $(addprefix --block ,$(C_MACROS) $(BLACKBOXES_$*)) --limit 0.05 --out $(CHECK_DIR)/cells_touched/$*.txt
 
 .PHONY: cells-touched
+
+# Mask layers that differ between two layouts
+# The check compares each layer's routed shapes and the placed components of two DEFs of one design, and fails when
+# a layer outside MASK_ALLOW differs (base stands for the cells). The default compares revision C's top before and
+# after its identification change, and allows the masks of a metal-only change. MASK_EDIT names a sed script that
+# alters a copy of MASK_TO first, as the fault cases do. A top's DEF holds none of its partitions' layouts.
+# make mask-diff MASK_FROM=build/issue_slice_833_r12/6_final.def MASK_TO=build/issue_slice_870/6_final.def
+MASK_FROM ?= $(call last_round,$(TOP))/6_final.def
+MASK_TO ?= build/$(TOP)_$(C_ECO)/6_final.def
+MASK_EDIT ?=
+MASK_ALLOW ?= M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+MASK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SPARE_LEFS) \
+    $(foreach partition,$(PARTITIONS),build/$(partition)_$(C_ECO)/$(partition).lef)
+mask_to = $(if $(MASK_EDIT),$(CHECK_DIR)/mask_diff/edited.def,$(MASK_TO))
+
+mask-diff: FORCE
+	@echo "mask-diff: $(MASK_FROM) to $(MASK_TO)"
+	@mkdir -p $(CHECK_DIR)/mask_diff
+	@for def in $(MASK_FROM) $(MASK_TO); do \
+	    test -f $$def || { echo "mask_diff: FAIL, no $$def"; exit 1; }; \
+	done
+	@if [ -n "$(MASK_EDIT)" ]; then \
+	    sed -f $(MASK_EDIT) $(MASK_TO) > $(mask_to) || exit 1; \
+	    if cmp -s $(MASK_TO) $(mask_to); then \
+	        echo "mask_diff: FAIL, $(MASK_EDIT) alters nothing"; exit 1; \
+	    fi; \
+	    echo "mask-diff: $(MASK_EDIT) alters $$(diff $(MASK_TO) $(mask_to) | grep -c '^[<>]') lines"; \
+	fi
+	python3 scripts/mask_diff.py --from $(MASK_FROM) --to $(mask_to) $(addprefix --lef ,$(MASK_LEFS)) \
+	    --allow "$(MASK_ALLOW)" --list-nets | tee $(CHECK_DIR)/mask_diff/report.txt
+
+.PHONY: mask-diff
 
 # Sign-off's extraction of a layout, in openroad
 c_extract = LEVEL=$(1) BUILD_DIR=$(2) PARTITION_SUFFIX=$(3) openroad -no_splash -exit flow/extract.tcl 2>&1 \

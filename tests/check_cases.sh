@@ -92,6 +92,14 @@ expect_failure revision_table "c_as_b.json: SLICE_REVISION is 11, revision C at 
 expect_failure cells_touched "of b12's cells touched, over 5%" \
     cells-touched LEVEL=issue_lane TOUCHED_EDIT=tests/cases/cells_touched_bad/all_rvt_to_lvt.sed
 
+# The mask cases alter a copy of revision B's release 1.2 top and compare it with the unchanged DEF.
+expect_failure mask_diff_m8 "mask_diff: FAIL, M8 differs outside the allowed layers M1, M2, M3, M4, M5, M6, M7, V1, V2, V3, V4, V5, V6" \
+    mask-diff MASK_FROM=build/issue_slice_833_r12/6_final.def MASK_TO=build/issue_slice_833_r12/6_final.def \
+    MASK_EDIT=tests/cases/mask_diff_bad/m8_stripe.sed
+expect_failure mask_diff_unparsed "edited.def line 417540: cannot read" \
+    mask-diff MASK_FROM=build/issue_slice_833_r12/6_final.def MASK_TO=build/issue_slice_833_r12/6_final.def \
+    MASK_EDIT=tests/cases/mask_diff_bad/unparsed_line.sed
+
 expect_failure release_digests "release-digests: FAIL, DEFs differ from tests/cases/release_digests_bad/lane_digit.digests" \
     release-digests RELEASE_DIGESTS=tests/cases/release_digests_bad/lane_digit.digests
 expect_failure bench_early_send "monitor: slot sent after a core reset before the cycle after the first credit" \
