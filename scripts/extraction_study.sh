@@ -55,6 +55,7 @@ say "wrote $((2 * every)) sparse copies"
     echo "extract whole $def $lef_dir"
     echo "extract whole_hollow $def $out/lef_hollow"
     echo "extract cases $out/cases.def $lef_dir"
+    echo "extract cases_hollow $out/cases.def $out/lef_hollow"
     for offset in $(seq 0 $((every - 1))); do
         echo "extract sweep/bare_$offset $out/sweep/nogrid_$offset.def $out/lef_hollow"
         echo "extract sweep/cells_$offset $out/sweep/nogrid_$offset.def $lef_dir"
@@ -99,9 +100,11 @@ say "both extractions made again equal the files as made"
 python3 scripts/spef_compare.py totals $out/whole_hollow.flow.spef $out/whole_hollow.signoff.spef \
     > $out/hollow.totals.txt || fail "totals without obstructions"
 
-# Report the test layouts
-python3 scripts/rcx_cases.py report $out/cases.flow.spef $out/cases.signoff.spef > $out/cases.txt \
-    || fail "test layout report"
+# Report the test layouts, with the cells as they are and without their obstructions
+for name in cases cases_hollow; do
+    python3 scripts/rcx_cases.py report $out/$name.flow.spef $out/$name.signoff.spef > $out/$name.txt \
+        || fail "test layout report $name"
+done
 
 # Join the sparse copies and report each surroundings
 for state in bare cells grid; do
