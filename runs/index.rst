@@ -492,3 +492,14 @@ reports that the figures come from.
      -
      -
      - 16, 43, 7 and 51 failing endpoints; no round run; figures not in ``signoff.csv``
+   * - revision C extraction: the flow's SPEF against sign-off's, revision B's exec at 1.15 ns
+       (``revision-c-extraction.rst``)
+     - exec
+     - extraction and timing of two paths
+     - -25.9 ps on sign-off's SPEF, -40.2 ps on the flow's
+     -
+     -
+     -
+     -
+     - flow's +2.98 pF (+7.4%): cell metal, crossing wires, less along the rails; worst slack
+       14.2 ps apart, two paths 13.5 and 14.4 ps; figures not in ``signoff.csv``
