@@ -694,11 +694,13 @@ $(eval $(call release_top_gds,_$(C_ECO)))
 # Digests of every release's final DEF and of the views that release 1.2 shares with release 1.1
 # Release 1.0's and 1.1's DEFs must keep the digests of their release runs, which runs/ records.
 # Each level's list starts with its release 1.0 revision A build, whose folder has no suffix.
-# RELEASE_DIGESTS holds the digests that release 1.2's release run gave, and every DEF must match its line.
-RELEASE_DIGESTS ?= runs/release-1.2.digests
-RELEASE_BUILDS := $(foreach level,$(LEVELS),$(level) $(foreach suffix,_$(ECO) $(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),$(level)$(suffix)))
+# RELEASE_DIGESTS holds the digests of every release's DEFs, revision C's included, and every DEF must match its
+# line.
+RELEASE_DIGESTS ?= runs/release-1.3.digests
+RELEASE_BUILDS := $(foreach level,$(LEVELS),$(level) $(foreach suffix,_$(ECO) $(RELEASE_SUFFIXES) $(LATEST_SUFFIXES) \
+    _$(C_ECO),$(level)$(suffix)))
 
-release-digests: $(foreach suffix,$(RELEASE_SUFFIXES) $(LATEST_SUFFIXES),build/$(TOP)$(suffix)/$(TOP).lef)
+release-digests: $(foreach suffix,$(RELEASE_SUFFIXES) $(LATEST_SUFFIXES) _$(C_ECO),build/$(TOP)$(suffix)/$(TOP).lef)
 	@mkdir -p $(CHECK_DIR)
 	@for build in $(RELEASE_BUILDS); do \
 	    test -f build/$$build/6_final.def || { echo "release-digests: FAIL, no build/$$build/6_final.def"; exit 1; }; \
