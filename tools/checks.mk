@@ -32,9 +32,10 @@ FLAT_CASE ?=
 SDC_EDIT ?=
 
 # Cell models for simulation
+# Write them under a name of this process and rename, since bench runs side by side may build them together.
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
-	python3 scripts/cell_models.py --output $@
+	python3 scripts/cell_models.py --output $@.$$$$ && mv -f $@.$$$$ $@
 
 # Scan shift through every chain
 scan-shift: $(addprefix scan-shift-,$(LEVEL))
@@ -77,11 +78,17 @@ xprop-netlist: $(CELL_MODELS) FORCE
 # BENCH_DESIGN names another design description, such as the release copy's in build/release-1.1. BENCH_EDIT
 # names a sed script that alters a copy of the RTL first, for the bench's fault cases. BENCH_DEFINES holds
 # NAME=VALUE words that replace the description's defines of the same name, and a bare NAME drops that define.
+# Each run keeps its log and RTL copy in a folder of its own, named from its arguments unless BENCH_NAME is
+# given, so that runs side by side share no file. Two runs with the same arguments need different names.
 BENCH_ARGS ?= +test=workload +seed=1
 BENCH_DESIGN ?= designs/issue_slice.json
 BENCH_EDIT ?=
 BENCH_DEFINES ?=
-BENCH_EDIT_DIR := $(CHECK_DIR)/bench/rtl
+BENCH_NAME ?= $(subst /,_,$(subst $(space),.,$(strip $(basename $(notdir $(BENCH_DESIGN))) \
+    $(subst $(space),$(comma),$(strip $(patsubst +%,%,$(BENCH_ARGS)))) \
+    $(basename $(notdir $(BENCH_EDIT))) $(BENCH_DEFINES))))
+BENCH_DIR = $(CHECK_DIR)/bench/$(BENCH_NAME)
+BENCH_EDIT_DIR = $(BENCH_DIR)/rtl
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 # Defines of a design description, the design's and then the bench's, as NAME=VALUE words
 json_defines = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(f"{k}={v}" for t in (d, d.get("bench") or {}) for k, v in (t.get("defines") or {}).items()))' $(1))
@@ -93,10 +100,11 @@ BENCH_SOURCES = $(if $(BENCH_EDIT),$(addprefix $(BENCH_EDIT_DIR)/,$(notdir $(BEN
     $(MACRO_MODELS) $(call bench_files,$(BENCH_DESIGN))
 
 bench-run: $(CELL_MODELS) FORCE
-	@echo "bench: $(BENCH_ARGS) on $(BENCH_DESIGN)$(if $(BENCH_DEFINES), with $(BENCH_DEFINES))"
-	@mkdir -p $(CHECK_DIR)/bench
+	@echo "bench: $(BENCH_ARGS) on $(BENCH_DESIGN)$(if $(BENCH_DEFINES), with $(BENCH_DEFINES)), in $(BENCH_DIR)"
+	@test -n "$(BENCH_NAME)" || { echo "bench: FAIL, the run has no name"; exit 1; }
+	@rm -rf $(BENCH_DIR); mkdir -p $(BENCH_DIR)
 	@if [ -n "$(BENCH_EDIT)" ]; then \
-	    rm -rf $(BENCH_EDIT_DIR); mkdir -p $(BENCH_EDIT_DIR); changed=0; \
+	    mkdir -p $(BENCH_EDIT_DIR); changed=0; \
 	    for file in $(BENCH_RTL); do \
 	        copy=$(BENCH_EDIT_DIR)/$$(basename $$file); \
 	        sed -f $(BENCH_EDIT) $$file > $$copy || exit 1; \
@@ -109,8 +117,8 @@ bench-run: $(CELL_MODELS) FORCE
 	fi
 	$(SIM) sim --threads $(THREADS) --top slice_tb $(addprefix -D,$(call bench_defines,$(BENCH_DESIGN))) \
 	    $(CELL_MODELS) $(BENCH_SOURCES) $(BENCH_ARGS) 2>&1 \
-	    | tee $(CHECK_DIR)/bench/run.log
-	@grep -q '^BENCH PASS' $(CHECK_DIR)/bench/run.log || { echo "bench: FAIL, no pass line"; exit 1; }
+	    | tee $(BENCH_DIR)/run.log
+	@grep -q '^BENCH PASS' $(BENCH_DIR)/run.log || { echo "bench: FAIL, no pass line"; exit 1; }
 
 # SLVT share
 slvt: $(addprefix slvt-,$(LEVEL))
