@@ -7,11 +7,27 @@ log_dir=build/checks/cases
 mkdir -p $log_dir
 passed=0
 failed=0
+patterns=("$@")
+not_selected=()
+
+# Select a case by the patterns given as arguments, such as 'bench_*', or every case without any
+selected() {
+    local pattern
+    [ ${#patterns[@]} -eq 0 ] && return 0
+    for pattern in "${patterns[@]}"; do
+        [[ $1 == $pattern ]] && return 0
+    done
+    return 1
+}
 
 # Run one check on a fault case and require its own failure message
 expect_failure() {
     local name=$1 message=$2
     shift 2
+    if ! selected "$name"; then
+        not_selected+=("$name")
+        return
+    fi
     echo "== $name (expected to fail with '$message')"
     if make --no-print-directory "$@" > $log_dir/$name.log 2>&1; then
         echo "   $name: the check passed on a fault case"
@@ -153,5 +169,13 @@ expect_failure bench_block_id_define_no_minor "the design description gives the 
     bench-run BENCH_ARGS="+test=block_id +seed=1" BENCH_DESIGN=designs/issue_slice_870.json \
     BENCH_DEFINES="EXPECTED_MINOR"
 
-echo "$passed passed, $failed failed"
+# Name the cases left out, and fail a selection that ran none
+if [ ${#not_selected[@]} -gt 0 ]; then
+    echo "not run, not selected by ${patterns[*]}: ${not_selected[*]}"
+fi
+if [ $((passed + failed)) -eq 0 ]; then
+    echo "no case matches ${patterns[*]}"
+    failed=1
+fi
+echo "$passed passed, $failed failed${not_selected:+, ${#not_selected[@]} skipped}"
 [ $failed -eq 0 ]
