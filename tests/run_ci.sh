@@ -32,16 +32,38 @@ signoff_step() {
     judge "$out"
 }
 
-# Start a sign-off run in the background and remember it
-# The benches run one simulation at a time, so the three of them go side by side with the flow steps.
+# Start a sign-off run in the background, in a process group of its own, and remember it
 background=()
 signoff_background() {
     local out=$1
     shift
-    signoff run "$@" --out "build/ci/$out" > "build/ci/$out.log" 2>&1 &
-    background+=("$out:$!")
+    setsid signoff run "$@" --out "build/ci/$out" > "build/ci/$out.log" 2>&1 &
+    background+=("$out:$!:$(date +%s)")
     echo "ci: $out started"
 }
+
+# Stop the background runs with their builds when a step fails, so that none outlives CI
+stop_background() {
+    local run pid
+    for run in "${background[@]}"; do
+        pid=${run#*:}
+        pid=${pid%%:*}
+        kill -0 "$pid" 2> /dev/null && kill -- "-$pid" 2> /dev/null
+    done
+    return 0
+}
+trap stop_background EXIT
+trap 'exit 1' INT TERM
+
+# Start the testbenches first
+# Each bench build compiles one C++ function of about 200,000 lines, the bench's tasks inlined, on one core for
+# about half an hour, and nothing else in CI comes near that. Revision A's bench, coverage and mutants builds and
+# the benches of revisions B and C therefore all start at once. Sign-off holds four of its -j cores for each build
+# until the build ends, so revision A needs -j 12 to build its three side by side. B and C build one each.
+step "testbenches of release 1.2's revisions A and B and of revision C, in the background"
+signoff_background slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants -j 12
+signoff_background slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench -j 2
+signoff_background slice_bench_c signoff/issue_slice_870_gap.toml --only design,bench -j 2
 
 step "locked limits"
 signoff lock
@@ -52,11 +74,8 @@ make revision-table
 step "sources of releases 1.0 and 1.1"
 make release-source
 
-step "testbenches of release 1.2's revisions A and B and of revision C, in the background"
-signoff_background slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants
-signoff_background slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench
-signoff_background slice_bench_c signoff/issue_slice_870_gap.toml --only design,bench
-
+# Run the flow steps one after another beside the bench builds
+# They end long before the builds do, and side by side they would only take cores from them.
 step "lane through global placement"
 make place LEVEL=issue_lane THREADS=$threads
 
@@ -70,9 +89,9 @@ step "functional patch of release 1.1"
 make build/issue_slice_r11/patch.tcl THREADS=$threads
 
 step "early sign-off of every level"
-signoff_step early_lane signoff/issue_lane.toml --early build/issue_lane/3_place.def
-signoff_step early_exec signoff/exec_unit.toml --early build/exec_unit/synth.v
-signoff_step early_slice signoff/issue_slice.toml --early build/issue_slice/synth.v
+signoff_step early_lane signoff/issue_lane.toml --early build/issue_lane/3_place.def -j 2
+signoff_step early_exec signoff/exec_unit.toml --early build/exec_unit/synth.v -j 2
+signoff_step early_slice signoff/issue_slice.toml --early build/issue_slice/synth.v -j 2
 
 step "floorplan and scan targets"
 bash tests/check_floorplan.sh
@@ -80,7 +99,10 @@ bash tests/check_floorplan.sh
 step "testbenches"
 for run in "${background[@]}"; do
     out=${run%%:*}
-    wait "${run##*:}" || true
+    pid=${run#*:}
+    pid=${pid%%:*}
+    wait "$pid" || true
+    echo "ci: $out took $(( $(stat -c %Y "build/ci/$out.log") - ${run##*:} )) s"
     judge "$out"
 done
 
