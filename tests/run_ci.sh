@@ -5,6 +5,7 @@ set -eu -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 threads=${THREADS:-4}
+flow="nice -n 10"
 started=$(date +%s)
 
 # Report a step and its time
@@ -28,7 +29,7 @@ judge() {
 signoff_step() {
     local out=$1
     shift
-    signoff run "$@" --out "build/ci/$out" > "build/ci/$out.log" 2>&1 || true
+    $flow signoff run "$@" --out "build/ci/$out" > "build/ci/$out.log" 2>&1 || true
     judge "$out"
 }
 
@@ -59,11 +60,12 @@ trap 'exit 1' INT TERM
 # Each bench build compiles one C++ function of about 200,000 lines, the bench's tasks inlined, on one core for
 # about half an hour, and nothing else in CI comes near that. Revision A's bench, coverage and mutants builds and
 # the benches of revisions B and C therefore all start at once. Sign-off holds four of its -j cores for each build
-# until the build ends, so revision A needs -j 12 to build its three side by side. B and C build one each.
+# until the build ends, so revision A needs -j 12 to build its three side by side. B and C build one each, and with
+# -j 1 their small files wait behind the long one rather than slow revision A's mutants, which start last.
 step "testbenches of release 1.2's revisions A and B and of revision C, in the background"
 signoff_background slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants -j 12
-signoff_background slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench -j 2
-signoff_background slice_bench_c signoff/issue_slice_870_gap.toml --only design,bench -j 2
+signoff_background slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench -j 1
+signoff_background slice_bench_c signoff/issue_slice_870_gap.toml --only design,bench -j 1
 
 step "locked limits"
 signoff lock
@@ -74,19 +76,19 @@ make revision-table
 step "sources of releases 1.0 and 1.1"
 make release-source
 
-# Run the flow steps one after another beside the bench builds
-# They end long before the builds do, and side by side they would only take cores from them.
+# Run the flow steps one after another beside the bench builds, at a lower priority
+# They end long before the builds do, and side by side or at the same priority they would take cores from them.
 step "lane through global placement"
-make place LEVEL=issue_lane THREADS=$threads
+$flow make place LEVEL=issue_lane THREADS=$threads
 
 step "lane equivalence"
-make equiv LEVEL=issue_lane THREADS=$threads
+$flow make equiv LEVEL=issue_lane THREADS=$threads
 
 step "synthesis of the execution partition and the top"
-make synth LEVEL="exec_unit issue_slice" THREADS=$threads
+$flow make synth LEVEL="exec_unit issue_slice" THREADS=$threads
 
 step "functional patch of release 1.1"
-make build/issue_slice_r11/patch.tcl THREADS=$threads
+$flow make build/issue_slice_r11/patch.tcl THREADS=$threads
 
 step "early sign-off of every level"
 signoff_step early_lane signoff/issue_lane.toml --early build/issue_lane/3_place.def -j 2
@@ -94,7 +96,7 @@ signoff_step early_exec signoff/exec_unit.toml --early build/exec_unit/synth.v -
 signoff_step early_slice signoff/issue_slice.toml --early build/issue_slice/synth.v -j 2
 
 step "floorplan and scan targets"
-bash tests/check_floorplan.sh
+$flow bash tests/check_floorplan.sh
 
 step "testbenches"
 for run in "${background[@]}"; do
