@@ -44,12 +44,14 @@ signoff_background() {
 }
 
 # Stop the background runs with their builds when a step fails, so that none outlives CI
+# Sign-off starts each tool in a process group of its own and leaves it running when it is stopped, so every
+# process of the run's session is stopped.
 stop_background() {
-    local run pid
+    local run session
     for run in "${background[@]}"; do
-        pid=${run#*:}
-        pid=${pid%%:*}
-        kill -0 "$pid" 2> /dev/null && kill -- "-$pid" 2> /dev/null
+        session=${run#*:}
+        session=${session%%:*}
+        ps -o pid= -s "$session" | xargs -r kill 2> /dev/null || true
     done
     return 0
 }
