@@ -67,7 +67,7 @@ trap 'exit 1' INT TERM
 step "testbenches of release 1.2's revisions A and B and of revision C, in the background"
 signoff_background slice_function signoff/issue_slice_r12.toml --only lock,design,bench,coverage,mutants -j 12
 signoff_background slice_bench_b signoff/issue_slice_833_r12.toml --only design,bench -j 1
-signoff_background slice_bench_c signoff/issue_slice_870_gap.toml --only design,bench -j 1
+signoff_background slice_bench_c signoff/issue_slice_870.toml --only design,bench -j 1
 
 step "locked limits"
 signoff lock
