@@ -216,7 +216,9 @@ build/$(TOP)_r11/synth.v: build/$(TOP)_r11/synth.inputs
 
 # Registers whose next state the release changes
 # The resynthesized top is compared with release 1.0's netlist register by register, the partitions as boxes. The
-# check must find differences, and its report lists them all.
+# check must find differences, and its report lists them all. On a busy machine eqcheck has stopped after the first
+# ten differences with every other point undecided, so a report with undecided points is made again, up to three
+# times, and the patch stage fails on one that is still incomplete.
 DIFFERENCES_TEMPLATE := tools/differences.yaml.in
 differences_dir = $(realpath build)/$(TOP)_r11/differences
 
@@ -231,7 +233,12 @@ build/$(TOP)_r11/differences/report.json: build/$(TOP)_r11/synth.v build/$(TOP)/
 	    $(foreach partition,$(PARTITIONS),--module $(partition)=build/$(partition)/synth.v)
 	@sed -e "s|@TOP@|$(TOP)|" -e "s|@CLOCKS@|$(subst $(space),$(comma)$(space),$(CLOCKS_$(TOP)))|" \
 	    -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(THREADS)|" $(DIFFERENCES_TEMPLATE) > $(@D)/job.yaml
-	cd $(differences_dir) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	@for attempt in 1 2 3; do \
+	    (cd $(differences_dir) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }); \
+	    if python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))["diagnosis"]; sys.exit(d["undecided"] > 0)' \
+	        $(@D)/report.json 2> /dev/null; then break; fi; \
+	    echo "differences: attempt $$attempt left points undecided, as eqcheck does on a busy machine"; \
+	done
 	@grep "Found difference for\|Verdict" $(@D)/run.log || tail -5 $(@D)/run.log
 	@test "$$(cat $(@D)/exit_code)" = 1 || { echo "differences: FAIL, exit $$(cat $(@D)/exit_code) where 1 (differences found) is needed"; rm -f $@; exit 1; }
 	@test -f $@ || { echo "differences: FAIL, no report"; exit 1; }
