@@ -115,17 +115,30 @@ def main():
                 write(os.path.join(out, f"{check}_{mode}_{corner}.txt"), path, worst_path(path))
 
             # Copy the SLVT count of the level's last stage, and what a release ECO changed
-            # Release 1.2 keeps every cell of release 1.1, so its SLVT count is release 1.1's.
-            stage = "release" if "_r1" in revision else "eco" if revision else "final"
-            cells_from = config.replace("_r12", "_r11")
-            path = os.path.join(arguments.build, cells_from, "reports", f"{stage}.slvt.rpt")
-            with open(path) as source:
-                write(os.path.join(out, f"{stage}.slvt.rpt"), path, source.read())
+            # Release 1.2 keeps every cell of release 1.1, so its SLVT count is release 1.1's. A revision C
+            # partition's folder holds copies of its last round's files, whose reports stay in the round's folder.
+            if "_870" in revision:
+                stage = "round"
+                rounds = sorted(glob.glob(os.path.join(arguments.build, f"{config}_[0-9]*", "reports")), reverse=True)
+                reports = [os.path.join(arguments.build, config, "reports")] + rounds
+                reports = [folder for folder in reports if os.path.exists(os.path.join(folder, "round.slvt.rpt"))]
+                if not reports:
+                    raise FileNotFoundError(f"no round report for {config}")
+                for name in ("round.slvt.rpt", "round.figures.rpt", "round.touched.rpt"):
+                    path = os.path.join(reports[0], name)
+                    with open(path) as source:
+                        write(os.path.join(out, name), path, source.read())
+            else:
+                stage = "release" if "_r1" in revision else "eco" if revision else "final"
+                cells_from = config.replace("_r12", "_r11")
+                path = os.path.join(arguments.build, cells_from, "reports", f"{stage}.slvt.rpt")
+                with open(path) as source:
+                    write(os.path.join(out, f"{stage}.slvt.rpt"), path, source.read())
             if "_r11" in revision:
                 path = os.path.join(arguments.build, config, "reports", "release.touched.rpt")
                 with open(path) as source:
                     write(os.path.join(out, "release.touched.rpt"), path, source.read())
-            if "_r12" in revision and level == arguments.top:
+            if ("_r12" in revision or "_870" in revision) and level == arguments.top:
                 for name in ("metal.touched.rpt", "metal.moves.rpt", "spares_used.rpt"):
                     path = os.path.join(arguments.build, config, "reports", name)
                     with open(path) as source:
