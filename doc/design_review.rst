@@ -11,7 +11,8 @@ the gate-level runs of the test that covers DR-11, and DR-14 to DR-18 from a rea
 release 1.1 (release commit ``e6c2987``), its layout pictures and one run of ``make
 signoff`` on it. DR-19 to DR-24 came from preparing revision C: making the bench and the
 identification ready for a third layout, and timing revision B's release 1.2 layouts at
-1.15 ns (``runs/revision-c-gap.rst``).
+1.15 ns (``runs/revision-c-gap.rst``). DR-25 to DR-31 came from making revision C's layouts
+(``runs/revision-c-rounds.rst``, ``runs/revision-c-extraction.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,65 @@ identification ready for a third layout, and timing revision B's release 1.2 lay
        function; ``block_id_revision_b`` and ``block_id_minor_left_at_2`` cover revision
        C's own bits.
      - None; listed here.
+   * - DR-25
+     - The partitions' timing views were written from the router's extraction, which reads
+       7.4% more capacitance than sign-off's from the same rules (the cells' own metal and
+       crossing wires), so the exec's view failed the top's minimum-period item by 43.8 ps
+       at 1.15 ns where the exec's own sign-off read -25.9 ps.
+     - high
+     - Revision C's rounds, views, flat timing and hand-off SPEF take sign-off's extraction,
+       which ``flow/extract.tcl`` runs in openroad. Revisions A and B keep theirs as
+       released.
+     - ``runs/revision-c-extraction.rst``; the top's sign-off ``min_period`` item on the
+       exec's revision C view against the exec's own sign-off (``runs/revision-c-rounds.rst``).
+   * - DR-26
+     - The metal-only change took a bit's value from the bit's own tie cell, which is wrong
+       once an earlier change has moved the bit's loads to a spare: on revision B's release
+       1.2 top it read bits 0, 1, 12, 13 and 15 as release 1.1's values.
+     - high
+     - The change reads the earlier change's moves and takes the value from the cell that
+       drives the loads now.
+     - Sign-off ``equiv`` of revision C's top against revision C's RTL; bench
+       ``test=block_id`` on revision C reading 5351c103.
+   * - DR-27
+     - The identification change's router moved the wires of 80 to 111 neighbouring nets in
+       release 1.2 and 266 to 342 on revision C's top, where the nearest free spare tie
+       cells stand 40 um away, since it routes for timing and moves neighbours for their
+       slack. Nets under ``dont_touch`` were moved too.
+     - medium
+     - The change routes without timing and may take the release bits' own tie cells that an
+       earlier change left with no load. 45 neighbours moved on revision C's top.
+     - ``make mask-diff`` (M1 to M7 and V1 to V6 only, 50 nets in all).
+   * - DR-28
+     - The change's own list of rerouted nets left out 9 of the 50 nets whose wires changed
+       on revision C's top.
+     - low
+     - The release record takes the nets and layers from ``make mask-diff``, which compares
+       the DEFs shape by shape.
+     - ``make mask-diff`` and its fault cases ``mask_diff_bad``.
+   * - DR-29
+     - The router's hold repair pads endpoints that meet hold narrowly. On revision C's top,
+       where every endpoint met hold, it added 33 buffers for 84 endpoints.
+     - low
+     - The top's round takes a hold margin just under 0. The partitions' rounds keep the
+       margin of 2 ps and added 1 and 4 such buffers.
+     - ``eco/rounds_870/issue_slice.1.tcl``; hold at SS and FF in every round's report and in
+       sign-off.
+   * - DR-30
+     - Each layout stage's stamp holds the thread count, so a make call with another
+       ``THREADS`` than the build's builds the layouts again, with other results: a check run
+       with ``THREADS=4`` started to rebuild revision A's lane from its floorplan.
+     - medium
+     - None in the flow. ``THREADS`` stays at its default of 8 for every build and check,
+       which the README says. Built again at 8 threads, the lane's stages gave the same
+       database and no DEF changed (``make release-digests``).
+     - ``make release-digests``.
+   * - DR-31
+     - CI cannot end within 20 minutes: each sign-off build of the bench compiles one C++
+       function of about 200,000 lines on one core for 31 to 38 minutes, and CI builds it
+       five times (revision A's bench, coverage and mutants, and the benches of B and C),
+       all side by side.
+     - low
+     - None while the bench is locked. CI starts the five builds first and runs the flow
+       steps beside them.
+     - CI's duration in the README.

@@ -20,7 +20,9 @@ in ``runs/``, and the sign-off figures of the release runs (``runs/release-1.0.r
 revisions of every release. The top is not, since its DRC stays open on a fault of the
 sign-off command, and ``signoff/pending`` lists it. Where a figure below is release 1.0's,
 later releases differ by the amounts in ``runs/release-1.1.rst`` and
-``runs/release-1.2.rst``.
+``runs/release-1.2.rst``. Revision C, the 870 MHz bin of release 1.3, is made by timing ECO
+on revision B's release 1.2 layouts, and its own section below gives what differs. Its
+figures come from its sign-off runs, not yet from a release run of release 1.3.
 
 Instantiation
 -------------
@@ -120,7 +122,8 @@ the reorder buffer and load-store unit to the south.
 Clocks
 ------
 
-``core_clk`` runs at 1.25 ns in revision A and 1.20 ns in revision B. ``axi_clk`` runs at
+``core_clk`` runs at 1.25 ns in revision A, 1.20 ns in revision B and 1.15 ns in revision
+C. ``axi_clk`` runs at
 half that rate from the same source, and each of its rising edges comes with every second
 rising edge of ``core_clk``. The two clocks are timed as synchronous, rising together at
 the pins, and the slice has no synchronizer between them. Deliver both from one source with
@@ -203,8 +206,8 @@ Other neighbours
      - use AXI4-Lite on ``axi_clk``, and expect SLVERR from the event counters around a
        core reset. Read ``BLOCK_ID`` at 0x030 to find the block, its layout revision and
        its release: 0x5351_A102 is release 1.2 in revision A's layout (800 MHz) and
-       0x5351_B102 in revision B's (833 MHz). Revision C's layout (870 MHz), not yet
-       handed off, will read 0x5351_C103. Release 1.1 reads 0x5351_0101 in both
+       0x5351_B102 in revision B's (833 MHz), and revision C's layout (870 MHz) reads
+       0x5351_C103. Release 1.1 reads 0x5351_0101 in both
        revisions, and release 1.0 answers SLVERR there, so software that must run on
        every release takes SLVERR as release 1.0 and a ``REVISION`` of 0 as a release
        that does not state its layout. Take the speed bin from ``REVISION`` alone
@@ -467,16 +470,70 @@ release 1.1 gave them. A metal-only release changes a bit by moving its loads fr
 cell to a spare ``tiehi`` or ``tielo`` of the top, which ``flow/metal_eco.tcl`` does by
 query. Release 1.2 uses ``spare_8_tiehi_0`` and ``spare_8_tielo_0`` in each revision, on the
 nets ``release_tiehi`` and ``release_tielo``, and leaves the old tie cells in place with
-their outputs on nets without loads. ``make spare-check`` reads the change's list of used
-spare pins (``reports/spares_used.rpt``) and checks the used spares against it and the
-free ones as before.
+their outputs on nets without loads. Revision C's change, made on revision B's, moves bits
+0 and 14 to ``u_minor_0`` (a tie-high that revision B's change left without load) and bits
+12 and 13 to ``u_major_4`` (a tie-low left the same way), since the nearest free spares lie
+about 40 um away, and ``spare_8_tielo_0``, whose only load moved away, is free again.
+``make spare-check`` reads the list of spares in use after the change
+(``reports/spares_used.rpt``) and checks the used spares against it and the free ones as
+before.
+
+Revision C
+----------
+
+Revision C is the 870 MHz speed bin: ``core_clk`` at 1.15 ns and ``axi_clk`` at 2.30 ns, with
+the same pins, outlines, macros, power grid, clock trees and scan chains as revisions A and B.
+Software tells it by ``BLOCK_ID``'s ``REVISION`` of 0xC alone. Its layouts are revision B's
+release 1.2 layouts after one timing ECO round at each level (``runs/revision-c-rounds.rst``)
+and the top's identification change, and every level gives SIGNOFF PASS
+(the top stays open on the DRC row that
+``signoff/pending`` lists for every revision).
+
+For the chip's timing, note these differences from revision B:
+
+- every port budget is the same share of the shorter period, so each budget in ps is 4%
+  shorter, and the hand-off constraints of ``build/handoff/LEVEL_870`` give them as numbers;
+- the lane's ``wake_valid`` and ``wake_tag`` outputs take 52% of the period inside the slice,
+  against 50% in revisions A and B, which the slice's own wires use (``doc/plan.rst``);
+- the views and the SPEF of revision C come from sign-off's extraction, where revisions A
+  and B's come from the router's, which reads about 7% more capacitance. A revision C view
+  is therefore not pessimistic against its own sign-off: the execution partition's view
+  gives a minimum period of 1,141.7 ps, 8.3 ps inside 1.15 ns, and its own sign-off a
+  worst setup slack of +9.1 ps;
+- the slice draws more power at the shorter period, as the table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - revision B, 1.20 ns
+     - revision C, 1.15 ns
+     - run
+   * - lane, each of four
+     - 56.9 mW
+     - 58.9 mW (+3.5%)
+     - sign-off of ``issue_lane_833_r12`` and ``issue_lane_870``
+   * - exec
+     - 10.2 mW
+     - 10.6 mW (+4.5%)
+     - sign-off of ``exec_unit_833_r12`` and ``exec_unit_870``
+   * - slice
+     - 245.7 mW
+     - 254.6 mW (+3.6%)
+     - sign-off of ``issue_slice_833_r12`` and ``issue_slice_870``
+
+Each figure is sign-off's power at the typical corner from the workload at the revision's
+period.
 
 Hand-off
 --------
 
 ``make handoff`` gathers the views of release 1.2 for every level in ``build/handoff``, one
 folder for each level and revision: ``issue_lane``, ``exec_unit`` and ``issue_slice`` for
-revision A, and the same names with ``_833`` for revision B. Each folder holds the same 15
+revision A, and the same names with ``_833`` for revision B. Revision C's views stand in the
+folders with ``_870``, with the same files, whose SPEF and timing views come from sign-off's
+extraction. Each folder holds the same 15
 files, named after the level, from that revision's release 1.2 database. The partitions'
 files are their release 1.1 files. Revision B differs from revision A by its timing ECO
 and by the value of ``BLOCK_ID``'s ``REVISION``. In release 1.1's release run every

@@ -760,9 +760,9 @@ Revision C
 ----------
 
 Revision C is an 870 MHz speed bin: ``core_clk`` at 1.15 ns (869.6 MHz) at SS, 0.63 V,
-100 C, and ``axi_clk`` at 2.30 ns, synchronous and at half rate. It will be made by timing
-ECO rounds on revision B's release 1.2 routed databases, and revisions A and B stay as
-they are. Its layout reads ``BLOCK_ID`` 0x5351_C103 (``doc/interface.rst``).
+100 C, and ``axi_clk`` at 2.30 ns, synchronous and at half rate. It is made by timing ECO
+rounds on revision B's release 1.2 routed databases, and revisions A and B stay as they
+are. Its layout reads ``BLOCK_ID`` 0x5351_C103 (``doc/interface.rst``).
 
 Targets and rules
 ~~~~~~~~~~~~~~~~~
@@ -786,8 +786,15 @@ Revision C keeps revision B's rules, one bin faster:
   touched recorded per level and round.
 
 The identification changes bits 0, 12, 13 and 14 of ``BLOCK_ID`` against revision B's
-0x5351_B102. It is a metal-only change of the top as in release 1.2, to free spare tie
-cells (23 of each value are free in revision B's release 1.2 top).
+0x5351_B102. It is a metal-only change of the top as in release 1.2, on the top's last
+timing round. Revision B's change left the bits' own tie cells of bits 0, 1, 12, 13 and
+15 with no load, next to the read mux, and the change takes those as spare tie cells:
+bits 0 and 14 move to ``u_minor_0`` (tie-high) and bits 12 and 13 to ``u_major_4``
+(tie-low). The nearest free cells of the spare clusters lie about 40 um away across
+crowded rows, where the router moved 266 to 342 neighbouring nets to reach them. The
+change routes without timing, which keeps the router from rerouting neighbours for their
+slack, and ``spare_8_tielo_0``, whose only load (bit 0) moves away, returns to the free
+spares. ``make mask-diff`` holds the top to the masks of a metal-only change.
 
 Constraints
 ~~~~~~~~~~~
@@ -859,6 +866,24 @@ Rounds
 ``runs/revision-c-gap.rst`` records revision B's layouts at 1.15 ns and the order of the
 rounds that follows: the execution partition first (ALU plus bypass, -25.9 ps by
 sign-off), then the lane (its wakeup ports at the new budgets, -12.3 ps), then the top
-with the partitions' new views, then flat timing and hold. Each round times its level on
-sign-off's extraction, since the flow's own reads the exec's worst path 15 to 18 ps worse
-and the wakeup loop 12 ps worse.
+with the partitions' new views, then flat timing and hold.
+
+Each level's rounds stand in ``build/LEVEL_870_N``. Round 0 is revision B's release 1.2
+database of the level, and round N is ``flow/eco_round.tcl`` on round N-1 with the
+settings of ``eco/rounds_870/LEVEL.N.tcl``: setup repair by sizing, threshold swaps,
+buffers and cell moves with a margin of 10 ps, no logic rebuilt and no clock-tree
+buffer added, hold repair, and the touched nets routed again. ``runs/revision-c-rounds.rst``
+records each round. A partition's last round is copied to ``build/LEVEL_870``, and the
+top's last round takes the identification change there.
+
+Extraction
+~~~~~~~~~~
+
+Revision C is timed on sign-off's own extraction everywhere: in the rounds, in the
+partitions' timing views that the top and the hand-off read, in flat timing and in the
+hand-off SPEF. ``flow/extract.tcl`` runs it in openroad on each round's DEF, with the
+kit's rules and the kit's cut resistance, and gives sign-off's SPEF of a layout, identical
+but for its header. The router's own extraction, which revisions A and B keep, reads about 7% more
+capacitance from the same rules, most of it on short nets, and its views made the
+execution partition look 18 ps slower at the top than in its own sign-off
+(``runs/revision-c-extraction.rst``).

@@ -503,3 +503,21 @@ reports that the figures come from.
      -
      - flow's +2.98 pF (+7.4%): cell metal, crossing wires, less along the rails; worst slack
        14.2 ps apart, two paths 13.5 and 14.4 ps; figures not in ``signoff.csv``
+   * - revision C round 1 of each level at 1.15 ns (``revision-c-rounds.rst``)
+     - lane, exec, top
+     - ECO round, router's timer on sign-off's extraction
+     - +1.7, +6.2, +15.4 ps
+     - 0
+     - +8.2, +9.0, +9.2 ps
+     -
+     - 0
+     - 332, 182 and 0 cells touched (2.57%, 0.83%, 0%); from -30.0, -29.0 and +15.4 ps
+   * - revision C sign-off at 1.15 ns, commit ``031bfb0``'s build (``revision-c-rounds.rst``)
+     - lane, exec, top
+     - sign-off
+     - +0.7, +9.1, +16.0 ps
+     - 0
+     - +8.2, +7.9, +12.1 ps
+     -
+     - 0
+     - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins); flat timing +8.3 ps, hold +8.2 ps at FF

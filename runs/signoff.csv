@@ -57,6 +57,21 @@ exec_unit_833_r12,setup_slack_ns,0.024055
 exec_unit_833_r12,synth_cells,17549
 exec_unit_833_r12,timed_endpoints,9714
 exec_unit_833_r12,wire_length_um,210641
+exec_unit_870,bench_cycles,2251
+exec_unit_870,bench_uops_per_kcycle,4000
+exec_unit_870,cell_area_um2,2687.43
+exec_unit_870,core_area_um2,4395.87
+exec_unit_870,die_area_um2,4692.72
+exec_unit_870,eco_touched_share,0.00860609
+exec_unit_870,excepted_endpoints,0
+exec_unit_870,exceptions,2
+exec_unit_870,hold_slack_ns,0.007911
+exec_unit_870,period_ns,1.15
+exec_unit_870,power_mw,10.6379
+exec_unit_870,setup_slack_ns,0.009067
+exec_unit_870,synth_cells,17549
+exec_unit_870,timed_endpoints,9714
+exec_unit_870,wire_length_um,210802
 exec_unit_r11,bench_cycles,2251
 exec_unit_r11,bench_uops_per_kcycle,4000
 exec_unit_r11,cell_area_um2,2687.05
@@ -144,6 +159,21 @@ issue_lane_833_r12,setup_slack_ns,0.013427
 issue_lane_833_r12,synth_cells,9258
 issue_lane_833_r12,timed_endpoints,9406
 issue_lane_833_r12,wire_length_um,132133
+issue_lane_870,bench_cycles,2251
+issue_lane_870,bench_uops_per_kcycle,4000
+issue_lane_870,cell_area_um2,1766.13
+issue_lane_870,core_area_um2,6877.09
+issue_lane_870,die_area_um2,7243.34
+issue_lane_870,eco_touched_share,0.0259589
+issue_lane_870,excepted_endpoints,0
+issue_lane_870,exceptions,2
+issue_lane_870,hold_slack_ns,0.008159
+issue_lane_870,period_ns,1.15
+issue_lane_870,power_mw,58.9317
+issue_lane_870,setup_slack_ns,0.00067
+issue_lane_870,synth_cells,9258
+issue_lane_870,timed_endpoints,9406
+issue_lane_870,wire_length_um,132315
 issue_lane_r11,bench_cycles,2251
 issue_lane_r11,bench_uops_per_kcycle,4000
 issue_lane_r11,cell_area_um2,1765.84
@@ -237,6 +267,22 @@ issue_slice_833_r12,spare_ties_connected,2
 issue_slice_833_r12,synth_cells,10752
 issue_slice_833_r12,timed_endpoints,15030
 issue_slice_833_r12,wire_length_um,172686
+issue_slice_870,bench_cycles,2251
+issue_slice_870,bench_uops_per_kcycle,4000
+issue_slice_870,cell_area_um2,2646.27
+issue_slice_870,core_area_um2,46590.4
+issue_slice_870,die_area_um2,47575.4
+issue_slice_870,eco_touched_share,4.73328e-05
+issue_slice_870,excepted_endpoints,8
+issue_slice_870,exceptions,6
+issue_slice_870,hold_slack_ns,0.012067
+issue_slice_870,max_delays_ns,13.45
+issue_slice_870,period_ns,1.15
+issue_slice_870,power_mw,254.562
+issue_slice_870,setup_slack_ns,0.015964
+issue_slice_870,synth_cells,10731
+issue_slice_870,timed_endpoints,15030
+issue_slice_870,wire_length_um,172685
 issue_slice_r11,bench_cycles,2251
 issue_slice_r11,bench_uops_per_kcycle,4000
 issue_slice_r11,cell_area_um2,2643.19
