@@ -455,6 +455,10 @@ build/$(1)/synth.sdc: eco/constraints_$(C_ECO)/$(2).func.sdc
 	cp $$< $$@
 endef
 
+# The moves of revision B's identification change, which revision C's change starts from
+build/$(TOP)$(C_START)/reports/metal.moves.rpt: build/$(TOP)$(C_START)/6_final.odb
+	@test -f $@ || { echo "metal: build/$(TOP)$(C_START) wrote no $@"; exit 1; }
+
 # Copy a partition's last round
 define c_partition
 $(addprefix build/$(1)_$(C_ECO)/,$(C_FINAL_FILES)): build/$(1)_$(C_ECO)/%: $(call last_round,$(1))/% \
