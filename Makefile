@@ -13,8 +13,10 @@ LEVEL ?= $(LEVELS)
 THREADS ?= 8
 
 # Revisions and releases
-# Revision B's builds take the suffix _833. Release 1.1's and 1.2's builds take _r11 and _r12 after the revision's.
+# Revision B's builds take the suffix _833 and revision C's _870. Release 1.1's and 1.2's builds take _r11 and _r12
+# after the revision's.
 ECO := 833
+C_ECO := 870
 RELEASE_SUFFIXES := _r11 _$(ECO)_r11
 LATEST_SUFFIXES := _r12 _$(ECO)_r12
 
@@ -198,13 +200,15 @@ signoff-%: release-source final eco release latest revision-c FORCE
 	@echo "signoff: $*"
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
-# A top reads its partitions' layouts flat and needs most of the memory, so the tops take turns.
+# A top reads its partitions' layouts flat. Revision C's top peaked at 7.1 GB, so the tops of the three revisions
+# run side by side, and the tops of one revision's releases take turns.
 SIGNOFF_TOPS := $(filter $(TOP)%,$(SIGNOFF_CONFIGS) $(R11_CONFIGS) $(BASE_CONFIGS))
+top_lock = $(SIGNOFF_OUT)/top$(findstring _$(ECO),$(1))$(findstring _$(C_ECO),$(1)).lock
 
 $(addprefix signoff-,$(SIGNOFF_TOPS)): signoff-%: release-source final eco release latest revision-c FORCE
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: $*, once no other top runs"
-	flock $(SIGNOFF_OUT)/top.lock signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+	@echo "signoff: $*, once no other top of its revision runs"
+	flock $(call top_lock,$*) signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
 $(foreach config,$(SIGNOFF_TOPS),\
     $(eval signoff-$(config): $(foreach partition,$(PARTITIONS),signoff-$(subst $(TOP),$(partition),$(config)))))
@@ -356,7 +360,6 @@ build/$(TOP)_$(ECO)/6_final.gds: build/$(TOP)_$(ECO)/6_final.def flow/top_gds_me
 # of eco/rounds_870/LEVEL.N.tcl on round N-1. Every round reads the parasitics that flow/extract.tcl gives in
 # openroad, which are sign-off's, and the top's rounds read the partitions' revision C views. A partition's last
 # round is copied to build/LEVEL_870, and the top's last round takes the identification change there.
-C_ECO := 870
 C_START := _$(ECO)_r12
 C_BLOCK_ID := 0x5351C103
 C_DESIGN := designs/$(TOP)_$(C_ECO).json
