@@ -14,7 +14,9 @@ the top with their new views.
 
 One round was enough at every level, so there is no second round. The figures below come from
 the build at commit ``031bfb0`` (``make revision-c``), which ``runs/release-1.3.digests``
-records.
+records. A fresh clone at commit ``afe877f`` built releases 1.0 to 1.2 and revision C from an
+empty build folder with ``make -k -j3 latest revision-c`` in 659 s, and ``make
+release-digests`` found all 21 DEFs equal to that list.
 
 Round figures
 -------------
