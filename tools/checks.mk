@@ -19,6 +19,7 @@ check_db = build/$(1)$(REVISION)/$(call check_stage,$(1)$(REVISION)).odb
 # make slvt LEVEL=issue_lane SLVT_EDITS=tests/cases/slvt_bad/issue_lane.edits
 # make scan-shift xprop-netlist slvt REVISION=_833 checks revision B's netlists, REVISION=_r11 and _833_r11 release 1.1's
 # make clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
+# make clock-report LEVEL=issue_slice CLOCK_SDC=tests/cases/clock_report_bad/crossing_false.sdc
 # make flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 # make bench-run BENCH_ARGS="+test=reuse +seed=1 +violate=tag_reuse"
 # make bench-run BENCH_ARGS="+test=policy +seed=1" BENCH_EDIT=tests/cases/bench_bad/lane_prio_swap.sed
@@ -28,6 +29,7 @@ SCAN_EDITS ?=
 XPROP_CASE ?=
 SLVT_EDITS ?=
 CLOCK_EDIT ?=
+CLOCK_SDC ?=
 FLAT_CASE ?=
 SDC_EDIT ?=
 
@@ -137,7 +139,7 @@ clock-report-%: FORCE
 	$(foreach corner,$(CHECK_CORNERS),\
 	    echo "clock-report: $*$(REVISION) at $(corner) on $(call check_db,$*)"; \
 	    CHECK_LEVEL=$* CHECK_DB=$(call check_db,$*) CHECK_CORNER=$(corner) CHECK_EDIT=$(CLOCK_EDIT) \
-	    CHECK_SUFFIX=$(REVISION) CHECK_SDC=$(call committed_sdc,$*,$(REVISION),func) \
+	    CHECK_SUFFIX=$(REVISION) CHECK_SDC=$(or $(CLOCK_SDC),$(call committed_sdc,$*,$(REVISION),func)) \
 	    CHECK_SPEF=$(SPEF_$*_$(corner)) CHECK_REPORT=$(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).rpt \
 	        $(PNR) -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl \
 	        > $(CHECK_DIR)/clock_report/$*$(REVISION).$(corner).log 2>&1; \
@@ -177,6 +179,7 @@ $(FLAT_INPUTS): $(flat_estimates) FORCE
 	@mkdir -p $(@D)
 	@{ echo "# Flat timing inputs at $(FLAT_STAGE)"; \
 	   echo "set clocks $(if $(filter 3_place,$(FLAT_STAGE)),ideal,propagated)"; \
+	   echo "set macro_derates constraints/macros.sdc"; \
 	   echo "set netlists {$(foreach level,$(LEVELS),$(level) build/$(level)$(REVISION)/$(FLAT_STAGE).v)}"; \
 	   echo "set spef {"; \
 	   $(foreach level,$(LEVELS),echo "    $(level) {$(foreach corner,$(CHECK_CORNERS),$(corner) $(call flat_spef,$(level),$(corner)))}";) \
