@@ -128,8 +128,8 @@ LAYOUT_FILES := odb def gds v spef
 # Committed constraints of a level, revision and mode
 # Revision B's functional mode has its own in eco/constraints and revision C's in eco/constraints_870, and their
 # shift mode is revision A's.
-committed_sdc = $(if $(filter func,$(3)),$(if $(findstring _$(C_ECO),$(2)),eco/constraints_$(C_ECO)/$(1).func.sdc,\
-    $(if $(findstring _$(ECO),$(2)),eco/constraints/$(1).func.sdc,constraints/$(1).func.sdc)),constraints/$(1).$(3).sdc)
+committed_sdc = $(strip $(if $(filter func,$(3)),$(if $(findstring _$(C_ECO),$(2)),eco/constraints_$(C_ECO)/$(1).func.sdc,\
+    $(if $(findstring _$(ECO),$(2)),eco/constraints/$(1).func.sdc,constraints/$(1).func.sdc)),constraints/$(1).$(3).sdc))
 
 # Views of a level in one build folder
 handoff_views = $(addprefix build/$(1)/$(2),.lef $(foreach corner,$(VIEW_CORNERS),.$(corner).lib) \
