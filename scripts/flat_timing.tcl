@@ -87,6 +87,57 @@ proc cells_matching {patterns} {
     return $cells
 }
 
+# Check the derate on every macro's read arc
+# The top's constraints carry no macro derate, since the macros lie inside the lanes, so the lanes' own rule is
+# read after them. Each macro's clock-to-output stage on its worst path must be its arc delay times the derate.
+proc check_macro_derates {} {
+    global macro_masters
+    foreach {min_max corner derate} {max slow 1.10 min fast 0.90} {
+        set checked 0
+        set wrong 0
+        set worst_ratio $derate
+        set worst_macro none
+        foreach master $macro_masters {
+            foreach macro [get_cells -hierarchical -filter "ref_name == $master"] {
+                set name [get_full_name $macro]
+                set ends [find_timing_paths -through [get_pins -of_objects $macro -filter "direction == output"] \
+                    -path_delay $min_max -corner $corner -group_path_count 1 -unconstrained]
+                if {[llength $ends] == 0} {
+                    fail "no $min_max path from macro $name"
+                    continue
+                }
+                set first [lindex [get_property [lindex $ends 0] points] 0]
+                set output [get_property $first pin]
+                set clock_arrival [get_property [get_pins $name/rclk] arrival_${min_max}_rise]
+                set edge [get_timing_edges -from [get_pins $name/rclk] -to $output]
+
+                # Take the arc as one delay, since the path does not say which edge it ran on
+                set arc [get_property $edge delay_${min_max}_rise]
+                if {$arc != [get_property $edge delay_${min_max}_fall]} {
+                    fail "macro $name has rising and falling read arcs of different delay, which this check cannot tell apart"
+                }
+                set ratio [expr {([get_property $first arrival] - $clock_arrival) / $arc}]
+                if {abs($ratio - $derate) > 0.002} {
+                    incr wrong
+                }
+                if {abs($ratio - $derate) >= abs($worst_ratio - $derate)} {
+                    set worst_ratio $ratio
+                    set worst_macro $name
+                }
+                incr checked
+            }
+        }
+        note [format "macro_derate_%s_%s %.3f worst of %d macros" $corner $min_max $worst_ratio $checked]
+        if {$checked != 36} {
+            fail "macro derate checked on $checked macros at $corner, not 36"
+        }
+        if {$wrong > 0} {
+            fail [format "%d of %d macro read arcs timed at %.3f of their delay at %s (%s), not %.2f" \
+                $wrong $checked $worst_ratio $corner $worst_macro $derate]
+        }
+    }
+}
+
 # Report the worst late path between two groups
 proc report_worst_path {name args} {
     global work_dir
@@ -182,6 +233,9 @@ if {[catch {
     if {$clocks eq "propagated"} {
         set_propagated_clock [all_clocks]
     }
+    source [require_file $macro_derates "macro derates"]
+    say "macro derates from $macro_derates"
+    check_macro_derates
     file delete $work_dir/paths.rpt
 
     # Report the worst slacks
@@ -223,6 +277,24 @@ if {[catch {
         foreach {channel slot} {0 2 1 3} {
             report_worst_path "ld_data_channel${channel}_to_r0_slot$slot" -from [load_channel_ports $channel] \
                 -to [r0_slot_flops $slot]
+        }
+
+        # Time the paths that start at the macros' read arcs, which the macro derate moves
+        set macro_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile_*"] \
+            -filter "direction == output"]
+        report_worst_path "macro_read" -through $macro_outputs
+        foreach corner $corners {
+            set ends [find_timing_paths -through $macro_outputs -path_delay min -corner $corner -group_path_count 1]
+            if {[llength $ends] == 0} {
+                fail "no hold path from the macros at $corner"
+                continue
+            }
+            set end [lindex $ends 0]
+            set slack [get_property $end slack]
+            note [format "macro_read hold_%s_ps %.1f to %s" $corner $slack [get_full_name [get_property $end endpoint]]]
+            if {$slack < 0} {
+                fail [format "a path from the macros misses hold by %.1f ps at the %s corner" [expr {-$slack}] $corner]
+            }
         }
     }
 

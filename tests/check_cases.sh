@@ -60,6 +60,8 @@ expect_failure clock_report_spare "spare flip-flop spare_0_dff_0 is on the clock
     clock-report LEVEL=issue_lane REVISION=_r11 CLOCK_EDIT=tests/cases/clock_report_bad/spare_on_clock.tcl
 expect_failure flat_timing "could not finish: missing parasitics of issue_lane at slow" \
     flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
+expect_failure flat_timing_macro_derate "36 of 36 macro read arcs timed at 1.050 of their delay at slow" \
+    flat-timing FLAT_CASE=tests/cases/flat_timing_bad/no_macro_derate.tcl FLAT_RUNS=func:1250
 expect_failure macro_pin_markers "1 of 4 markers of M4.W.3 lie off the macros' supply pins" \
     macro-pin-markers MARKER_REPORT=tests/cases/macro_markers_bad/violations.txt
 expect_failure sdc_slack "figures differ, 0 sessions missing" \

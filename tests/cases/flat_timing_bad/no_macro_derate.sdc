@@ -1,0 +1,1 @@
+# Macro derates left out, so the macros take the 5% of every cell
