@@ -264,6 +264,50 @@ if {[catch {
         report_clock_skew -setup -digits 1
     }
 
+    # Report the worst slack between each pair of clocks
+    # These paths lie inside the level, so a chip's timing of its views never sees them. Their slack bounds the skew
+    # allowed between the clock pins: a later capture clock adds to setup slack and takes from hold slack.
+    set clock_names [lmap clock [all_clocks] {get_name $clock}]
+    if {$built && [llength $clock_names] > 1} {
+        set crossing [dict create]
+        foreach launch $clock_names {
+            foreach capture $clock_names {
+                if {$launch eq $capture} {
+                    continue
+                }
+                foreach {check min_max} {setup max hold min} {
+                    set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                        -path_delay $min_max -group_path_count 1]
+                    if {[llength $ends] == 0} {
+                        fail "no $check path from $launch to $capture"
+                        continue
+                    }
+                    set end [lindex $ends 0]
+                    set slack [get_property $end slack]
+                    dict set crossing $launch $capture $check $slack
+                    note [format "%s %s crossing %s to %s %s_ps %.1f to %s" $level $corner $launch $capture $check \
+                        $slack [get_full_name [get_property $end endpoint]]]
+                    if {$slack < 0} {
+                        fail [format "a path from %s to %s misses %s by %.1f ps" $launch $capture $check [expr {-$slack}]]
+                    }
+                }
+            }
+        }
+
+        # Give the skew window of each clock against the first
+        set reference [lindex $clock_names 0]
+        foreach clock [lrange $clock_names 1 end] {
+            if {[catch {
+                set late [expr {min([dict get $crossing $reference $clock hold], [dict get $crossing $clock $reference setup])}]
+                set early [expr {min([dict get $crossing $reference $clock setup], [dict get $crossing $clock $reference hold])}]
+            }]} {
+                continue
+            }
+            note [format "%s %s skew_window_ps %s against %s late %.1f early %.1f" $level $corner $clock $reference \
+                $late $early]
+        }
+    }
+
     # Write the report
     set sink [open $report_file w]
     puts $sink [join $lines "\n"]

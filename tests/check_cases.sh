@@ -58,6 +58,8 @@ expect_failure clock_report "registers get no clock" \
     clock-report LEVEL=issue_lane CLOCK_EDIT=tests/cases/clock_report_bad/lane_edit.tcl
 expect_failure clock_report_spare "spare flip-flop spare_0_dff_0 is on the clock net" \
     clock-report LEVEL=issue_lane REVISION=_r11 CLOCK_EDIT=tests/cases/clock_report_bad/spare_on_clock.tcl
+expect_failure clock_report_crossing "no setup path from axi_clk to core_clk" \
+    clock-report LEVEL=issue_slice REVISION=_r12 CLOCK_SDC=tests/cases/clock_report_bad/crossing_false.sdc
 expect_failure flat_timing "could not finish: missing parasitics of issue_lane at slow" \
     flat-timing FLAT_CASE=tests/cases/flat_timing_bad/missing_spef.tcl
 expect_failure flat_timing_macro_derate "36 of 36 macro read arcs timed at 1.050 of their delay at slow" \
