@@ -682,7 +682,8 @@ latest: $(foreach level,$(routed),$(foreach suffix,$(LATEST_SUFFIXES),\
 # The rule names its files, since as a pattern rule it lost to the final stage's rule for the DEF, whose database
 # make saw first, and a parallel make then looked for a DEF that no stage writes.
 define latest_partition
-$(addprefix build/$(1)$(2)_r12/,$(LATEST_FILES) $(1).lef $(addprefix $(1).,$(addsuffix .lib,$(VIEW_CORNERS)))): \
+$(addprefix build/$(1)$(2)_r12/,$(LATEST_FILES) $(1).lef $(addprefix $(1).,$(addsuffix .lib,$(VIEW_CORNERS))) \
+    $(foreach mode,$(MODES),$(addprefix $(1).$(mode).,$(addsuffix .sdc,$(VIEW_CORNERS))))): \
     build/$(1)$(2)_r12/%: build/$(1)$(2)_r11/%
 	@mkdir -p $$(@D)
 	cp $$< $$@
