@@ -317,3 +317,23 @@ identification ready for a third layout, and timing revision B's release 1.2 lay
      - None while the bench is locked. CI starts the five builds first and runs the flow
        steps beside them.
      - CI's duration in the README.
+   * - DR-32
+     - Flat timing constrained the hierarchy with the top's constraints alone, which carry the
+       5% cell derate but not the lanes' 10% on the macros' typical-only views, so each of the
+       36 macro read arcs was timed 10.9 ps fast at SS and slow at FF in every revision.
+     - medium
+     - The flat run sources the lanes' own macro derate file and checks, on every macro, that
+       its read stage is its arc times 1.10 at SS and 0.90 at FF. No flat figure moved, since
+       the worst paths pass no macro. The hand-off notes tell a flat timing from the hand-off
+       files to add the derate.
+     - ``make flat-timing`` and fault case ``flat_timing_macro_derate``
+       (``runs/flat-timing-macro-derate.rst``).
+   * - DR-33
+     - The paths between ``core_clk`` and ``axi_clk`` lie inside the top, so a skew between the
+       two pins that breaks them cannot be seen in the chip's timing of the slice's views.
+     - medium
+     - The integration notes give the skew allowed at the pins for each revision, from the
+       worst slack of those paths at SS and FF: ``axi_clk`` at most 18 ps later (31 ps in
+       revisions B and C) and 58 ps earlier than ``core_clk``.
+     - ``make clock-report`` on the top with sign-off's extraction, fault case
+       ``clock_report_crossing`` (``runs/clock-crossing.rst``).

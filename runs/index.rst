@@ -521,3 +521,24 @@ reports that the figures come from.
      -
      - 0
      - PASS, PASS, OPEN (M4.W.3, 3,031 on macro pins); flat timing +8.3 ps, hold +8.2 ps at FF
+   * - flat timing with the 10% macro derate, revisions A, B and C at 1.25, 1.20 and 1.15 ns
+       (``flat-timing-macro-derate.rst``)
+     - flat
+     - flat timing
+     - +54.0, +6.2, +8.3 ps
+     - 0
+     - +8.3, +8.5, +8.2 ps
+     -
+     -
+     - unchanged by the derate; paths from the macros 10.9 ps less, worst +384.9 ps (C);
+       figures not in ``signoff.csv``
+   * - slack between ``core_clk`` and ``axi_clk`` at the top, A, B and C
+       (``clock-crossing.rst``)
+     - top
+     - clock report on sign-off's extraction
+     -
+     -
+     - +18.0, +31.1, +31.1 ps
+     -
+     -
+     - skew window of ``axi_clk``: 18.0, 31.1, 31.1 ps late and 59.4, 58.5, 58.5 ps early
