@@ -7,22 +7,23 @@ reorder buffer. These notes are for the core team that connects it and for the c
 that places it. The interface document (``doc/interface.rst``) specifies every port and
 register, and the plan (``doc/plan.rst``) explains how the slice is built.
 
-These notes describe release 1.2. Release 1.1 added the register ``BLOCK_ID`` and spare
-cells to release 1.0 by an ECO that moves no release 1.0 cell and changes no pin, outline,
-macro, power grid, clock tree or scan chain. Release 1.2 is a metal-only change of the top
-that makes ``BLOCK_ID`` tell revision A's layout from revision B's. It keeps every cell
-and the fill of release 1.1 in place and changes only wires on M1 to M7 and vias V1 to V6,
-so a floorplan or a timing budget made for release 1.0 holds for release 1.2, and the
-partitions are release 1.1's. Figures below name the run that gave them. Runs are recorded
-in ``runs/``, and the sign-off figures of the release runs (``runs/release-1.0.rst``, commit
-``367e48e``, ``runs/release-1.1.rst`` and ``runs/release-1.2.rst``) stand in
-``runs/signoff.csv`` and ``signoff/reports/``. Both partitions are signed off in both
-revisions of every release. The top is not, since its DRC stays open on a fault of the
-sign-off command, and ``signoff/pending`` lists it. Where a figure below is release 1.0's,
-later releases differ by the amounts in ``runs/release-1.1.rst`` and
-``runs/release-1.2.rst``. Revision C, the 870 MHz bin of release 1.3, is made by timing ECO
-on revision B's release 1.2 layouts, and its own section below gives what differs. Its
-figures come from its sign-off runs, not yet from a release run of release 1.3.
+These notes describe release 1.2 and revision C of release 1.3. Release 1.1 added the
+register ``BLOCK_ID`` and spare cells to release 1.0 by an ECO that moves no release 1.0
+cell and changes no pin, outline, macro, power grid, clock tree or scan chain. Release 1.2
+is a metal-only change of the top that makes ``BLOCK_ID`` tell revision A's layout from
+revision B's. It keeps every cell and the fill of release 1.1 in place and changes only
+wires on M1 to M7 and vias V1 to V6, so a floorplan or a timing budget made for release 1.0
+holds for release 1.2, and the partitions are release 1.1's. Figures below name the run
+that gave them. Runs are recorded in ``runs/``, and the sign-off figures of the release
+runs (``runs/release-1.0.rst``, commit ``367e48e``, ``runs/release-1.1.rst`` and
+``runs/release-1.2.rst``) stand in ``runs/signoff.csv`` and ``signoff/reports/``. Both
+partitions are signed off in both revisions of every release. The top is not, since its DRC
+stays open on a fault of the sign-off command, and ``signoff/pending`` lists it. Where a
+figure below is release 1.0's, later releases differ by the amounts in
+``runs/release-1.1.rst`` and ``runs/release-1.2.rst``. Revision C, the 870 MHz bin of
+release 1.3, is made by timing ECO on revision B's release 1.2 layouts, and its own section
+below gives what differs. Its figures come from its sign-off runs, not yet from a release
+run of release 1.3.
 
 Instantiation
 -------------
@@ -50,7 +51,7 @@ the macros as black boxes.
    * - routing over the slice
      - none, since the abstract blocks M1 to M9 over the whole outline
    * - ``core_clk`` period
-     - 1.25 ns in revision A, 1.20 ns in revision B
+     - 1.25 ns in revision A, 1.20 ns in revision B, 1.15 ns in revision C
    * - supply
      - one ``VDD`` and one ``VSS``, timed at 0.63 V (SS) and 0.77 V (FF)
 
@@ -123,13 +124,37 @@ Clocks
 ------
 
 ``core_clk`` runs at 1.25 ns in revision A, 1.20 ns in revision B and 1.15 ns in revision
-C. ``axi_clk`` runs at
-half that rate from the same source, and each of its rising edges comes with every second
-rising edge of ``core_clk``. The two clocks are timed as synchronous, rising together at
-the pins, and the slice has no synchronizer between them. Deliver both from one source with
-matched delay to the pins, since any skew between the pins comes out of the crossing
-paths' margin. A free-running ``axi_clk`` from another source is not allowed. In the shift
-mode both clocks run at 10 ns.
+C. ``axi_clk`` runs at half that rate from the same source, and each of its rising edges
+comes with every second rising edge of ``core_clk``. The two clocks are timed as
+synchronous, rising together at the pins, and the slice has no synchronizer between them.
+Deliver both from one source with matched delay to the pins, since any skew between the
+pins comes out of the crossing paths' margin. The paths between the clocks lie inside the
+top, so the slice's timing models hold no arc for them and the chip's timing cannot see a
+skew that breaks them. The table gives the skew allowed at the pins, as the worst slack of
+those paths at SS and FF in the top's timing on sign-off's extraction
+(``runs/clock-crossing.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - revision
+     - ``axi_clk`` later than ``core_clk``, at most
+     - ``axi_clk`` earlier than ``core_clk``, at most
+   * - A
+     - 18 ps
+     - 59 ps
+   * - B
+     - 31 ps
+     - 58 ps
+   * - C
+     - 31 ps
+     - 58 ps
+
+The late limit comes from hold of the counter read data into ``axi_clk`` registers at FF,
+and the early limit from hold of the configuration copies into ``core_clk`` registers at FF.
+A free-running ``axi_clk`` from another source is not allowed. In the shift mode both clocks
+run at 10 ns.
 
 Resets and start-up
 -------------------
@@ -587,8 +612,9 @@ takes release 1.2 unchanged.
 The register files and the payload SRAM have a typical Liberty view only, which every
 corner uses with a 10% derate. Every view that rests on it is an estimate: the lane's and
 the top's timing models at all three corners, and any timing of the lane or the top from
-its netlist, SPEF and constraints. The execution partition holds no macro, and its views
-rest on the kit's corners alone.
+its netlist, SPEF and constraints. A flat timing of the slice from the hand-off files must add
+the 10% derate on the ``fakeregfile_*`` instances, which the top's constraints do not carry.
+The execution partition holds no macro, and its views rest on the kit's corners alone.
 
 The port budgets count from the register nearest the mean clock arrival, which each corner
 picks for itself, so every corner has its own file. Read on the same database with the same

@@ -10,10 +10,10 @@ is given from the most significant bit down.
 Clocks and cycles
 -----------------
 
-``core_clk`` runs at 1.25 ns (revision B: 1.20 ns). ``axi_clk`` runs at half that rate and
-is synchronous: each rising edge of ``axi_clk`` coincides with every second rising edge of
-``core_clk``. In this document a *cycle* is a ``core_clk`` cycle, and a signal is *sampled*
-at the rising edge that ends the cycle in which it is driven.
+``core_clk`` runs at 1.25 ns (revision B: 1.20 ns, revision C: 1.15 ns). ``axi_clk`` runs
+at half that rate and is synchronous: each rising edge of ``axi_clk`` coincides with every
+second rising edge of ``core_clk``. In this document a *cycle* is a ``core_clk`` cycle, and
+a signal is *sampled* at the rising edge that ends the cycle in which it is driven.
 
 Top-level ports
 ---------------
@@ -123,11 +123,13 @@ Dispatch slot
      - rob
      - reorder-buffer index, returned on the result bus
 
-Bits 45:0 form the payload that a lane keeps in its payload SRAM. A source that a micro-op
-does not read is sent ready. A slot with valid 0 and dest valid 1 is a destination-only
-slot: it carries the destination tag of a load renamed in the same bundle, clears that
-tag's ready bit (see Ready table) and takes no credit and no buffer entry. A slot with valid
-0 and dest valid 0 is empty, and the rest of its bits are ignored.
+Bits 45:0 form the payload that a lane keeps in its payload SRAM. A source that the
+operation ignores is sent ready: source 1 with zero a, source 2 with imm, source 1 of the
+logic unit's function 3, and both sources of the compare unit's conditions 6 and 7. A slot
+with valid 0 and dest valid 1 is a destination-only slot: it carries the destination tag of
+a load renamed in the same bundle, clears that tag's ready bit (see Ready table) and takes
+no credit and no buffer entry. A slot with valid 0 and dest valid 0 is empty, and the rest
+of its bits are ignored.
 
 A bundle may hold valid slots in any positions. Slot order is age order, slot 0 oldest, and
 a bundle is younger than every bundle sent before it.
@@ -223,7 +225,7 @@ after its return is sampled. A reorder-buffer index must likewise not be sent ag
 the result word that carries it. The rule holds for squashed micro-ops too, since a
 squashed producer still broadcasts its tag and would wake the consumers of a new producer
 that had been given the same tag. A micro-op that reads a tag after it has been given to a
-new producer may read either producer's value.
+new producer may read the value of any producer of that tag granted before it.
 
 Pipeline and timing at the ports
 --------------------------------
@@ -273,13 +275,15 @@ d+4.
 Steering
 ~~~~~~~~
 
-In every cycle the steering takes the oldest buffered micro-ops in order and gives the
-n-th of them to the n-th eligible lane in ascending lane number, until either runs out. A
-lane is eligible when it is enabled and holds at least one lane credit. A lane's credit
-count starts at 0 after reset, grows as the lane returns credits (initially one for each of
-its queue entries, then one for each granted entry) and falls by one for each micro-op
-steered to it. Each lane's queue holds 28 entries (``QUEUE_ENTRIES``). With all four lanes eligible, the four oldest micro-ops go to lanes 0, 1, 2
-and 3 in age order.
+In every cycle the steering takes the oldest buffered micro-ops in order and gives the n-th
+of them to the n-th eligible lane in ascending lane number, until either runs out. A lane
+is eligible when it is enabled and holds at least one lane credit. A lane's credit count
+starts at 0 after reset, grows as the lane returns credits (initially one for each of its
+queue entries, then one for each granted entry) and falls by one for each micro-op steered
+to it. Steering can use a lane credit from the cycle after the lane returns it, so a grant
+in cycle t makes its lane eligible again from t+1. Each lane's queue holds 28 entries
+(``QUEUE_ENTRIES``). With all four lanes eligible, the four oldest micro-ops go to lanes 0,
+1, 2 and 3 in age order.
 
 Issue
 ~~~~~
@@ -402,6 +406,10 @@ clear. An assertion must last at least 4 cycles of its own clock with the clock 
 shorter pulse may be missed. A shorter pulse on ``core_rst_n`` that is not missed resets the
 core domain in full, as described below, and never in part.
 
+A core reset takes effect at the second ``core_clk`` edge after the edge that samples
+``core_rst_n`` low: from the cycle that begins there, ``disp_credit`` and ``res_bus`` are 0
+and the work in flight is dropped.
+
 Let edge 0 be the first rising edge of ``core_clk`` at which ``core_rst_n`` is sampled high,
 and cycle Ck the cycle that begins at edge k.
 
@@ -421,20 +429,23 @@ and cycle Ck the cycle that begins at edge k.
 A core reset alone clears the dispatch buffer, the lanes' queues, the pipelines, the ready
 table (to all ready), the live value tables and the event counters; in-flight micro-ops and
 loads are dropped and no result of them appears. It leaves the AXI registers and the AXI
-port alone. AXI accesses to the event counters complete with SLVERR (reads return 0,
-writes are dropped) while the core domain is in reset: an access whose handshake falls
-between 4 cycles after ``core_rst_n`` is sampled low and edge 4 gets SLVERR, and one from
-edge 8 on completes normally. In the 4 cycles after the assertion and between edges 4 and
-8 the outcome is free, but a counter write that completes with OKAY always takes effect.
-Accesses to the configuration registers and to ``BLOCK_ID`` complete normally throughout.
+port alone. AXI accesses to the event counters complete with SLVERR (reads return 0, writes
+are dropped) while the core domain is in reset: an access whose handshake falls between 4
+cycles after ``core_rst_n`` is sampled low and edge 4, both included, gets SLVERR, and one
+from edge 8 on completes normally. In the 4 cycles after the assertion and between edges 4
+and 8 the outcome is free, but a counter write that completes with OKAY always takes
+effect. Accesses to the configuration registers and to ``BLOCK_ID`` complete normally
+throughout.
 
 Let edge a0 be the first rising edge of ``axi_clk`` at which ``axi_rst_n`` is sampled high.
-An AXI reset alone returns the configuration registers to their reset values, which the
-core domain uses from the next cycle on, so every lane is enabled and the policy is
-oldest-first. It leaves the core domain's micro-ops, loads and counters alone. The AXI port
-asserts no ready and no valid while it is in reset, from the second ``axi_clk`` edge after
-``axi_rst_n`` is sampled low; a response already valid may stay valid up to that edge. AWREADY, WREADY and ARREADY may first
-be 1 in the cycle that begins at edge a1, so the first handshake can fall at edge a2.
+An AXI reset alone returns the configuration registers to their reset values at the second
+``axi_clk`` edge after ``axi_rst_n`` is sampled low, and the core domain takes them up as
+after a write at that edge (edge X in Registers), so every lane is enabled and the policy
+is oldest-first. It leaves the core domain's micro-ops, loads and counters alone. The AXI
+port asserts no ready and no valid while it is in reset, from the second ``axi_clk`` edge
+after ``axi_rst_n`` is sampled low; a response already valid may stay valid up to that
+edge. AWREADY, WREADY and ARREADY may first be 1 in the cycle that begins at edge a1, so
+the first handshake can fall at edge a2.
 
 Registers
 ---------
