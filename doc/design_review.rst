@@ -337,3 +337,13 @@ identification ready for a third layout, and timing revision B's release 1.2 lay
        revisions B and C) and 58 ps earlier than ``core_clk``.
      - ``make clock-report`` on the top with sign-off's extraction, fault case
        ``clock_report_crossing`` (``runs/clock-crossing.rst``).
+   * - DR-34
+     - The partitions' timing models are written without derates: the lane's models came out
+       the same with the 5% and 10% derates as with none. A top that derates the lane by 5%
+       therefore times the macros' share of ``rd_payload``, ``rd_src1_data`` and
+       ``rd_src2_data`` at 5%, 10.9 ps short of the macros' 10% at SS late and FF early.
+     - low
+     - None in the models, since the flow and every released top read them. The paths from
+       the macros keep more than 380 ps of setup and 190 ps of hold in flat timing with the
+       derate, and the integration notes state the shortfall.
+     - ``make flat-timing`` (``runs/flat-timing-macro-derate.rst``).

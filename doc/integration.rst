@@ -614,6 +614,10 @@ corner uses with a 10% derate. Every view that rests on it is an estimate: the l
 the top's timing models at all three corners, and any timing of the lane or the top from
 its netlist, SPEF and constraints. A flat timing of the slice from the hand-off files must add
 the 10% derate on the ``fakeregfile_*`` instances, which the top's constraints do not carry.
+The timing models are written without derates, so a timing that derates the lane by 5%
+takes the macros' share of ``rd_payload``, ``rd_src1_data`` and ``rd_src2_data`` 10.9 ps
+short of its 10%, late at SS and early at FF. Those paths keep more than 380 ps of setup
+and 190 ps of hold in flat timing with the derate (``runs/flat-timing-macro-derate.rst``).
 The execution partition holds no macro, and its views rest on the kit's corners alone.
 
 The port budgets count from the register nearest the mean clock arrival, which each corner

@@ -87,5 +87,15 @@ copy of lane 1 (``rdata_out[11]``) to the exec's operand register ``g_lane[1].va
 and keeps more than 380 ps at each revision's period. The shift mode at 10 ns passes in
 each revision with the same hold figures. No revision misses, so no layout changes.
 
+The partitions' timing models, which the top's flow, its sign-off and the hand-off read, were
+checked the same way. Revision C's lane model at the slow corner was written three times in
+the session of ``flow/views.tcl``: with the lane's constraints, without the macro file, and
+without any derate. The three came out with the same output arcs (``rd_src1_data[0]``
+382.47 ps, ``rd_payload[0]`` 346.34 ps and ``wake_tag[0]`` 269.49 ps at the first table
+point in each), so the models carry no derate and the top's 5% on the lane stands in for
+the macros' 10%. That is 10.9 ps short on the macros' share of the lane's read outputs,
+against more than 380 ps of setup and 190 ps of hold on those paths above. The models are
+left as they are, since every layout stage of the tops reads them, and DR-34 lists it.
+
 Not checked here: the write side of the macros, whose setup and hold checks the derate on
 cell delays does not move, and the typical view itself, which stays an estimate.
